@@ -1,0 +1,525 @@
+==========================
+Enschede-ROB specification
+==========================
+
+Enschede-ROB is the transmit read reorder engine of the USB4 host. It takes frame read requests from the
+descriptor engine, splits each frame into 64-byte reads on a 256-bit AXI4 read master, stores the completions,
+which return in any order, in SRAM slots, and releases the bytes of each ring in order on a 256-bit AXI4-Stream to
+the frame builder. One engine serves both USB4 ports of the SoC. It is built in ASAP7 at 1.125 GHz as a top level
+with eight instances of one hardened slice partition (``rob_slice``) and 32 SRAM macros.
+
+The core clock is the ports' 240 Gb/s of asymmetric transmit plus 20% headroom, carried 256 bits at a time. With
+64 tags per slice, 32 KB are in flight, which carries 240 Gb/s through 1 us of fabric latency. Ports and registers
+are specified in the interface document. This document gives the function, the partitions, clocks, resets,
+floorplan, power and budgets that the implementation follows.
+
+Data flow
+=========
+
+A frame request (ring, 48-bit address, length of 1 to 4096 bytes) enters at the east edge. Ring r belongs to slice
+r mod 8 as local ring r div 8, which puts rings 0 to 7 on different slices. The frame is sent west along the spine to
+its slice, which queues it, splits it into 64-byte aligned reads, takes a tag for each read from its pool and sends
+the read west. The top merges the reads of the eight slices onto the AR channel with ARID = {slice, tag}. Each read
+returns two 32-byte beats, possibly interleaved with beats of other IDs. The completion router steers a beat by
+RID[8:6] east along the spine, and the slice writes it into slot 2 x tag + beat. Because every beat has a reserved
+slot, RREADY is held high whenever the core is out of reset.
+
+Each slice keeps, for each of its four rings, the ordered list of the ring's tags and a release pointer. A beat of
+a ring becomes releasable when the slot that its grant reads is written and linked into the ring's list. The slice
+reports each releasable beat to the deficit round-robin (DRR) at the east end as one credit. The DRR grants one
+beat of one ring per cycle, the grant travels west to the slice, the slice reads the slot and aligns the bytes, and
+the beat travels back east to the stream output. The grant and release buses therefore have a fixed latency, and
+no ready signal crosses the strip. Every spine interface is valid with credit return.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Level, place
+     - Function
+   * - ``rob_cpl_router``
+     - top, west
+     - R input register, steering by RID, eastbound completion bus
+   * - ``rob_ar_arb``
+     - top, west
+     - eight 8-entry read-request queues, round robin over slices, AR output register
+   * - ``rob_req_in``
+     - top, east
+     - frame request skid register, dispatch by ring, frame-request credits
+   * - ``rob_drr``
+     - top, east
+     - byte-based deficit round-robin over 32 rings, one grant per cycle
+   * - ``rob_rel_mux``
+     - top, spine and east
+     - release merge at the spine stations, release FIFO, stream output register
+   * - ``rob_regs``
+     - top, east
+     - AXI4-Lite slave and registers, on ``reg_clk``
+   * - ``rob_clk_div``
+     - top, east
+     - phase register and register clock gate
+   * - ``rob_spine_station``
+     - top, spine
+     - pipeline registers of every spine bus, reset register
+   * - ``rob_frame_queue``
+     - slice
+     - two frames for each local ring
+   * - ``rob_splitter``
+     - slice
+     - 64-byte split, tag allocation, read requests
+   * - ``rob_tag_pool``
+     - slice
+     - 64 free tags
+   * - ``rob_slot_table``
+     - slice
+     - per tag: ring, next tag, frame flags and geometry, received and error bits; per slot: written flag
+   * - ``rob_release_ptr``
+     - slice
+     - release and credit pointers of four rings, tag completion
+   * - ``rob_aligner``
+     - slice
+     - residual registers, rotate and merge, TKEEP, TLAST and error
+   * - ``rob_sram_128x64``
+     - slice
+     - wrapper of one ``fakeregfile_128x64``, both clocks on the core clock
+
+The spine carries five buses. Completions (about 270 bits), read requests (49 bits from each slice) and frame
+requests (68 bits) are registered at every pair station, because they have no latency target. Grants and
+releases (about 300 bits) are registered once, at mid-strip, because their latency is fixed. Beat credits and
+read-ahead requests travel east with the release bus. Frame credits and read-request credits also travel east,
+registered at every station.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Parameter
+     - Value
+     - Note
+   * - Tags per slice (``TAGS``)
+     - 64
+     - the requirements accept 48 to 64; 240 Gb/s needs at least 62
+   * - Slots per slice
+     - 128
+     - slot of tag t, beat b is 2t + b
+   * - Slot width
+     - 256 bits
+     - four SRAMs of 64 bits at one address, bytes 8k to 8k + 7 in SRAM k
+   * - Rings, local rings per slice
+     - 32, 4
+     - ring = {local[1:0], slice[2:0]}
+   * - Frame-queue entries per ring
+     - 2
+     - two frame-request credits per ring after reset
+   * - Read-request queue per slice
+     - 8
+     - eight read-request credits per slice after reset
+   * - Release FIFO and stream output register
+     - 8 beats
+     - together; the DRR counts beats in flight against it
+
+Release latency
+===============
+
+A granted beat reaches the east port 7 cycles after the DRR grant register. Because every slice has the same
+schedule, the merged release bus never carries two beats in one cycle. The requirement is at most 8 cycles, uncontended. Pairs 0
+and 1 (west half) take the grant after the mid-strip register and merge their beats before it. Pairs 2 and 3 (east
+half) take the grant and merge their beats through a one-cycle pad register at their own station, so that they
+see the same schedule. Each unregistered hop is at most about 400 um, which takes about 300 ps with repeaters at
+the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Register
+   * - 0
+     - grant register in ``rob_drr`` (east)
+   * - 1
+     - mid-strip grant register (pairs 0 and 1), pad register at the own station (pairs 2 and 3)
+   * - 2
+     - slice grant port register
+   * - 3
+     - SRAM read address (read data about 240 ps after the edge at the slow corner)
+   * - 4
+     - aligner output register
+   * - 5
+     - slice release port register
+   * - 6
+     - mid-strip release register (pairs 0 and 1 merged before it), pad register (pairs 2 and 3)
+   * - 7
+     - stream output register at the east port; the release FIFO is bypassed when it is empty
+
+Deficit round-robin
+===================
+
+The DRR holds, for each ring r, a credit count C[r], a signed byte deficit D[r] and a count F[r] of beats granted
+and not yet charged. The quantum Q[r] comes from the QUANTUM register of the ring and is never below 32 bytes. A
+grant pointer P names one ring. After the core reset every count and deficit is 0 and P = 0. In each cycle the DRR
+decides at most one grant, which is loaded into the grant register (cycle 0 of the latency table). The decision
+uses the values registered at the start of the cycle, in this order:
+
+1. A ring with C = 0, F = 0 and D > 0 has its deficit cleared to 0.
+2. If at least one ring has C > 0 and no ring with C > 0 has D > 0, every ring with C > 0 gets D += Q. The rest
+   of the decision uses the new deficits, and the addition costs no cycle.
+3. A ring is eligible when C > 0, D > 0, its slice has no read-ahead hold in this cycle and the release FIFO has
+   room.
+4. If the ring at P is eligible it is granted. Otherwise the first eligible ring after P in increasing order,
+   modulo 32, is granted and P moves to it.
+
+At the end of the cycle C[r] gains the crd_beat pulses that arrived for r and loses the grant, and F[r] gains the
+grant. A beat is charged in the cycle in which it passes the last release merge into the FIFO or the output
+register (cycle 6 of the latency table): D of its ring is reduced by the population count of the beat's TKEEP, and
+F by 1. If that leaves the ring at P with D <= 0, or the ring at P has C = 0, P moves to the next ring. A quantum
+addition and a charge of one ring in one cycle are both applied (D + Q - count).
+
+A decision sees only the charges of beats decided at least 8 cycles before it. A ring can thus overdraw its
+deficit by the beats that it has in flight, at most 8 beats including the current grant, and D stays within
+-256 < D <= 8191. Over a window of many rounds, the byte shares of rings that always hold credit follow their
+quanta. A QUANTUM write takes effect at the next quantum addition for that ring.
+
+The release FIFO and the stream output register hold 8 beats together. The DRR grants only if, counting this
+grant, the beats in flight and the beats held after this cycle's transfer on the port are at most 8. With TREADY
+held high the FIFO stays empty, and this allows a grant in every cycle.
+
+A slice whose ring has a read-ahead waiting pulses crd_readahead once for that read-ahead. Each pulse sets one hold
+for its slice at the DRR. In the first decision after the pulse arrives, no ring of that slice is eligible, and the
+hold is consumed whether or not a ring of the slice had credit. The empty grant slot reaches the slice's SRAM read
+address stage four cycles later, where the read-ahead uses it. Holds of different slices are independent, and a
+ring of another slice can take the cycle.
+
+Tags and slots
+==============
+
+Chunks and reads
+----------------
+
+Chunk c of a frame at address A is the 32-byte block floor(A/32) + c. The frame's first read covers the 64-byte
+block floor(A/64). Chunk c lies in half h = (floor(A/32) mod 2 + c) mod 2 of read (floor(A/32) mod 2 + c) div 2 of
+the frame. With the offset o = A mod 32 and the length L, a frame needs ceil((o + L)/32) chunks, ceil(L/32) beats
+and floor((A + L - 1)/64) - floor(A/64) + 1 reads (65 at most, for 4096 bytes at an offset that is not a
+multiple of 64). Every beat of every read is written to its slot. A half that holds no chunk of the frame is
+unneeded: beat 0 of the first read when A mod 64 >= 32, and beat 1 of the last read when the last chunk lies in
+half 0. An unneeded slot is written and never read.
+
+Output beat j of an aligned frame (o = 0) is chunk j, read straight from its slot. For o != 0 it is bytes o to 31
+of chunk j followed by bytes 0 to o - 1 of chunk j + 1. Chunk j is then in the ring's residual register, and
+chunk j + 1 is read from its slot and becomes the new residual. Chunk 0 of an unaligned frame is loaded into the
+residual before the first grant (the read-ahead). The last beat of an unaligned frame whose bytes all lie in the
+residual reads no slot. TKEEP is all ones except on the last beat, which has (L - 1) mod 32 + 1 lanes from lane 0.
+
+Credits
+-------
+
+Each slice reports releasable beats in ring order, at most one crd_beat pulse per ring per cycle. A beat gets its
+credit when all of these hold:
+
+* the slot that its grant reads is written and the tag is linked into the ring's list,
+* for an unaligned frame, its read-ahead is done (which needs chunk 0 written and the previous frame's last beat
+  past the aligner, because each ring has one residual),
+* if its grant reads the last needed half of a tag, both beats of that tag have been received.
+
+The last rule makes tags finish in ring order, and it makes every read of a frame complete before the frame's last
+beat is released, so that the error bit on TLAST covers every beat of every read, needed or not. A read-ahead
+uses the read port only in a cycle in which no grant is at the read-address stage. The credit pointer sees a
+written flag one cycle after the write edge, and a granted read never meets its own write.
+
+Tag return and reservation
+--------------------------
+
+A tag returns to the pool when both beats of its read have been received and its last needed slot has been read
+by a grant or the read-ahead. The pool takes up to two frees in one cycle and allocates the lowest free tag. A
+freed tag is allocated no earlier than the cycle after the free, and its slots' written flags are cleared at
+allocation. The pool's free count limits each ring by the reservation rule: a local ring may take a free tag only
+if, after taking it, the number of free tags is at least the number of other local rings that hold no tag and
+either have a frame in split or are enabled with a frame queued. A lone active ring can thus use all 64 tags, and every
+other ring that becomes active keeps a path to a tag.
+
+The splitter picks, each cycle and in round robin, one local ring whose split is in progress, which the
+reservation rule allows and for which a read-request credit is left. A ring's head frame moves from the frame
+queue into the split state when that state is free and the ring is enabled, and that move returns the frame
+credit. A frame already in split is split to its end even if its ring is disabled.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 888.89 ps
+     - port at the middle of the west edge
+   * - ``reg_clk``
+     - 1777.78 ps
+     - ``core_clk`` gated by an ICG in ``rob_clk_div`` on alternate cycles, generated clock with edges {1 2 5}
+   * - shift clock
+     - 5.0 ns
+     - port ``core_clk`` in shift mode
+
+Paths between ``core_clk`` and ``reg_clk`` are ordinary single-cycle paths, since the two clocks are synchronous.
+There are no asynchronous clocks. Setup uncertainty is 27 ps and hold uncertainty 10 ps in both modes.
+
+In the functional mode, sign-off sets ``test_mode`` = 0 and ``scan_en`` = 0 by case analysis. In the shift mode,
+sign-off sets only ``scan_en`` = 1 and leaves ``test_mode`` free, so that the clock passes the register clock gate
+and the ``reg_clk`` flops and their chain are timed and repaired. The shift-mode constraints define no ``reg_clk``
+generated clock. The flow's own constraints leave both pins free in both modes.
+
+Resets
+======
+
+Both reset pins are asserted asynchronously and released through synchronizers. Inside a domain the reset is
+synchronous and active high.
+
+The core reset is synchronized at the west end by two flops and sent east as a synchronous reset through one
+register per spine station. Each unit leaves reset at a fixed depth after the west synchronizer releases. A
+second copy of ``core_rst_n`` is synchronized at the east end and closes the east ports as soon as the pin is
+asserted. Every port opens a fixed number of cycles after the last unit behind it has left reset.
+
+.. list-table:: Core reset depth, in cycles after the west synchronizer releases
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Depth
+     - Units
+   * - 0
+     - ``rob_cpl_router``, ``rob_ar_arb``
+   * - k + 1
+     - spine station of pair k (k = 0 to 3), with its mid-strip or pad registers
+   * - k + 2
+     - both slices of pair k (the reset is registered at the slice port)
+   * - 5
+     - east units: ``rob_req_in``, ``rob_drr``, ``rob_rel_mux`` east part, release FIFO
+   * - 6
+     - every port opens: ``req_ready``, ``rel_tvalid``, ``req_credit_valid`` (and the east copy must be released),
+       ``m_axi_rready`` and ``m_axi_arvalid``
+
+The minimum assertion of ``core_rst_n`` is 12 ``core_clk`` cycles. A unit must stay in reset until every transfer
+that was launched toward it before its sender entered reset has been dropped, and this must hold without relying
+on the units between them. The longest case is a read request from a pair 3 slice (depth 5) to the AR arbiter
+(depth 0): 5 cycles of reset skew plus 5 register stages of transfer. Every unit therefore needs 10 cycles of
+synchronized reset. Two cycles are added because the pin is asynchronous to ``core_clk`` and is resolved independently by the
+west and east synchronizers. With ``core_rst_n`` released, ``req_ready`` and ``m_axi_rready`` rise 8 or 9 cycles
+later.
+
+The core reset is the reset of every ``core_clk`` interface. The descriptor engine, the fabric and the frame
+builder are reset with it. Frames accepted before it and reads outstanding at it are dropped, the frame-request
+credits return to two per ring, and the registers keep their values.
+
+``reg_rst_n`` is synchronized in ``reg_clk`` at the east end and resets ``rob_regs`` only. The core keeps running,
+and from the first ``reg_clk`` edge of the reset it sees the reset values of RING_ENABLE and QUANTUM. The minimum
+assertion is 4 ``reg_clk`` rising edges (8 core cycles): two for the synchronizer and two more of synchronous
+reset, so that the slave's handshake state and the register values are cleared even when the asynchronous
+assertion falls just after an edge.
+
+The phase register of ``rob_clk_div`` is held, and ``reg_clk`` stopped, only while both resets are asserted. A
+reset of one domain never stops the other domain's clock. When both are asserted, ``reg_rst_n`` must stay asserted
+for 4 ``reg_clk`` edges after ``reg_clk`` restarts, which is 8 core cycles after the release of ``core_rst_n``.
+
+While a domain is in reset, no port of that domain accepts a transfer or asserts a valid. The port values are
+listed with the ports in the interface document.
+
+Floorplan
+=========
+
+The outlines below are planning figures derived from the areas. They will be replaced by the figures measured after
+the first synthesis.
+
+.. list-table:: Slice outline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Four ``fakeregfile_128x64``, 8.36 x 33.6 um each
+     - 1,124 um2
+   * - Cells (about 24,000 after scan, tree and repair)
+     - about 3,700 um2
+   * - Sum at 53% utilization (cells and macros)
+     - about 9,100 um2
+   * - Outline, 55 um high (SRAM height plus a 21 um datapath band) by 165 um
+     - 9,075 um2
+
+The SRAMs sit flush with the outer edge in two pairs, one R0 and one MY, so that the pin edges of each pair face a
+shared logic column. The completion write and aligner datapath lies between the SRAMs and the spine-facing edge,
+and the port flops lie within a few um of their pins. The 708 signal pins (349 inputs, 359 outputs) sit on the
+spine-facing edge on M4 and M6, centred on the clock pin, about 0.47 um apart on each layer.
+
+The top is a 5:1 strip between the GPU (north) and the display engine (south), both frozen, with no signal pins on
+the long edges. The die is 30 + 4 x 165 + 3 x 12 + 60 = 786 um wide: a west region of 30 um (completion router,
+AR arbiter, reset synchronizer, clock entry), four columns of slice pairs with 12 um channels, and an east region
+of 60 um (frame request input, DRR, release FIFO and output, registers, clock divider). It is 2 x 55 + 47 = 157 um
+high. The spine band needs about 45 um for its east-west wiring: about 1,100 signals at the west end on M4 and M6
+(20.8 and 15.6 tracks per um) use about 70% of those tracks in 45 um, with M2 left to the station cells. The band
+is made 47 um so that the strip is 5:1. South slices are placed R0 and north slices MX, each with its pins on the
+spine-facing edge. Pair k holds slices 2k (south) and 2k + 1 (north), and pair 0 is at the west end.
+
+Signal pins are only on the short edges, on M4 and M6. The west edge has ``core_clk``, ``core_rst_n``, the AXI4
+read master (342 pins), ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` (484 pins in all). The east edge
+has the frame requests and credits (74), the release stream (297), AXI4-Lite (106), ``reg_rst_n`` and
+``reg_clk_phase`` (479 in all). Channels carry only repeaters and clock buffers, at most 12 um wide.
+
+Clock structure
+===============
+
+The top builds its own trunk from the west pin along the spine to the middle of the strip on double-width,
+double-spaced M6, with LVT or SLVT trunk buffers. M7 runs north-south and carries only the short legs. From the
+middle, a balanced H-tree feeds the four pair taps and the two end regions. Each pair tap feeds the clock pins of
+both slices, which sit at the middle of their spine-facing edges, and the pair's spine stations. Every top-level
+register hangs on a branch whose delay below its tap matches the partition clock-latency budget, so that top and
+slice registers share one target arrival at each corner.
+
+Inside the slice the SRAM clock pins are taken off the macro tree and hung on the register tree, so that they
+share the arrival of the port and datapath flops. The partition clock-latency budget is one figure per corner
+(pin to sinks), and each instance's figure in flat timing must be within 15 ps of it.
+
+.. list-table:: Clock planning figures (slow corner)
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Item
+     - Plan
+     - Limit
+   * - Top trunk, pin to slice clock pins
+     - about 350 ps
+     -
+   * - Partition clock-latency budget, slice pin to sinks
+     - about 150 ps
+     - one figure, each instance within 15 ps
+   * - Core insertion delay
+     - about 500 ps
+     - 595 ps
+   * - ``reg_clk`` insertion delay
+     - about 580 ps
+     - 714 ps
+   * - Skew over every core flop and SRAM clock pin, flat
+     -
+     - 100 ps
+
+The budget of 150 ps holds until the first slice tree is measured. It is then replaced by the measured figure at
+each corner, and the top's branches are matched to it.
+
+Partition port budgets
+======================
+
+Every slice input is registered at the port and every slice output comes from a register. Between the slice port
+and its spine station the top has one unregistered hop of up to about 400 um, which takes about 300 ps at the slow
+corner. The slice budget gives the outside of the slice the larger share, because the slice needs little on its
+side.
+
+.. list-table:: Slice max delays, functional mode, slow corner
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Path outside the slice
+     - Time
+     - Note
+   * - Station clock arrival against the budget
+     - 15 ps
+     - latency tolerance
+   * - Station clock to output
+     - about 90 ps
+     - DFFHQNx1 into a few fF, SS library
+   * - Hop of up to 400 um
+     - about 300 ps
+     -
+   * - Input total, needed
+     - about 405 ps
+     -
+   * - Input max delay
+     - 533 ps
+     - 60% of 888.9 ps
+   * - Output total, needed
+     - about 345 ps
+     - hop, station setup (about 30 ps), tolerance
+   * - Output max delay
+     - 533 ps
+     - 60% of 888.9 ps
+
+The slice is left 356 ps on each side, for a pin-to-flop wire and buffer, setup or clock to output, 27 ps of
+uncertainty and the 5% derate. In the shift mode the input and output max delays are 40% of the 5.0 ns period.
+
+Hold across the partition edge is fixed inside the slice. The minimum input delay at each corner is the earliest
+arrival from a spine station: the measured station clock arrival against the slice's clock pin plus its budget,
+plus the station's minimum clock to output and the shortest wire, less the 15 ps latency tolerance, less the top's
+own station skew, and less 6 ps for the difference between flat and partition-alone hold. The minimum output delay
+is taken the same way from the latest station arrival and the station's hold requirement, with the same three
+allowances. The channels then carry only repeaters and clock buffers.
+
+Power
+=====
+
+Slices use M1 and M2 rails, straps on M5 and M6, and supply pins on M6. The top uses wide M8 and M9 straps (about
+1.6 um), and M7 straps only where they join M8 to the slices' M6 and to the top's own grid. For IR analysis the
+block is fed from the SoC's bumps, VDD and VSS each on a 50 um grid, each bump over its pad footprint of about
+16 um on the M9 straps. Each SRAM is taken as 4 mW at full rate. The SRAMs alone give about 1 W/mm2 (128 mW over
+0.123 mm2), and the whole block 1.3 to 2 W/mm2. The static IR limit of 3% per rail is shared as 2.5% for the top
+and 0.5% for the slice, since the drops of the two levels add. Power for the analysis is estimated from the
+workload run of the testbench before the grid is fixed.
+
+Scan
+====
+
+Flops are mapped without scan, swapped to ``SDFHx*`` after the floorplan and stitched by location after global
+placement. Each slice has 8 chains on the core clock. The top has 4 chains on ``core_clk`` and 1 on ``reg_clk``.
+A chain holds one clock domain only and never ends on the first stage of a synchronizer. In shift mode
+``test_mode`` holds the register clock gate open and ``scan_en`` selects the scan path. The port indexing is given in
+the interface document.
+
+Verification
+============
+
+The reference model comes before the RTL. The tag and release protocol is model-checked in Murphi at 2 rings, 3
+tags and 2 slices, with one model of the messages (read request, completion, credit, grant, release) and one of the
+slice release pipeline cycle by cycle. These models are planned and have not been run. The self-checking testbench
+is written from this specification by another author than the RTL. Its workload run (8 rings on different slices,
+frames of 64 to 4096 bytes at random offsets, every read returned 1.0 us after its request, beats of reads due
+together interleaved at random) prints ``FIGURE release_gbps``. Its peak run (8 rings on different slices with data
+resident, TREADY high) prints ``FIGURE release_beat_pct``, the share of cycles with a beat in its measured window.
+For the workload, the reference model gives a bound of about 250 Gb/s from the tags in flight (62.1 useful bytes per
+read, about 21 cycles of hold per tag beyond the 1 us fabric latency). This is an estimate, not a measured figure.
+
+Targets
+=======
+
+The specification's targets, from the Enschede-ROB requirements (Targets), are below. No result has been measured
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Target
+     - Limit
+   * - Setup and hold, flat, at SS (0.63 V, 100 C) and FF, parasitics extracted at both levels
+     - closed
+   * - Core clock insertion delay
+     - at most 595 ps
+   * - Register clock insertion delay
+     - at most 714 ps
+   * - Skew over every core flop and SRAM clock pin, flat
+     - at most 100 ps
+   * - Partition clock-latency budget
+     - one figure, each instance's flat figure within 15 ps
+   * - Hold buffers
+     - under 10% of cell area
+   * - SLVT cells
+     - at most 35% of cells
+   * - Static IR drop per rail
+     - at most 3% (2.5% top, 0.5% slice)
+   * - Grant to first beat at the east port, uncontended
+     - at most 8 cycles (7 planned)
+   * - Workload release rate (``release_gbps``)
+     - at least 240 Gb/s
+   * - Peak release (``release_beat_pct``)
+     - 100% of cycles
+   * - Partition port budgets
+     - input and output max delay 60% of the period; minimum delays as above
