@@ -36,6 +36,8 @@
       "rtl/rob_rel_mux.sv",
       "rtl/rob_regs.sv",
       "rtl/rob_clk_div.sv",
+      "rtl/rob_port_enable.sv",
+      "rtl/rob_rel_fifo.sv",
       "rtl/rob_top.sv",
       "tb/rob_tb.sv"
     ],

@@ -16,18 +16,38 @@
     "rtl/rob_ar_arb.sv",
     "rtl/rob_req_in.sv",
     "rtl/rob_drr.sv",
+    "rtl/rob_port_enable.sv",
+    "rtl/rob_rel_fifo.sv",
     "rtl/rob_rel_mux.sv",
     "rtl/rob_regs.sv",
     "rtl/rob_clk_div.sv",
     "rtl/rob_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rob_tb",
-    "files": ["tb/rob_tb.sv"],
+    "files": [
+      "tb/rob_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -49,9 +69,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/rob_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rob_top.mk", "sdc": ["flow/sdc/rob_top.func.sdc"]},
-  "goal": {"figure": "bench_release_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rob_top.mk",
+    "sdc": [
+      "flow/sdc/rob_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_release_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
