@@ -43,8 +43,10 @@ reset values.
 ``reg_clk`` is stopped while both resets are asserted. If you assert both, keep ``reg_rst_n`` asserted for at
 least 8 ``core_clk`` cycles after you release ``core_rst_n``.
 
-The core ports open 8 or 9 core cycles after ``core_rst_n`` is released, and the AXI4-Lite port 2 or 3 ``reg_clk``
-cycles after ``reg_rst_n`` is released. Until then every ready and every valid of that domain is 0.
+The core ports open exactly 9 core cycles after ``core_rst_n`` is deasserted: the readies are 1 from the 9th
+rising edge of ``core_clk`` at which the pin is sampled high, and the 10th is the first that can transfer. The
+AXI4-Lite port opens from the 2nd ``reg_clk`` edge at which ``reg_rst_n`` is sampled high and first transfers at
+the 3rd. Until then every ready and every valid of that domain is 0.
 
 Descriptor engine
 =================

@@ -115,6 +115,14 @@ ring come in frame order and in byte order within a frame. The frame builder may
 engine then stops granting when its release FIFO is full and drops no beat. With TREADY held high and eight rings
 on different slices holding data, a beat is sent in every cycle.
 
+The engine shares the stream among the rings by a byte-based deficit round-robin, in which ring r is given
+QUANTUM[r] bytes per round and each beat is charged its number of TKEEP ones. Over a window of many rounds in
+which rings stay backlogged, their byte shares follow their quanta. A ring stays backlogged across a gap of up to
+32 cycles between its frames, which covers every ring whose next frame's data has arrived. A ring whose quantum
+is spent is still served when no ring with quantum left holds a beat, up to a debt of 1024 bytes. The beat order
+between rings is otherwise not specified. The rule is given cycle by cycle in the specification (Deficit
+round-robin).
+
 AXI4-Lite registers
 ===================
 
@@ -140,11 +148,15 @@ s_axil_rvalid  out 1
 s_axil_rready  in  1     
 ============== === ===== ================================================
 
-The slave takes one write and one read at a time. ``awready`` and ``wready`` are 1 together, in a cycle in which
-``awvalid`` and ``wvalid`` are both 1 and no write response is waiting. The address and data of a write are
-accepted in the same cycle. The write response follows one cycle later and is held until ``bready``.
-``arready`` is 1 while no read response is waiting. The read response follows one cycle later and is held until
-``rready``. A write and a read can be accepted in the same cycle. Address bits [1:0] are ignored.
+The slave takes one write and one read at a time. ``awready`` is 1 while it holds no write address and
+``wready`` while it holds no write data, so the address and the data can be accepted at the same edge or in
+either order at different edges. The write takes effect at the first edge at which both are held and no write
+response is waiting, and ``bvalid`` rises at that edge, so with address and data accepted together it rises at
+the next edge. The response is held until ``bready``. A new address or data can be accepted while the response
+waits, and its write follows the response. ``arready`` is 1 while no read address is held and no read response
+is waiting. The register is read at the edge after the address handshake, where ``rvalid`` rises, and the
+response is held until ``rready``. A write and a read can be accepted in the same cycle. Address bits [1:0] are
+ignored, so an unaligned address selects the word that contains it.
 
 Register map
 ------------
@@ -199,14 +211,18 @@ reg_clk_phase                    running (0 if both resets)              running
 ================================ ======================================= ================================
 
 The core ports close as soon as ``core_rst_n`` is asserted, at the west end through the west synchronizer and at
-the east end through its own copy. They open 8 or 9 core cycles after ``core_rst_n`` is released, and a transfer is
-accepted in the first cycle in which the ready is 1. A valid that the engine raised is dropped by the reset
+the east end through its own copy. They open exactly 9 core cycles after ``core_rst_n`` is deasserted. Counting
+as edge 1 the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled high, ``req_ready`` and
+``m_axi_rready`` are 1 from edge 9, and edge 10 is the first at which a request or a read beat is accepted. The
+engine raises no valid before edge 9. If the deassertion misses the setup time of the synchronizers, the sequence
+starts one edge later. A valid that the engine raised is dropped by the reset
 without a transfer, as the other side is reset with it. After the core reset the engine holds no frame and no
 outstanding read, every ring has two frame-request credits and an empty queue, and the registers keep their
 values.
 
-The AXI4-Lite port closes as soon as ``reg_rst_n`` is asserted and opens in the second or third ``reg_clk`` cycle
-after its release. A write or read in progress at the reset gets no response. The registers take their reset
+The AXI4-Lite port closes as soon as ``reg_rst_n`` is asserted. Counting as edge 1 the first ``reg_clk`` rising
+edge at which ``reg_rst_n`` is sampled high, ``awready``, ``wready`` and ``arready`` are 1 from edge 2, and edge 3
+is the first at which a transfer is accepted. A write or read in progress at the reset gets no response. The registers take their reset
 values, which the core uses from the first ``reg_clk`` edge of the reset. ERR_COUNT is cleared. The minimum
 lengths of both resets are given in the specification (Resets).
 

@@ -51,8 +51,14 @@ no ready signal crosses the strip. Every spine interface is valid with credit re
      - top, east
      - byte-based deficit round-robin over 32 rings, one grant per cycle
    * - ``rob_rel_mux``
-     - top, spine and east
-     - release merge at the spine stations, release FIFO, stream output register
+     - top, spine
+     - grant register and release merge at mid-strip (pairs 0 and 1), pad registers at the stations of pairs 2 and 3
+   * - ``rob_rel_fifo``
+     - top, east
+     - final release merge, DRR charges, 7-entry release FIFO, stream output register, error-frame count
+   * - ``rob_port_enable``
+     - top, west and east
+     - counter that opens the ports of one end a fixed count of cycles after reset
    * - ``rob_regs``
      - top, east
      - AXI4-Lite slave and registers, on ``reg_clk``
@@ -86,9 +92,9 @@ no ready signal crosses the strip. Every spine interface is valid with credit re
 
 The spine carries five buses. Completions (about 270 bits), read requests (49 bits from each slice) and frame
 requests (68 bits) are registered at every pair station, because they have no latency target. Grants and
-releases (about 300 bits) are registered once, at mid-strip, because their latency is fixed. Beat credits and
-read-ahead requests travel east with the release bus. Frame credits and read-request credits also travel east,
-registered at every station.
+releases (about 300 bits) are registered once, at mid-strip, because their latency is fixed. Beat credits,
+read-ahead requests and frame credits travel east and read-request credits travel from the AR arbiter to the
+slices, all registered at every station, so the credits of a slice of pair k take 4 - k cycles to the east end.
 
 Parameters
 ----------
@@ -119,8 +125,8 @@ Parameters
      - 8
      - eight read-request credits per slice after reset
    * - Release FIFO and stream output register
-     - 8 beats
-     - together; the DRR counts beats in flight against it
+     - 7 + 1 beats
+     - the DRR counts beats in flight against the 8
 
 Release latency
 ===============
@@ -158,40 +164,77 @@ the slow corner.
 Deficit round-robin
 ===================
 
-The DRR holds, for each ring r, a credit count C[r], a signed byte deficit D[r] and a count F[r] of beats granted
-and not yet charged. The quantum Q[r] comes from the QUANTUM register of the ring and is never below 32 bytes. A
-grant pointer P names one ring. After the core reset every count and deficit is 0 and P = 0. In each cycle the DRR
-decides at most one grant, which is loaded into the grant register (cycle 0 of the latency table). The decision
-uses the values registered at the start of the cycle, in this order:
+The DRR holds, for each ring r, a credit count C[r] (8 bits), a signed byte deficit D[r] (14 bits) and a backlog
+timer. The quantum Q[r] comes from the QUANTUM register of the ring and is never below 32 bytes. After the core
+reset every count, deficit and timer is 0 and no ring has been granted. Every register below is updated at the
+end of each cycle.
 
-1. A ring with C = 0, F = 0 and D > 0 has its deficit cleared to 0.
-2. If at least one ring has C > 0 and no ring with C > 0 has D > 0, every ring with C > 0 gets D += Q. The rest
-   of the decision uses the new deficits, and the addition costs no cycle.
-3. A ring is eligible when C > 0, D > 0, its slice has no read-ahead hold in this cycle and the release FIFO has
-   room.
-4. If the ring at P is eligible it is granted. Otherwise the first eligible ring after P in increasing order,
-   modulo 32, is granted and P moves to it.
+* C[r] gains one for each crd_beat pulse of r that arrives at the DRR and loses one for each grant of r in the
+  grant register. The beat credits of a slice of pair k reach the DRR 4 - k cycles after the slice's crd_beat
+  register.
+* A ring is backlogged in a cycle in which C[r] > 0 or in which C[r] was above 0 in one of the previous 32
+  cycles. The 32 cycles cover the gaps between the frames of a ring that always has data, which are derived
+  below.
+* A ring that is not backlogged and has D > 0 has its deficit cleared to 0.
 
-At the end of the cycle C[r] gains the crd_beat pulses that arrived for r and loses the grant, and F[r] gains the
-grant. A beat is charged in the cycle in which it passes the last release merge into the FIFO or the output
-register (cycle 6 of the latency table): D of its ring is reduced by the population count of the beat's TKEEP, and
-F by 1. If that leaves the ring at P with D <= 0, or the ring at P has C = 0, P moves to the next ring. A quantum
-addition and a charge of one ring in one cycle are both applied (D + Q - count).
+Grants are decided from registered eligibility. At the end of each cycle the DRR registers, from C after this
+cycle's update and D of this cycle, the rings that have a credit and D > 0 (ahead) and the rings that have a
+credit and -1024 <= D <= 0 (behind). A second pair of vectors for C > 1 lets the next decision correct for the
+grant that it does not yet see. The rings of a slice whose crd_readahead pulse is at the DRR input are left out
+of both vectors. In each cycle the DRR then loads the grant register as follows:
 
-A decision sees only the charges of beats decided at least 8 cycles before it. A ring can thus overdraw its
-deficit by the beats that it has in flight, at most 8 beats including the current grant, and D stays within
--256 < D <= 8191. Over a window of many rounds, the byte shares of rings that always hold credit follow their
-quanta. A QUANTUM write takes effect at the next quantum addition for that ring.
+1. If the release FIFO has no room (below), no ring is granted.
+2. Otherwise the first ahead ring above the ring granted last is granted, or, if there is none, the lowest-numbered
+   ahead ring.
+3. If no ring is ahead, the same rule picks among the behind rings.
+4. The ring granted becomes the ring granted last. Rings with deficit thus take turns beat by beat, instead of
+   each spending its whole deficit in one visit.
 
-The release FIFO and the stream output register hold 8 beats together. The DRR grants only if, counting this
-grant, the beats in flight and the beats held after this cycle's transfer on the port are at most 8. With TREADY
-held high the FIFO stays empty, and this allows a grant in every cycle.
+A round starts in a cycle in which at least one ring is backlogged and no backlogged ring has D > 0. In the
+next cycle every backlogged ring with D <= 0 gets D += Q, including a backlogged ring that is between two frames
+and has no credit in that cycle. The new deficits reach the eligibility two cycles later, and the next round
+can start three cycles after the previous one at the earliest. Rounds therefore never end while a backlogged
+ring still has deficit left, and a ring that waits for the read-ahead of its next frame does not lose its
+quantum. Behind rings keep the grant slots busy while a round is ending, so with TREADY high no cycle is left
+without a grant while a ring holds a credit above the debt limit.
 
-A slice whose ring has a read-ahead waiting pulses crd_readahead once for that read-ahead. Each pulse sets one hold
-for its slice at the DRR. In the first decision after the pulse arrives, no ring of that slice is eligible, and the
-hold is consumed whether or not a ring of the slice had credit. The empty grant slot reaches the slice's SRAM read
-address stage four cycles later, where the read-ahead uses it. Holds of different slices are independent, and a
-ring of another slice can take the cycle.
+A beat is charged when it passes the last release merge into the FIFO or the output register (cycle 6 of the
+latency table). D of its ring is reduced by the population count of the beat's TKEEP in the next cycle. A
+charge that meets a quantum addition is applied one cycle later. A QUANTUM write takes effect at the next quantum
+addition for that ring.
+
+A decision sees the charges of beats granted 10 or more cycles before it (11 if the charge was deferred), so a
+ring can overdraw by the beats in flight, at most 11 beats of 32 bytes including the current grant. A behind ring
+is granted only while D >= -1024, so D >= -1024 - 352 = -1376. A quantum is added only to D <= 0, so D <= 8191.
+The deficit is thus bounded within the 14-bit range and never saturates or wraps. The debt limit is what keeps
+the shares when one ring has gaps between its frames, because without it the other rings would fill every gap
+and outrun their quanta. Over a window of many rounds, the byte shares of backlogged rings follow their quanta.
+
+The gap between two frames of a ring that has data waiting comes from the read-ahead of an unaligned frame. The
+read-ahead may start only when the grant of the previous frame's last beat has passed the slice's read-address
+stage. Counted from the grant register cycle G of that last beat, C is 0 from G + 1, the read-ahead is issued in
+G + 4 and pulses crd_readahead in G + 5, and it reads the slot in the first cycle from G + 6 without a grant at
+the slice's read stage. The empty grant slot that the pulse asks for reaches that stage in G + 9 + s at the
+latest, where s = 4 - k is the spine depth of the slice's pair. The first beat's credit leaves the slice two
+cycles after the read-ahead and reaches the DRR s cycles later. The gap is thus 8 + s to 11 + 2s cycles, 19 for
+pair 0, and 22 when four rings of one slice wait at once, since the slice issues one read-ahead per cycle. The
+testbench measured gaps of 12 to 19 cycles for rings 0 and 8 and of 9 to 12 cycles for eight rings on eight
+slices. The timer of 32 cycles leaves a margin of 10 cycles and is longer than the 9 cycles after which the last
+charge of a ring has landed, so a deficit is never cleared while a charge is outstanding. Aligned frames need no
+read-ahead and have no gap.
+
+The release FIFO has 7 entries and the stream output register holds one more beat, 8 in all. A beat that arrives
+while the FIFO is empty and the output register is free or being emptied bypasses the FIFO. The DRR grants in a
+cycle only if TREADY is high in that cycle, or if the beats granted and not yet transferred, counting the beat in
+the grant register, plus this grant are at most 8. With TREADY held high the FIFO stays empty, and this allows a
+grant in every cycle.
+
+A slice whose ring has a read-ahead waiting pulses crd_readahead once for that read-ahead, and the slice issues
+at most one read-ahead per cycle. A pulse at the DRR input in cycle t removes the slice's rings from the
+eligibility registered at the end of t, so the grant register holds no grant for that slice in cycle t + 2. Each
+pulse gives exactly one such cycle, whether or not a ring of the slice had credit, and a ring of another slice
+can take the cycle. The empty slot reaches the slice's ``gnt_*`` port s + 3 cycles after the pulse leaves the
+slice, 7 at most, and the slice's read-address stage one cycle later.
 
 Tags and slots
 ==============
@@ -220,8 +263,8 @@ Each slice reports releasable beats in ring order, at most one crd_beat pulse pe
 credit when all of these hold:
 
 * the slot that its grant reads is written and the tag is linked into the ring's list,
-* for an unaligned frame, its read-ahead is done (which needs chunk 0 written and the previous frame's last beat
-  past the aligner, because each ring has one residual),
+* for an unaligned frame, its read-ahead is done (which needs chunk 0 written and the grant of the previous frame's
+  last beat past the slice's read-address stage, because each ring has one residual),
 * if its grant reads the last needed half of a tag, both beats of that tag have been received.
 
 The last rule makes tags finish in ring order, and it makes every read of a frame complete before the frame's last
@@ -280,49 +323,68 @@ Both reset pins are asserted asynchronously and released through synchronizers. 
 synchronous and active high.
 
 The core reset is synchronized at the west end by two flops and sent east as a synchronous reset through one
-register per spine station. Each unit leaves reset at a fixed depth after the west synchronizer releases. A
-second copy of ``core_rst_n`` is synchronized at the east end and closes the east ports as soon as the pin is
-asserted. Every port opens a fixed number of cycles after the last unit behind it has left reset.
+register per spine station. Each slice registers the reset once more at its port. A second copy of
+``core_rst_n`` is synchronized at the east end and closes the east ports as soon as the pin is asserted, as the
+west synchronizer does for the west ports. Both synchronizers are set asynchronously, so their outputs rise at
+once, and each falls after the second rising edge of ``core_clk`` at which the pin is sampled high. Every unit
+thus takes the same number of reset edges, shifted by its depth in the pipeline.
 
-.. list-table:: Core reset depth, in cycles after the west synchronizer releases
+In the table, edge 1 is the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled high. Each unit
+is reset at every edge up to the one listed and runs from the next.
+
+.. list-table:: Core reset release
    :header-rows: 1
    :widths: 15 85
 
-   * - Depth
+   * - Last reset edge
      - Units
-   * - 0
-     - ``rob_cpl_router``, ``rob_ar_arb``
-   * - k + 1
-     - spine station of pair k (k = 0 to 3), with its mid-strip or pad registers
-   * - k + 2
-     - both slices of pair k (the reset is registered at the slice port)
-   * - 5
-     - east units: ``rob_req_in``, ``rob_drr``, ``rob_rel_mux`` east part, release FIFO
+   * - 2
+     - ``rob_cpl_router``, ``rob_ar_arb``, west port counter, east reset copy (it only closes the east ports)
+   * - 3 + k
+     - spine station of pair k (k = 0 to 3), with the mid-strip register at pair 1 and the pad registers at pairs 2
+       and 3
+   * - 4 + k
+     - both slices of pair k, behind their reset port register
    * - 6
-     - every port opens: ``req_ready``, ``rel_tvalid``, ``req_credit_valid`` (and the east copy must be released),
-       ``m_axi_rready`` and ``m_axi_arvalid``
+     - east units: ``rob_req_in``, ``rob_drr``, ``rob_rel_fifo``, east port counter
+   * - 9
+     - every port opens: ``req_ready``, ``m_axi_rready``, ``rel_tvalid``, ``req_credit_valid`` and
+       ``m_axi_arvalid`` are enabled from this edge on
 
-The minimum assertion of ``core_rst_n`` is 12 ``core_clk`` cycles. A unit must stay in reset until every transfer
-that was launched toward it before its sender entered reset has been dropped, and this must hold without relying
-on the units between them. The longest case is a read request from a pair 3 slice (depth 5) to the AR arbiter
-(depth 0): 5 cycles of reset skew plus 5 register stages of transfer. Every unit therefore needs 10 cycles of
-synchronized reset. Two cycles are added because the pin is asynchronous to ``core_clk`` and is resolved independently by the
-west and east synchronizers. With ``core_rst_n`` released, ``req_ready`` and ``m_axi_rready`` rise 8 or 9 cycles
-later.
+The west port counter counts 7 edges from edge 3 and the east port counter 3 edges from edge 7, so both ends open
+at edge 9, two edges after the slices of pair 3, which are the last units behind either port. The ports
+therefore open exactly 9 core cycles after ``core_rst_n`` is deasserted. ``req_ready`` and ``m_axi_rready`` are
+1 from edge 9, and edge 10 is the first at which a transfer is accepted. If the deassertion misses the
+synchronizer's setup before an edge, the sequence starts one edge later.
 
+The minimum assertion of ``core_rst_n`` is 12 ``core_clk`` cycles. The structure needs much less. Because the
+assertion sets both synchronizers at once, each port closes in the cycle of the assertion, and a pulse too short
+to span an edge still gives every unit at least two reset edges. A transfer launched before the reset is dropped
+by the register in front of its receiver. A westbound transfer (read request, frame request) meets stations that
+entered reset before its sender. An eastbound transfer (completion, credit, grant, release) travels one station
+per edge, as the reset does, and reaches each slice port register or east unit in the edge at which that unit is
+first reset. The real condition is that every unit is in reset at one edge, so that no unit runs while another
+has not yet been reset. The slices of pair 3 are first reset 6 edges after the assertion and the west units run
+from the third edge after the pin is sampled high, so the pin must be sampled low at 4 edges, which takes 5
+cycles when the assertion is asynchronous to the clock. The minimum of 12 cycles leaves 7 cycles of margin.
 The core reset is the reset of every ``core_clk`` interface. The descriptor engine, the fabric and the frame
 builder are reset with it. Frames accepted before it and reads outstanding at it are dropped, the frame-request
 credits return to two per ring, and the registers keep their values.
 
-``reg_rst_n`` is synchronized in ``reg_clk`` at the east end and resets ``rob_regs`` only. The core keeps running,
-and from the first ``reg_clk`` edge of the reset it sees the reset values of RING_ENABLE and QUANTUM. The minimum
-assertion is 4 ``reg_clk`` rising edges (8 core cycles): two for the synchronizer and two more of synchronous
-reset, so that the slave's handshake state and the register values are cleared even when the asynchronous
-assertion falls just after an edge.
+``reg_rst_n`` is synchronized in ``reg_clk`` at the east end and resets ``rob_regs`` only. The synchronizer is
+set asynchronously, so the AXI4-Lite port closes at once, and it falls after the second ``reg_clk`` edge at which
+the pin is sampled high, so ``rob_regs`` takes at least two synchronous reset edges after any assertion. The
+port opens from that edge, and the first transfer is accepted at the third ``reg_clk`` edge after the pin is
+sampled high. The core keeps running, and from the first ``reg_clk`` edge of the reset it sees the reset values
+of RING_ENABLE and QUANTUM. The minimum assertion is 4 ``reg_clk`` rising edges (8 core cycles): two cover the
+synchronizer and two more give the register values and the slave's handshake state their reset while the pin is
+still low, even when the asynchronous assertion falls just after an edge.
 
-The phase register of ``rob_clk_div`` is held, and ``reg_clk`` stopped, only while both resets are asserted. A
-reset of one domain never stops the other domain's clock. When both are asserted, ``reg_rst_n`` must stay asserted
-for 4 ``reg_clk`` edges after ``reg_clk`` restarts, which is 8 core cycles after the release of ``core_rst_n``.
+The phase register of ``rob_clk_div`` is held, and ``reg_clk`` stopped, only while both resets are asserted, as
+seen through the east core reset copy and a ``core_clk`` synchronizer of ``reg_rst_n``. A reset of one domain
+never stops the other domain's clock. ``reg_clk`` restarts within 3 core cycles after either reset is released.
+When both are asserted, ``reg_rst_n`` must stay asserted for 4 ``reg_clk`` edges after ``reg_clk`` restarts,
+which is 8 core cycles after the release of ``core_rst_n``.
 
 While a domain is in reset, no port of that domain accepts a transfer or asserts a valid. The port values are
 listed with the ports in the interface document.

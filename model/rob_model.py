@@ -19,7 +19,7 @@ READ_BYTES = 64
 DEFAULT_QUANTUM = 0x200
 MIN_QUANTUM = 32
 GRANT_TO_MUX = 6
-RELEASE_FIFO_DEPTH = 16
+RELEASE_FIFO_DEPTH = 8
 CLOCK_GHZ = 1.125
 
 # Set ROB_MODEL_FAULT=swap_beats to store each completion in its partner's slot.
@@ -307,40 +307,58 @@ class Slice:
 class Drr:
     """Deficit round robin by bytes over the rings, one grant per cycle."""
 
+    # A ring stays in the round this many cycles after its last credit
+    BACKLOG_CYCLES = 32
+    # A ring in deficit is granted only while it owes at most this many bytes
+    DEBT_LIMIT = 1024
+
     def __init__(self):
         self.credits = [0] * RINGS
         self.deficit = [0] * RINGS
         self.quantum = [DEFAULT_QUANTUM] * RINGS
         self.in_flight = [0] * RINGS
-        self.pointer = 0
+        self.recent = [0] * RINGS
+        self.last = RINGS - 1
 
     def set_quantum(self, ring, value):
         value &= 0x1FFF
         self.quantum[ring] = max(value, MIN_QUANTUM)
 
-    def choose(self):
-        candidates = [r for r in range(RINGS) if self.credits[r] > 0]
+    def backlogged(self, ring):
+        return self.credits[ring] > 0 or self.recent[ring] > 0
+
+    def start_round(self):
+        """Forfeit the deficit of rings that left the round, and refill when no backlogged ring has deficit left."""
+        backlog = [r for r in range(RINGS) if self.backlogged(r)]
         for ring in range(RINGS):
-            if self.credits[ring] == 0 and self.in_flight[ring] == 0 and self.deficit[ring] > 0:
+            if not self.backlogged(ring) and self.deficit[ring] > 0:
                 self.deficit[ring] = 0
-        if not candidates:
-            return None
-        if all(self.deficit[r] <= 0 for r in candidates):
-            for ring in candidates:
+        if backlog and all(self.deficit[r] <= 0 for r in backlog):
+            for ring in backlog:
                 self.deficit[ring] += self.quantum[ring]
-        for step in range(RINGS):
-            ring = (self.pointer + step) % RINGS
-            if self.credits[ring] > 0 and self.deficit[ring] > 0:
-                self.pointer = ring
+
+    def choose(self):
+        ahead = [r for r in range(RINGS) if self.credits[r] > 0 and self.deficit[r] > 0]
+        behind = [r for r in range(RINGS)
+                  if self.credits[r] > 0 and -self.DEBT_LIMIT <= self.deficit[r] <= 0]
+        for group in (ahead, behind):
+            if group:
+                later = [r for r in group if r > self.last]
+                ring = later[0] if later else group[0]
+                self.last = ring
                 return ring
         return None
 
     def charge(self, ring, keep):
         self.deficit[ring] -= keep
         self.in_flight[ring] -= 1
-        if self.deficit[ring] <= 0 or self.credits[ring] == 0:
-            if self.pointer == ring:
-                self.pointer = (ring + 1) % RINGS
+
+    def tick(self):
+        for ring in range(RINGS):
+            if self.credits[ring] > 0:
+                self.recent[ring] = self.BACKLOG_CYCLES
+            elif self.recent[ring] > 0:
+                self.recent[ring] -= 1
 
 
 class Engine:
@@ -383,6 +401,7 @@ class Engine:
             self.drr.charge(beat["ring"], beat["keep"])
             self.fifo.append(beat)
 
+        self.drr.start_round()
         if self.room_for_grant():
             ring = self.drr.choose()
             if ring is not None:
@@ -416,6 +435,7 @@ class Engine:
             for local in unit.beat_credit_out:
                 self.drr.credits[ring_of(unit.index, local)] += 1
             unit.beat_credit_out.clear()
+        self.drr.tick()
 
         credit = None
         for step in range(RINGS):

@@ -24,12 +24,23 @@ module rob_drr (
 
   localparam int RINGS = 32;
 
+  // Keep a ring in the round for this many cycles after its last credit. The
+  // longest gap between two frames of a backlogged ring is 22 cycles (slice of
+  // pair 0, four unaligned frames waiting for their read-ahead slots), and
+  // every charge of the ring has landed 9 cycles after its last grant.
+  localparam int BACKLOG_CYCLES = 32;
+  localparam int BACKLOG_BITS = $clog2(BACKLOG_CYCLES + 1);
+
   logic [RINGS-1:0][7:0]  count;
   logic [RINGS-1:0][7:0]  count_next;
   logic [RINGS-1:0][13:0] deficit;
   logic [RINGS-1:0]       credit;
   logic [RINGS-1:0]       block;
   logic [RINGS-1:0]       positive;
+  logic [RINGS-1:0]       solvent;
+  logic [RINGS-1:0]       backlog;
+  logic [RINGS-1:0]       forfeit;
+  logic [RINGS-1:0][BACKLOG_BITS-1:0] recent;
   logic [RINGS-1:0]       charged;
   logic [RINGS-1:0]       refill_ring;
   logic [RINGS-1:0]       credit_one;
@@ -112,7 +123,10 @@ module rob_drr (
       credit_one[r] = count_next[r] != 8'd0;
       credit_two[r] = count_next[r][7:1] != 7'd0;
       positive[r] = !deficit[r][13] && deficit[r] != 14'd0;
-      refill_ring[r] = refill_q && count[r] != 8'd0 && !positive[r];
+      solvent[r] = !deficit[r][13] || deficit[r][12:10] == 3'b111;
+      backlog[r] = count[r] != 8'd0 || recent[r] != '0;
+      forfeit[r] = !backlog[r] && positive[r];
+      refill_ring[r] = refill_q && backlog[r] && !positive[r];
       if (refill_ring[r]) begin
         operand[r] = {1'b0, quantum[r]};
       end else if (charged[r] && deferred_hit[r]) begin
@@ -134,12 +148,31 @@ module rob_drr (
         deficit[r] <= '0;
       end else begin
         count[r] <= count_next[r];
-        deficit[r] <= deficit[r] + operand[r];
+        if (forfeit[r]) begin
+          deficit[r] <= '0;
+        end else begin
+          deficit[r] <= deficit[r] + operand[r];
+        end
       end
     end
   end
 
-  // Register eligibility for one and for two more grants, split by deficit sign
+  // Count down the cycles since each ring last held a credit
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RINGS; r++) begin
+      if (rst) begin
+        recent[r] <= '0;
+      end else if (count[r] != 8'd0) begin
+        recent[r] <= BACKLOG_BITS'(BACKLOG_CYCLES);
+      end else if (recent[r] != '0) begin
+        recent[r] <= recent[r] - 1'b1;
+      end
+    end
+  end
+
+  // Register eligibility for one and for two more grants, split by deficit sign.
+  // A ring in deficit takes a grant only while it owes at most 1024 bytes, so
+  // that filling the frame gaps of other rings cannot outrun its quantum.
   always_ff @(posedge clk) begin
     if (rst) begin
       ahead_one_q <= '0;
@@ -149,8 +182,8 @@ module rob_drr (
     end else begin
       ahead_one_q <= credit_one & positive & ~block;
       ahead_two_q <= credit_two & positive & ~block;
-      behind_one_q <= credit_one & ~positive & ~block;
-      behind_two_q <= credit_two & ~positive & ~block;
+      behind_one_q <= credit_one & ~positive & solvent & ~block;
+      behind_two_q <= credit_two & ~positive & solvent & ~block;
     end
   end
 
@@ -204,13 +237,13 @@ module rob_drr (
     end
   end
 
-  // Start a round when only rings in deficit hold beats; hold off until it shows
+  // Start a round once no backlogged ring has deficit left; hold off until it shows
   always_ff @(posedge clk) begin
     if (rst) begin
       refill_q <= 1'b0;
       refill_hold_q <= 1'b0;
     end else begin
-      refill_q <= !found[1] && found[3] && !refill_q && !refill_hold_q;
+      refill_q <= backlog != '0 && (backlog & positive) == '0 && !refill_q && !refill_hold_q;
       refill_hold_q <= refill_q;
     end
   end
