@@ -70,7 +70,8 @@
   "spec": "doc/spec.rst",
   "model": "model/rob_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "rob_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,51 @@
+# Slice partition settings
+
+DESIGN := rob_slice
+DESIGN_JSON := designs/rob_slice.json
+EARLY_INPUT := 3_3_placed.odb
+FLOW_SDC := flow/sdc/rob_slice.flow.sdc
+
+# Synthesis
+VT_LIST := LVT RVT SLVT
+MACROS := fakeregfile_128x64
+CLOCK_PERIOD_PS := 888.9
+KEEP_MODULES := rob_frame_queue rob_splitter rob_tag_pool rob_slot_table rob_release_ptr rob_aligner
+BLACKBOXES :=
+
+# Floorplan
+CORE_UTILIZATION := 53
+ASPECT_RATIO := 3.0
+CORE_MARGIN := 1.08
+MACRO_HALO := 2.0
+SRAM_COLUMN := 18.0
+
+# Pins, all on the spine-facing south edge and so on the vertical layers.
+# Completions arrive from the AXI4 read master at the west end and read
+# requests leave for it, and frame requests feed the same splitter. Grants,
+# release credits and release beats face the DRR and the stream output at the
+# east end. Clock, reset and test pins sit at the middle of the edge.
+PIN_HORIZONTAL_LAYERS := M4
+PIN_VERTICAL_LAYERS := M3 M5
+PIN_CLOCK := clk
+PIN_CLOCK_LAYER := M5
+PIN_WEST := cpl_* rdq_* frq_*
+PIN_MIDDLE := rst test_mode scan_* ring_enable
+PIN_EAST := gnt_* crd_* rls_*
+
+# Routing, with M1 left to cell pins and rails, and taps
+SIGNAL_LAYERS := M2-M6
+CLOCK_LAYERS := M4-M6
+TAP_DISTANCE := 25
+
+# Scan
+SCAN_ENABLE := scan_en
+
+# Power grid
+SUPPLY_PIN_LAYER := M6
+STRAP_M5_PITCH := 5.4
+STRAP_M6_PITCH := 5.4
+
+# Placement; routability-driven placement adds about two minutes
+PLACE_DENSITY := 0.62
+PLACE_ROUTABILITY := 0
+SETUP_MARGIN_PS := 0

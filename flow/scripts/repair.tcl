@@ -1,0 +1,24 @@
+# Repair before the clock tree
+source flow/scripts/load.tcl
+read_stage 3_1_global
+estimate_parasitics -placement
+
+# Give every switching port its own buffer
+buffer_ports -inputs -outputs
+progress "ports buffered"
+
+# Split the tie cells so that each drives one pin nearby
+repair_tie_fanout -separation 0.5 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]
+repair_tie_fanout -separation 0.5 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_HIGH) 1]
+
+# Repair slew, capacitance and fanout, then setup, with both corners loaded
+repair_design
+progress "design repaired"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+progress "setup repaired"
+
+connect_supplies
+estimate_parasitics -placement
+report_slack 3_2_repair
+write_stage 3_2_repair
