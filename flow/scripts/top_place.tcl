@@ -1,0 +1,94 @@
+# Top global placement
+source flow/scripts/load.tcl
+read_stage 2_4_clock_trunk
+set block [ord::get_db_block]
+
+# Place the short-edge pins next to their cells, keeping each on its edge
+proc place_top_pins {} {
+  set west {}
+  set east {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {$name eq $::env(PIN_CLOCK)} continue
+    set base [regsub {\[\d+\]$} $name {}]
+    set side ""
+    foreach edge {west east} {
+      foreach pattern $::env(TOP_PIN_[string toupper $edge]) {
+        if {[string match $pattern $base]} {
+          set side $edge
+        }
+      }
+    }
+    if {$side eq ""} {
+      utl::error FLW 140 "port $name belongs to no edge"
+    }
+    lappend $side $name
+  }
+  set_io_pin_constraint -pin_names $west -region left:*
+  set_io_pin_constraint -pin_names $east -region right:*
+  place_pins -hor_layers $::env(TOP_PIN_LAYERS) -ver_layers M7 -exclude top:* -exclude bottom:* \
+    -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}
+
+# Keep the clock pin where the floorplan put it
+foreach bpin [[$block findBTerm $::env(PIN_CLOCK)] getBPins] {
+  $bpin setPlacementStatus FIRM
+}
+
+# Lift the fences for global placement and restore them for legalization.
+# With the slices fixed, the placer counts every fixed cell of the die
+# against each fence, finds it overfull and diverges (GPL-0304).
+set fences {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  foreach group [$region getGroups] {
+    lappend fences [list [$region getName] [$group getName] [$region getRegionType] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$group getInsts]]
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+progress "[llength $fences] fences lifted"
+
+# Spread the cells without timing, then place the pins next to their cells
+global_placement -skip_io -density $::env(TOP_PLACE_DENSITY)
+place_top_pins
+progress "pins placed"
+
+# Place with timing at the slow corner, since the clock is still ideal there
+global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+progress "cells placed"
+
+# Report setup and hold of the top's own paths. The slices have no timing
+# view yet, so paths into and out of them end and start at no timed pin.
+estimate_parasitics -placement
+report_slack 3_1_global
+set unconstrained [check_setup -verbose]
+puts "flow: check_setup [expr {$unconstrained ? {clean} : {found unconstrained or unclocked paths}}]"
+
+# Restore the fences and legalize the cells into them
+foreach fence $fences {
+  lassign $fence region_name group_name type box members
+  set region [odb::dbRegion_create $block $region_name]
+  $region setRegionType $type
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $group_name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+detailed_placement
+check_placement -verbose
+progress "cells legalized"
+estimate_parasitics -placement
+report_slack 3_1_global_legal
+
+# Check the grid now that every cell is joined
+connect_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $out/3_1_global.$net.rpt
+}
+
+write_stage 3_1_global
+write_def $out/3_1_global.def
