@@ -17,11 +17,11 @@ module rob_tb;
   localparam int REG_RESET_CYCLES = 8;
   localparam int REG_AFTER_CORE = 8;
   localparam int CLOSE_EDGES = 1;
-  localparam int OPEN_MIN = 8;
-  localparam int OPEN_MAX = 9;
-  localparam int REG_OPEN_MIN = 2;
-  localparam int REG_OPEN_MAX = 3;
+  localparam int OPEN_CYCLES = 9;
+  localparam int REG_OPEN_EDGES = 2;
   localparam int MAX_LATENCY = 4000;
+  localparam int QUANTUM_SHORT_A = 64;
+  localparam int QUANTUM_SHORT_B = 96;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -143,6 +143,7 @@ module rob_tb;
   // Random numbers, data and reporting
 
   logic [63:0] prng_state;
+  logic [63:0] noise_state;
   logic [63:0] data_seed;
   longint cycle;
   int error_count;
@@ -153,6 +154,14 @@ module rob_tb;
     prng_state = prng_state ^ (prng_state >> 7);
     prng_state = prng_state ^ (prng_state << 17);
     return prng_state[47:16];
+  endfunction
+
+  // Idle payload values come from their own stream, so that they leave the traffic unchanged
+  function automatic logic [31:0] noise32();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 7);
+    noise_state = noise_state ^ (noise_state << 17);
+    return noise_state[47:16];
   endfunction
 
   function automatic int rand_range(int low, int high);
@@ -210,6 +219,8 @@ module rob_tb;
     logic [1:0] err_beats;
     int delay_read;
     int delay_cycles;
+    int late_read;
+    int late_cycles;
     logic err;
     int beats_back;
     logic [131:0] failed;
@@ -390,6 +401,7 @@ module rob_tb;
     f.len = len;
     f.err_read = -1;
     f.delay_read = -1;
+    f.late_read = -1;
     return f;
   endfunction
 
@@ -485,9 +497,9 @@ module rob_tb;
           req_open = 1'b1;
           req_open_delay = int'(cycle - core_release_cycle);
           if (req_open_first < 0) req_open_first = req_open_delay;
-          if (req_open_delay < OPEN_MIN || req_open_delay > OPEN_MAX)
+          if (req_open_delay != OPEN_CYCLES)
             fail($sformatf("req_ready opened %0d cycles after the core reset ended", req_open_delay));
-        end else if (cycle - core_release_cycle > OPEN_MAX) begin
+        end else if (cycle - core_release_cycle > OPEN_CYCLES) begin
           fail("req_ready did not open after core reset");
           req_open = 1'b1;
         end
@@ -499,9 +511,9 @@ module rob_tb;
           rready_open = 1'b1;
           rready_open_delay = int'(cycle - core_release_cycle);
           if (rready_open_first < 0) rready_open_first = rready_open_delay;
-          if (rready_open_delay < OPEN_MIN || rready_open_delay > OPEN_MAX)
+          if (rready_open_delay != OPEN_CYCLES)
             fail($sformatf("m_axi_rready opened %0d cycles after the core reset ended", rready_open_delay));
-        end else if (cycle - core_release_cycle > OPEN_MAX) begin
+        end else if (cycle - core_release_cycle > OPEN_CYCLES) begin
           fail("m_axi_rready did not open after core reset");
           rready_open = 1'b1;
         end
@@ -555,9 +567,9 @@ module rob_tb;
         reg_open = 1'b1;
         reg_open_delay = int'(reg_points - reg_release_point);
         if (reg_open_first < 0) reg_open_first = reg_open_delay;
-        if (reg_open_delay < REG_OPEN_MIN || reg_open_delay > REG_OPEN_MAX)
+        if (reg_open_delay != REG_OPEN_EDGES)
           fail($sformatf("AXI4-Lite port opened %0d register cycles after its reset ended", reg_open_delay));
-      end else if (reg_points - reg_release_point > REG_OPEN_MAX) begin
+      end else if (reg_points - reg_release_point > REG_OPEN_EDGES) begin
         fail("AXI4-Lite port did not open after register reset");
         reg_open = 1'b1;
       end
@@ -660,29 +672,33 @@ module rob_tb;
     logic [47:0] first;
     logic [47:0] last;
     logic [47:0] block_addr;
+    int late;
 
     id = int'(m_axi_arid);
-    ring = int'(m_axi_araddr[44:40]);
+    late = 0;
     if (m_axi_arlen !== 8'd1) fail($sformatf("ARLEN %0d", m_axi_arlen));
     if (m_axi_arsize !== 3'd5) fail($sformatf("ARSIZE %0d", m_axi_arsize));
     if (m_axi_arburst !== 2'd1) fail($sformatf("ARBURST %0d", m_axi_arburst));
     if (m_axi_araddr[5:0] !== 6'd0) fail($sformatf("ARADDR %h not 64-byte aligned", m_axi_araddr));
-    if (m_axi_araddr[47:45] !== 3'd0) fail($sformatf("ARADDR %h outside every ring's region", m_axi_araddr));
-    if (m_axi_arid[8:6] !== 3'(ring)) fail($sformatf("ARID %h from the wrong slice for ring %0d", m_axi_arid, ring));
     if (rd_busy[id]) begin
       fail($sformatf("ARID %h reused while outstanding", m_axi_arid));
       return;
     end
 
+    // Find the ring of the ARID's slice whose frame needs the block
     found = -1;
-    for (int i = 0; i < need_q[ring].size(); i++) begin
-      if (need_q[ring][i].block == m_axi_araddr[47:6]) begin
-        found = i;
-        break;
+    ring = 0;
+    for (int local_ring = 0; local_ring < 4 && found < 0; local_ring++) begin
+      ring = int'(m_axi_arid[8:6]) + 8 * local_ring;
+      for (int i = 0; i < need_q[ring].size(); i++) begin
+        if (need_q[ring][i].block == m_axi_araddr[47:6]) begin
+          found = i;
+          break;
+        end
       end
     end
     if (found < 0) begin
-      fail($sformatf("read of %h that no accepted frame of ring %0d needs", m_axi_araddr, ring));
+      fail($sformatf("read of %h that no accepted frame of slice %0d needs", m_axi_araddr, m_axi_arid[8:6]));
       return;
     end
     n = need_q[ring][found];
@@ -713,6 +729,7 @@ module rob_tb;
       if (f.err_read == n.index || (f.err_read == -2 && n.index == n.reads - 1)) rd_errmask[id] = f.err_beats;
       if (f.delay_read == n.index || f.delay_read == -2 || (f.delay_read == -3 && n.index == n.reads - 1))
         rd_delay1[id] = f.delay_cycles;
+      late = (f.late_read == n.index) ? f.late_cycles : 0;
     end
     if (random_err_pct > 0 && chance(random_err_pct)) begin
       rd_errmask[id] = rd_needed[id] & 2'(rand_range(1, 3));
@@ -720,7 +737,7 @@ module rob_tb;
 
     if (hold_ring[ring]) held_q[ring].push_back(id);
     else begin
-      delay = read_latency();
+      delay = (late > 0) ? late : read_latency();
       schedule_read(id, delay);
     end
   endtask
@@ -824,7 +841,7 @@ module rob_tb;
     m_axi_rdata = '0;
     if (r_cur_valid) begin
       if (rd_errmask[id][beat]) begin
-        m_axi_rresp = rd_index[id][0] ? 2'b11 : 2'b10;
+        m_axi_rresp = 2'(1 + (rd_index[id] + beat + id) % 3);
         m_axi_rdata = {8{rand32()}};
       end else begin
         m_axi_rdata = mem_beat(address);
@@ -995,6 +1012,14 @@ module rob_tb;
   // ---------------------------------------------------------------------
   // AXI4-Lite master, stepped just after each register clock edge
 
+  // Drive random payloads while their valid is low
+  task automatic drive_axil_payload();
+    s_axil_awaddr = s_axil_awvalid ? axil_cur.addr : 12'(noise32());
+    s_axil_araddr = s_axil_arvalid ? axil_cur.addr : 12'(noise32());
+    s_axil_wdata = s_axil_wvalid ? axil_cur.data : noise32();
+    s_axil_wstrb = s_axil_wvalid ? axil_cur.strb : 4'(noise32());
+  endtask
+
   task automatic axil_model();
     logic [31:0] expected;
     if (!reg_rst_n) begin
@@ -1014,6 +1039,7 @@ module rob_tb;
       s_axil_bready = 1'b0;
       s_axil_arvalid = 1'b0;
       s_axil_rready = 1'b0;
+      drive_axil_payload();
       return;
     end
 
@@ -1039,10 +1065,7 @@ module rob_tb;
     s_axil_bready = axil_busy && axil_cur.write && axil_aw_done && axil_w_done && axil_resp_count == 0;
     s_axil_arvalid = axil_busy && !axil_cur.write && !axil_aw_done && axil_aw_count == 0;
     s_axil_rready = axil_busy && !axil_cur.write && axil_aw_done && axil_resp_count == 0;
-    s_axil_awaddr = axil_cur.addr;
-    s_axil_araddr = axil_cur.addr;
-    s_axil_wdata = axil_cur.data;
-    s_axil_wstrb = axil_cur.strb;
+    drive_axil_payload();
 
     // Complete a response
     if (axil_busy && axil_cur.write && s_axil_bvalid === 1'b1 && s_axil_bready) begin
@@ -1134,7 +1157,8 @@ module rob_tb;
                      r, expect_q[r].size(), expect_q[r][0].addr, expect_q[r][0].len, expect_q[r][0].done,
                      need_q[r].size());
         end
-        return;
+        // Stop here, since every later step would wait for the same traffic
+        finish_run();
       end
       if ((cycle - start) % 5000 == 0) progress("draining");
     end
@@ -1219,7 +1243,8 @@ module rob_tb;
   endtask
 
   function automatic int axil_post(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
-                                   logic [1:0] exp_resp, bit check_data, logic [31:0] exp_data);
+                                   logic [1:0] exp_resp, bit check_data, logic [31:0] exp_data,
+                                   int aw_delay = -1, int w_delay = -1);
     axil_op_t op;
     op.write = write;
     op.addr = addr;
@@ -1231,6 +1256,8 @@ module rob_tb;
     op.aw_delay = axil_random_timing ? rand_range(0, 3) : 0;
     op.w_delay = axil_random_timing ? rand_range(0, 3) : 0;
     op.resp_delay = axil_random_timing ? rand_range(0, 2) : 0;
+    if (aw_delay >= 0) op.aw_delay = aw_delay;
+    if (w_delay >= 0) op.w_delay = w_delay;
     op.id = axil_next_id;
     axil_next_id++;
     axil_done[op.id] = 1'b0;
@@ -1283,9 +1310,10 @@ module rob_tb;
     end
   endfunction
 
-  task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, int aw_delay = -1,
+                          int w_delay = -1);
     int id;
-    id = axil_post(1'b1, addr, data, strb, reg_mapped(addr) ? 2'b00 : 2'b10, 1'b0, 32'h0);
+    id = axil_post(1'b1, addr, data, strb, reg_mapped(addr) ? 2'b00 : 2'b10, 1'b0, 32'h0, aw_delay, w_delay);
     axil_wait(id);
     if (!axil_aborted[id] && reg_mapped(addr)) model_write(addr, data, strb);
   endtask
@@ -1309,6 +1337,35 @@ module rob_tb;
 
   // ---------------------------------------------------------------------
   // Runs
+
+  // Frames across every power-of-two address boundary, one local ring of each slice at a time
+  task automatic crossing_phase();
+    frame_t f;
+    lat_min = 2;
+    lat_max = 20;
+    lat_long_pct = 0;
+    for (int local_ring = 0; local_ring < 4; local_ring++) begin
+      progress($sformatf("random: local ring %0d across address boundaries", local_ring));
+      for (int s = 0; s < 8; s++) begin
+        for (int k = 7; k < 48; k++) begin
+          f = make_frame(s + 8 * local_ring, 48'h0, 2 + 31 * (k % 4));
+          // Add the ring region only below bit 40, since higher boundaries carry into its field
+          f.addr = (48'd1 << k) - 48'd1 - 48'(16 * (k % 2));
+          if (k < 40) f.addr = f.addr + ring_base(s + 8 * local_ring);
+          send_q[s + 8 * local_ring].push_back(f);
+
+          // Repeat with random bits above the boundary, so that the carry meets both values of every bit
+          if (k < 47) begin
+            f = make_frame(s + 8 * local_ring, 48'h0, 2 + 31 * ((k + 1) % 4));
+            f.addr = {1'b0, 15'(rand32()), rand32()};
+            f.addr = (f.addr | ((48'd1 << k) - 48'd1)) - 48'(16 * ((k + 1) % 2));
+            send_q[s + 8 * local_ring].push_back(f);
+          end
+        end
+      end
+      drain(8000);
+    end
+  endtask
 
   task automatic run_random();
     int end_cycle;
@@ -1343,6 +1400,7 @@ module rob_tb;
     end
     stop_generation();
     drain(30000);
+    crossing_phase();
     reg_read(ADDR_ERRORS);
     for (int r = 0; r < 32; r += 3) reg_read(ADDR_QUANTUM + 12'(4 * r));
   endtask
@@ -1471,6 +1529,28 @@ module rob_tb;
         end
       end
     end
+    // Failed beats that return after the rest of their frame
+    for (int i = 0; i < 3; i++) begin
+      f = make_frame(20, 48'h40_0000 + 48'h1000 * 48'(i), 32);
+      f.err_read = 0;
+      f.err_beats = 2'b10;
+      f.delay_read = 0;
+      f.delay_cycles = 50 + 40 * i;
+      send_q[20].push_back(f);
+      f = make_frame(21, 48'h40_0000 + 48'h1000 * 48'(i), 96);
+      f.err_read = -2;
+      f.err_beats = 2'b10;
+      f.delay_read = -3;
+      f.delay_cycles = 50 + 40 * i;
+      send_q[21].push_back(f);
+      f = make_frame(22, 48'h40_0030 + 48'h1000 * 48'(i), 96);
+      f.err_read = 1;
+      f.err_beats = 2'b01;
+      f.late_read = 1;
+      f.late_cycles = 150 + 40 * i;
+      send_q[22].push_back(f);
+      cases += 3;
+    end
     $display("[%0d] errors: %0d frames with failed reads queued", cycle, cases);
     drain(60000);
     progress("errors");
@@ -1546,6 +1626,18 @@ module rob_tb;
       reg_read(ADDR_QUANTUM + 12'(4 * (i % 32)));
     end
     axil_random_timing = 1'b0;
+
+    // Hold the address or the data back by a few edges, with random payloads on the idle channel
+    progress("registers: address and data apart");
+    for (int i = 0; i < 8; i++) begin
+      reg_write(ADDR_QUANTUM + 12'(4 * (3 * i + 1)), 32'(100 + 37 * i), 4'hF, (i % 2 == 1) ? 1 + i % 3 : 0,
+                (i % 2 == 0) ? 1 + i % 3 : 0);
+      reg_read(ADDR_QUANTUM + 12'(4 * (3 * i + 1)));
+    end
+    reg_write(ADDR_ENABLE, 32'hFFFF_FF0F, 4'hF, 0, 3);
+    reg_read(ADDR_ENABLE);
+    reg_write(ADDR_ENABLE, 32'hFFFF_FFFF, 4'hF, 3, 0);
+    reg_read(ADDR_ENABLE);
 
     progress("registers: error count");
     for (int i = 0; i < 3; i++) begin
@@ -1756,20 +1848,31 @@ module rob_tb;
     lat_min = 1;
     lat_max = 12;
     for (int i = 0; i < 4; i++) begin
-      for (int shape = 0; shape < 6; shape++) begin
+      for (int shape = 0; shape < 7; shape++) begin
         case (shape)
           0: f = make_frame(0, 48'h10_0000 + 48'h1000 * 48'(i), 64);
           1: f = make_frame(0, 48'h20_0000 + 48'h1000 * 48'(i), 128);
           2: f = make_frame(0, 48'h30_0000 + 48'h1000 * 48'(i), 96);
           3: f = make_frame(0, 48'h40_0020 + 48'h1000 * 48'(i), 96);
           4: f = make_frame(0, 48'h50_0010 + 48'h1000 * 48'(i), 64);
-          default: f = make_frame(0, 48'h60_0000 + 48'h1000 * 48'(i), 640);
+          5: f = make_frame(0, 48'h60_0000 + 48'h1000 * 48'(i), 640);
+          // Read-ahead whose first beat comes back late
+          default: f = make_frame(0, 48'h68_0010 + 48'h1000 * 48'(i), 40);
         endcase
-        f.delay_read = (shape == 1) ? -3 : ((shape == 5) ? -2 : 0);
+        f.delay_read = (shape == 1) ? -3 : ((shape == 5) ? -2 : ((shape == 6) ? -1 : 0));
         f.delay_cycles = delays[i];
+        if (shape == 6) begin
+          f.late_read = 0;
+          f.late_cycles = delays[i];
+        end
         send_q[0].push_back(f);
         send_q[0].push_back(make_frame(0, 48'h70_0000 + 48'h1000 * 48'(i * 8 + shape), 64));
       end
+
+      // Frame boundary with a read-ahead on each side, ring 8 of the same slice in between
+      send_q[0].push_back(make_frame(0, 48'h78_0030 + 48'h1000 * 48'(i), 96));
+      send_q[0].push_back(make_frame(0, 48'h79_0030 + 48'h1000 * 48'(i), 32));
+      send_q[8].push_back(make_frame(8, 48'h78_0020 + 48'h1000 * 48'(i), 32));
       wait_cycles(800);
       progress("aligned_late_beat");
     end
@@ -1777,40 +1880,42 @@ module rob_tb;
     drain(20000);
   endtask
 
-  // Measure one regime of two rings on slice 0 and judge the DRR byte share
-  task automatic boundary_phase(string what, int min_len, int max_len, int align, int cap0, int cap8);
-    int quantum[2];
+  // Measure one regime of two rings and judge the DRR byte share
+  task automatic boundary_phase(string what, int ring_a, int ring_b, int quantum_a, int quantum_b, int min_len,
+                                int max_len, int align, int cap_a, int cap_b);
     longint total;
     longint window;
-    int done0;
-    int done8;
+    int done_a;
+    int done_b;
     real share;
     real expected;
     real tolerance;
-    quantum = '{512, 1024};
-    set_generation(0, -1, min_len, max_len, align);
-    set_generation(8, -1, min_len, max_len, align);
-    cap_bytes[0] = cap0;
-    cap_bytes[8] = cap8;
+    set_quantum(ring_a, quantum_a);
+    set_quantum(ring_b, quantum_b);
+    set_generation(ring_a, -1, min_len, max_len, align);
+    set_generation(ring_b, -1, min_len, max_len, align);
+    cap_bytes[ring_a] = cap_a;
+    cap_bytes[ring_b] = cap_b;
     lat_min = 4;
     lat_max = 12;
     // Throttle the stream below the R channel so that data piles up and the DRR sets the order
     tready_pct = 50;
     track_backlog = 1'b1;
     backlog_delay = 40;
-    backlog_rings = '{0, 8};
-    progress($sformatf("frame_boundary: %s, rings 0 and 8, quanta %0d and %0d", what, quantum[0], quantum[1]));
+    backlog_rings = '{ring_a, ring_b};
+    progress($sformatf("frame_boundary: %s, rings %0d and %0d, quanta %0d and %0d", what, ring_a, ring_b, quantum_a,
+                       quantum_b));
     wait_cycles(2000);
-    done0 = frames_done[0];
-    done8 = frames_done[8];
+    done_a = frames_done[ring_a];
+    done_b = frames_done[ring_b];
     measure_beats = 0;
     contended_cycles = 0;
     contended_periods = 0;
     contended_prev = 1'b0;
-    contended_bytes[0] = 0;
-    contended_bytes[8] = 0;
-    measure_ring_bytes[0] = 0;
-    measure_ring_bytes[8] = 0;
+    contended_bytes[ring_a] = 0;
+    contended_bytes[ring_b] = 0;
+    measure_ring_bytes[ring_a] = 0;
+    measure_ring_bytes[ring_b] = 0;
     measure_on = 1'b1;
     for (int i = 0; i < 4; i++) begin
       wait_cycles(2000);
@@ -1818,23 +1923,26 @@ module rob_tb;
     end
     measure_on = 1'b0;
     stop_generation();
-    total = contended_bytes[0] + contended_bytes[8];
+    total = contended_bytes[ring_a] + contended_bytes[ring_b];
     window = measure_last - measure_first + 1;
-    $display("frame_boundary %s: ring 0 %0d frames, ring 8 %0d frames, %0d and %0d bytes in %0d cycles", what,
-             frames_done[0] - done0, frames_done[8] - done8, measure_ring_bytes[0], measure_ring_bytes[8], window);
+    $display("frame_boundary %s: ring %0d %0d frames, ring %0d %0d frames, %0d and %0d bytes in %0d cycles", what,
+             ring_a, frames_done[ring_a] - done_a, ring_b, frames_done[ring_b] - done_b, measure_ring_bytes[ring_a],
+             measure_ring_bytes[ring_b], window);
     $display("frame_boundary %s: both rings backlogged in %0d cycles, %0d periods", what, contended_cycles,
              contended_periods);
-    if (frames_done[0] - done0 < 20 || frames_done[8] - done8 < 20) fail($sformatf("%s: a ring of slice 0 did not progress", what));
+    if (frames_done[ring_a] - done_a < 20 || frames_done[ring_b] - done_b < 20)
+      fail($sformatf("%s: ring %0d or %0d did not progress", what, ring_a, ring_b));
     if (contended_cycles * 2 < window)
       fail($sformatf("%s: both rings backlogged in less than half of the window, so the share cannot be judged", what));
     if (total > 0) begin
-      share = real'(contended_bytes[0]) / real'(total);
-      expected = real'(quantum[0]) / real'(quantum[0] + quantum[1]);
+      share = real'(contended_bytes[ring_a]) / real'(total);
+      expected = real'(quantum_a) / real'(quantum_a + quantum_b);
       // Each backlogged period can end anywhere inside a round: one larger quantum plus 8 beats in flight
-      tolerance = real'(contended_periods + 1) * real'(quantum[1] + 8 * 32) / real'(total);
+      tolerance = real'(contended_periods + 1) * real'((quantum_a > quantum_b ? quantum_a : quantum_b) + 8 * 32) /
+                  real'(total);
       if (tolerance < 0.01) tolerance = 0.01;
-      $display("frame_boundary %s: ring 0 share %0.4f of backlogged bytes, quantum share %0.4f, tolerance %0.4f", what,
-               share, expected, tolerance);
+      $display("frame_boundary %s: ring %0d share %0.4f of backlogged bytes, quantum share %0.4f, tolerance %0.4f",
+               what, ring_a, share, expected, tolerance);
       if (share < expected - tolerance || share > expected + tolerance)
         fail($sformatf("%s: DRR byte share %0.4f outside %0.4f +- %0.4f", what, share, expected, tolerance));
     end else begin
@@ -1842,16 +1950,18 @@ module rob_tb;
     end
     tready_pct = 100;
     drain(20000);
+    cap_bytes[ring_a] = 0;
+    cap_bytes[ring_b] = 0;
     track_backlog = 1'b0;
     ret_time.delete();
   endtask
 
   task automatic run_frame_boundary();
-    set_quantum(0, 512);
-    set_quantum(8, 1024);
     // Keep the two rings inside the tag pool, so that the DRR and not the tag allocation sets the share
-    boundary_phase("aligned frames", 256, 512, 1, 1200, 2400);
-    boundary_phase("unaligned frames", 65, 400, 0, 1600, 2400);
+    boundary_phase("aligned frames", 0, 8, 512, 1024, 256, 512, 1, 1200, 2400);
+    boundary_phase("unaligned frames", 0, 8, 512, 1024, 65, 400, 0, 1600, 2400);
+    // Short rounds on two slices, so that many charges meet a quantum addition, with rings that differ in bit 2
+    boundary_phase("short rounds", 19, 23, QUANTUM_SHORT_A, QUANTUM_SHORT_B, 256, 512, 1, 0, 0);
   endtask
 
   task automatic run_disabled_ring();
@@ -1891,11 +2001,120 @@ module rob_tb;
     drain(20000);
   endtask
 
+  // One ring on each slice, local ring rotated by shift, so that no other link moves the slot table
+  task automatic lone_ring_phase(int shift);
+    int ring[8];
+    logic [47:0] base;
+    base = 48'h20_0000 + 48'h10_0000 * 48'(shift);
+    for (int s = 0; s < 8; s++) ring[s] = s + 8 * ((s + shift) % 4);
+    lat_min = 30;
+    lat_max = 40;
+
+    // Link a one-read frame behind a four-read frame before the release reaches its last tag
+    progress($sformatf("tag_reuse: lone rings, shift %0d, second frame linked early", shift));
+    for (int s = 0; s < 8; s++) begin
+      send_q[ring[s]].push_back(make_frame(ring[s], base, 256));
+      send_q[ring[s]].push_back(make_frame(ring[s], base + 48'h1000, 32));
+    end
+    drain(3000);
+
+    // End a frame on its residual beat with no frame behind it, then send one more
+    progress($sformatf("tag_reuse: lone rings, shift %0d, residual beat with nothing linked", shift));
+    for (int s = 0; s < 8; s++) send_q[ring[s]].push_back(make_frame(ring[s], base + 48'h2000, 384));
+    drain(3000);
+    for (int s = 0; s < 8; s++) send_q[ring[s]].push_back(make_frame(ring[s], base + 48'h3010, 144));
+    drain(3000);
+    for (int s = 0; s < 8; s++) send_q[ring[s]].push_back(make_frame(ring[s], base + 48'h4000, 64));
+    drain(3000);
+  endtask
+
+  // Give local ring high tags 32 and up, while tags 0 to 31 of a slice-mate have beat 0 written
+  task automatic high_tag_phase(int high);
+    frame_t f;
+    longint start;
+    int low;
+    logic [47:0] base;
+    low = (high + 1) % 4;
+    base = 48'h60_0000 + 48'h10_0000 * 48'(high);
+    progress($sformatf("tag_reuse: local ring %0d on tags 32 and up", high));
+    lat_min = 4;
+    lat_max = 20;
+    for (int s = 0; s < 8; s++) begin
+      f = make_frame(s + 8 * low, base, 2048);
+      f.delay_read = -2;
+      f.delay_cycles = 500;
+      send_q[s + 8 * low].push_back(f);
+    end
+    start = cycle;
+    while (cycle - start < 2000) begin
+      int left;
+      left = 0;
+      for (int s = 0; s < 8; s++) left += need_q[s + 8 * low].size() + send_q[s + 8 * low].size();
+      if (left == 0) break;
+      @(tick);
+    end
+    for (int s = 0; s < 8; s++) begin
+      hold_ring[s + 8 * high] = 1'b1;
+      send_q[s + 8 * high].push_back(make_frame(s + 8 * high, base + 48'h8000, 1024));
+    end
+    wait_cycles(250);
+    for (int s = 0; s < 8; s++) begin
+      if (held_q[s + 8 * high].size() != 16)
+        fail($sformatf("ring %0d issued %0d of its 16 reads", s + 8 * high, held_q[s + 8 * high].size()));
+      hold_ring[s + 8 * high] = 1'b0;
+      release_held(s + 8 * high);
+    end
+    drain(3000);
+  endtask
+
+  // End a two-read frame on tag 8j + s of slice s, with a one-read frame linked behind it early
+  task automatic last_tag_phase(int round);
+    longint start;
+    int low;
+    int high;
+    int tag;
+    int left;
+    logic [47:0] base;
+    low = (round + 1) % 4;
+    high = round % 4;
+    base = 48'hA0_0000 + 48'h1_0000 * 48'(round);
+    progress($sformatf("tag_reuse: frames ending on tags %0d to %0d", 8 * round, 8 * round + 7));
+    lat_min = 30;
+    lat_max = 40;
+    // Hold the lower tags with a slice-mate's reads
+    for (int s = 0; s < 8; s++) begin
+      tag = 8 * round + s;
+      if (tag >= 2) begin
+        hold_ring[s + 8 * low] = 1'b1;
+        send_q[s + 8 * low].push_back(make_frame(s + 8 * low, base, 64 * (tag - 1)));
+      end
+    end
+    start = cycle;
+    do begin
+      @(tick);
+      left = 0;
+      for (int s = 0; s < 8; s++) left += need_q[s + 8 * low].size() + send_q[s + 8 * low].size();
+    end while (left > 0 && cycle - start < 2000);
+    for (int s = 0; s < 8; s++) begin
+      send_q[s + 8 * high].push_back(make_frame(s + 8 * high, base + 48'h8000, 128));
+      send_q[s + 8 * high].push_back(make_frame(s + 8 * high, base + 48'h9000, 32));
+    end
+    wait_cycles(200);
+    for (int s = 0; s < 8; s++) begin
+      hold_ring[s + 8 * low] = 1'b0;
+      release_held(s + 8 * low);
+    end
+    drain(3000);
+  endtask
+
   task automatic run_tag_reuse();
     frame_t f;
     int delays[3];
     int start_done;
     longint held_start;
+    for (int shift = 0; shift < 4; shift++) lone_ring_phase(shift);
+    for (int round = 0; round < 8; round++) last_tag_phase(round);
+    for (int high = 0; high < 4; high++) high_tag_phase(high);
     delays = '{300, 700, 1500};
     for (int i = 0; i < 3; i++) begin
       start_done = frames_done[0];
@@ -1906,6 +2125,8 @@ module rob_tb;
       f.delay_read = 0;
       f.delay_cycles = delays[i];
       send_q[0].push_back(f);
+      // Take every other tag of the slice while the first waits for its unneeded beat
+      send_q[8].push_back(make_frame(8, 48'h50_0000 + 48'h1_0000 * 48'(i), 4096));
       // Load the slice while the tag waits for its unneeded beat
       set_generation(0, 150, 1, 256, 3);
       set_generation(8, 150, 1, 256, 3);
@@ -1938,6 +2159,7 @@ module rob_tb;
     high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
     low_ns = period_ns - high_ns;
     prng_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    noise_state = 64'h6A09_E667_F3BC_C908 ^ 64'(seed);
     data_seed = 64'hD1B5_4A32_D192_ED03 ^ 64'(seed);
     watchdog_cycles = 80000;
     if (test_name == "random") watchdog_cycles = 90000;
