@@ -277,8 +277,9 @@ The models follow these rules, which the specification and the RTL must state:
    it is enabled with a frame queued.
 4. The written flags of a tag's two slots are cleared when the tag is allocated, and a completion write sets
    them. A completion for a free tag or a second write of one slot in one allocation is a design error.
-5. When several rings have a read-ahead waiting in a free read cycle, the lowest local ring goes first. Each
-   ring has at most one read-ahead waiting, so none is starved.
+5. When several rings have a read-ahead waiting in a free read cycle, the model serves the lowest local ring
+   first. The RTL serves them round robin, which the model does not cover. Each ring has at most one
+   read-ahead waiting, so neither order starves a ring.
 6. The first beat of an unaligned frame is credited only after its read-ahead has loaded the residual.
 7. The deficit round robin leaves one cycle without a grant to the slice for each ``crd_readahead`` pulse and
    is otherwise free to grant. The models use a credit-to-grant loop of one cycle, so they cover the longer

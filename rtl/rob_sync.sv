@@ -8,7 +8,9 @@ module rob_sync (
 
   logic [1:0] stage;
 
-  // Assert at once, release after two edges
+  // Assert at once, release after two edges. The flops are kept because
+  // synthesis would otherwise merge a copy that serves the other end of the strip.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= 2'b11;
