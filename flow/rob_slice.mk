@@ -2,7 +2,7 @@
 
 DESIGN := rob_slice
 DESIGN_JSON := designs/rob_slice.json
-EARLY_INPUT := 3_3_placed.odb
+EARLY_INPUT := 3_4_placed.odb
 FLOW_SDC := flow/sdc/rob_slice.flow.sdc
 
 # Synthesis
@@ -19,7 +19,7 @@ CORE_MARGIN := 1.08
 MACRO_HALO := 2.0
 SRAM_COLUMN := 18.0
 
-# Pins, all on the spine-facing south edge and so on the vertical layers.
+# Pins, all on the spine-facing north edge and so on the vertical layers.
 # Completions arrive from the AXI4 read master at the west end and read
 # requests leave for it, and frame requests feed the same splitter. Grants,
 # release credits and release beats face the DRR and the stream output at the
@@ -37,8 +37,13 @@ SIGNAL_LAYERS := M2-M6
 CLOCK_LAYERS := M4-M6
 TAP_DISTANCE := 25
 
-# Scan
+# Scan: one clock domain with eight chains, walked in vertical bands
 SCAN_ENABLE := scan_en
+SCAN_CHAINS := clk 8
+SCAN_IN := scan_in
+SCAN_OUT := scan_out
+SCAN_BAND := 1.5
+SCAN_SYNC_FIRST :=
 
 # Power grid
 SUPPLY_PIN_LAYER := M6
@@ -49,3 +54,23 @@ STRAP_M6_PITCH := 5.4
 PLACE_DENSITY := 0.62
 PLACE_ROUTABILITY := 0
 SETUP_MARGIN_PS := 0
+
+# Clock tree in the first flavour. Clock wires are estimated on M5, where the
+# tree runs, rather than at the platform's average of the layers.
+CLOCK_WIRE_LAYER := M5
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_$(PRIMARY_TAG)
+CTS_BUFFERS = $(foreach drive,4 6f 8 12,BUFx$(drive)_ASAP7_75t_$(PRIMARY_TAG))
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 20
+SRAM_CLOCK_BUFFERS = $(foreach drive,2 3 4 6f 8 12,BUFx$(drive)_ASAP7_75t_$(PRIMARY_TAG))
+
+# Hold repair. The margin covers the 4 to 6 ps by which flat timing reads
+# hold inside a partition worse than the partition alone.
+HOLD_MARGIN_PS := 8
+HOLD_BUFFER_PERCENT := 20
+
+# Routing
+ROUTE_LAYER_ADJUSTMENT := 0.25
+ROUTE_ITERATIONS := 64
+FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+VIEW_SDC := flow/sdc/rob_slice.views.sdc

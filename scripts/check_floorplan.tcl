@@ -118,7 +118,7 @@ if {$utilization > $utilization_ceiling} {
   pass [format "placed utilization %.1f%%" $utilization]
 }
 
-# Check the SRAMs: flush with the north edge, paired MY and R0 around a column
+# Check the SRAMs: flush with the south edge, paired MY and R0 around a column
 proc sram_index {inst} {
   regexp {\\?\[(\d+)\\?\]} [$inst getName] -> index
   return $index
@@ -133,14 +133,14 @@ if {[llength $srams] != [llength $sram_orientations]} {
     set box [$sram getBBox]
     if {[$sram getOrient] ne $orientation} {
       fail "$name is [$sram getOrient], expected $orientation"
-    } elseif {[$box yMax] > [$core yMax] || [microns [expr {[$core yMax] - [$box yMax]}]] > $m4_pitch} {
-      fail "$name is not flush with the north edge of the core"
-    } elseif {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin]} {
+    } elseif {[$box yMin] < [$core yMin] || [microns [expr {[$box yMin] - [$core yMin]}]] > $m4_pitch} {
+      fail "$name is not flush with the south edge of the core"
+    } elseif {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       fail "$name lies outside the core"
     } elseif {[$sram getPlacementStatus] ni {FIRM LOCKED COVER}} {
       fail "$name is [$sram getPlacementStatus], not fixed"
     } else {
-      pass "$name $orientation, flush with the north edge"
+      pass "$name $orientation, flush with the south edge"
     }
   }
   foreach {west east} $srams {
@@ -179,7 +179,7 @@ if {$intruders == 0} {
   fail "[expr {$intruders - 5}] more cells in the halos"
 }
 
-# Check the pins: signal pins on the south edge on the vertical pin layers,
+# Check the pins: signal pins on the north edge on the vertical pin layers,
 # the clock at the middle, the west group west of it and the east group east
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set misplaced 0
@@ -199,8 +199,8 @@ foreach bterm [$block getBTerms] {
         continue
       }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {[$box yMin] != [$die yMin]} {
-        fail "$name is not on the south edge"
+      if {[$box yMax] != [$die yMax]} {
+        fail "$name is not on the north edge"
         incr misplaced
       } elseif {$name ne $::env(PIN_CLOCK) && $layer ni $::env(PIN_VERTICAL_LAYERS)} {
         fail "$name is on $layer"
@@ -229,10 +229,10 @@ if {$clock_x eq ""} {
 } elseif {[microns [expr {abs($clock_x - $middle)}]] > 1.0} {
   fail [format "clock pin %.1f um from the middle of the edge" [microns [expr {abs($clock_x - $middle)}]]]
 } else {
-  pass "clock pin at the middle of the south edge"
+  pass "clock pin at the middle of the edge"
 }
 if {$misplaced == 0} {
-  pass "signal pins on the south edge in their groups, supply pins on $supply_layer"
+  pass "signal pins on the north edge in their groups, supply pins on $supply_layer"
 }
 
 # Check that no wire or via lies above the top layer
@@ -262,22 +262,155 @@ if {[llength $high]} {
   pass "supply wires at or below $top_layer"
 }
 
-# Check the scan flops: no plain flop, a scan input for each chain
+# Check the scan flops: no plain flop
 if {[llength $plain_flops]} {
   fail "[llength $plain_flops] plain flops, such as [lindex $plain_flops 0]"
 } else {
   pass "$flops scan flops and no plain flop"
 }
-set chains 0
-foreach bterm [$block getBTerms] {
-  if {[string match {scan_in*} [$bterm getName]]} {
-    incr chains
+
+proc is_buffer {inst} {
+  return [string match {BUF*} [[$inst getMaster] getName]]
+}
+
+# Follow a net forward through buffers to the scan inputs and scan outputs
+# that it reaches
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if {[string match "$::env(SCAN_OUT)\\\[*" [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $iterm]
+      } elseif {[is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Follow a net back through buffers to the port or pin that drives it
+proc source_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return [$inst getName]/[[$driver getMTerm] getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Check the chains: trace each from its scan input through SI and QN to its
+# scan output. Each must reach the next flop alone, hold one clock domain,
+# and not end on a synchronizer's first stage, and the chains must cover
+# every scan flop with lengths that differ by one at most.
+set chains $scan_chains
+set planned 0
+foreach {root count} $::env(SCAN_CHAINS) {
+  incr planned $count
+}
+if {$planned != $scan_chains} {
+  fail "SCAN_CHAINS plans $planned chains, target $scan_chains"
+}
+set visited [dict create]
+set lengths {}
+set broken 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set scan_in [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]
+  if {$scan_in eq "NULL"} {
+    fail "no port $::env(SCAN_IN)\[$chain\]"
+    incr broken
+    continue
+  }
+  set net [$scan_in getNet]
+  set length 0
+  set roots {}
+  set last ""
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      fail "chain $chain reaches [llength $loads] scan pins after $length flops"
+      incr broken
+      break
+    }
+    lassign [lindex $loads 0] kind load
+    if {$kind eq "port"} {
+      if {[$load getName] ne "$::env(SCAN_OUT)\[$chain\]"} {
+        fail "chain $chain ends on [$load getName]"
+        incr broken
+      }
+      break
+    }
+    set inst [$load getInst]
+    if {[dict exists $visited [$inst getName]]} {
+      fail "chain $chain meets [$inst getName] a second time"
+      incr broken
+      break
+    }
+    dict set visited [$inst getName] $chain
+    dict set roots [source_of [[$inst findITerm CLK] getNet]] 1
+    set last [$inst getName]
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  lappend lengths $length
+  if {[dict size $roots] > 1} {
+    fail "chain $chain holds [dict size $roots] clock domains: [dict keys $roots]"
+    incr broken
+  }
+  foreach pattern $::env(SCAN_SYNC_FIRST) {
+    if {[string match $pattern $last]} {
+      fail "chain $chain ends on the synchronizer stage $last"
+      incr broken
+    }
   }
 }
-if {$chains != $scan_chains} {
-  fail "$chains scan inputs, expected $scan_chains"
+if {[dict size $visited] != $flops} {
+  fail "the chains hold [dict size $visited] of $flops scan flops"
+} elseif {$broken == 0} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  if {$spread > 1} {
+    fail "chain lengths $lengths differ by $spread"
+  } else {
+    pass "$chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops cover every scan flop"
+  }
+}
+
+# Check that every scan enable comes from its port
+set enables {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  dict set enables [source_of [[$inst findITerm SE] getNet]] 1
+}
+if {[dict keys $enables] ne [list $::env(SCAN_ENABLE)]} {
+  fail "scan enables come from [lrange [dict keys $enables] 0 4]"
 } else {
-  pass "$scan_chains scan inputs"
+  pass "every scan enable comes from $::env(SCAN_ENABLE)"
 }
 
 if {$failures} {

@@ -40,4 +40,4 @@ load_ff = 10
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement"
+reason = "scan flops are swapped in after the floorplan; after global placement they are stitched by location into eight chains of equal length (to one flop), from scan_in to scan_out in place of the RTL's tie-offs, on the one clock domain with scan_en on every SE"

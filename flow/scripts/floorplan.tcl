@@ -62,22 +62,23 @@ if {[llength $srams] != 4} {
   utl::error FLW 21 "expected 4 SRAMs, found [llength $srams]"
 }
 
-# Place the SRAMs flush with the north edge of the core, in two pairs. Each
-# pair has its west macro mirrored (MY) so that both pin edges face the logic
-# column between them. The pairs are centred at a quarter and at three
-# quarters of the width, SRAMs 0 and 1 to the west. Their lower edge lies on
-# the M4 pitch so that the pins meet the tracks.
+# Place the SRAMs flush with the south edge of the core, which is the outer
+# edge of a south instance, so that the datapath lies between them and the
+# spine-facing north edge. They go in two pairs, each with its west macro
+# mirrored (MY) so that both pin edges face the logic column between them.
+# The pairs are centred at a quarter and at three quarters of the width,
+# SRAMs 0 and 1 to the west. Their lower edge lies on the M4 pitch so that the
+# pins meet the tracks.
 set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($units)}]
-set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($units)}]
 set column $::env(SRAM_COLUMN)
 set pitch [expr {[[[[ord::get_db] getTech] findLayer M4] getPitch] / double($units)}]
-set top [expr {floor(($margin + $height - $sram_height) / $pitch) * $pitch}]
+set bottom [expr {ceil($margin / $pitch) * $pitch}]
 foreach {pair west east} [list 0 {*}[lrange $srams 0 1] 1 {*}[lrange $srams 2 3]] {
   set centre [expr {$margin + $width * (2 * $pair + 1) / 4.0}]
   place_macro -macro_name [$west getName] -orientation MY \
-    -location [list [expr {$centre - $column / 2.0 - $sram_width}] $top]
+    -location [list [expr {$centre - $column / 2.0 - $sram_width}] $bottom]
   place_macro -macro_name [$east getName] -orientation R0 \
-    -location [list [expr {$centre + $column / 2.0}] $top]
+    -location [list [expr {$centre + $column / 2.0}] $bottom]
 }
 foreach sram $srams {
   $sram setPlacementStatus FIRM

@@ -56,13 +56,14 @@ proc place_partition_pins {} {
   foreach group $groups {
     if {![llength $members($group)]} continue
     lassign $region($group) left right
-    set_io_pin_constraint -pin_names $members($group) -region [format "bottom:%.3f-%.3f" $left $right]
-    puts [format "flow: %d %s pins on the south edge from %.1f to %.1f um" \
+    set_io_pin_constraint -pin_names $members($group) -region [format "top:%.3f-%.3f" $left $right]
+    puts [format "flow: %d %s pins on the north edge from %.1f to %.1f um" \
       [llength $members($group)] $group $left $right]
   }
 
   # Put the clock pin at the middle of the edge
-  place_pin -pin_name $clock_pin -layer $::env(PIN_CLOCK_LAYER) -location [list $middle 0] \
+  set edge_top [expr {[$die yMax] / double($units)}]
+  place_pin -pin_name $clock_pin -layer $::env(PIN_CLOCK_LAYER) -location [list $middle $edge_top] \
     -pin_size {0.024 0.240} -force_to_die_boundary
 
   place_pins -hor_layers $::env(PIN_HORIZONTAL_LAYERS) -ver_layers $::env(PIN_VERTICAL_LAYERS) \

@@ -1,6 +1,6 @@
 # Detailed placement
 source flow/scripts/load.tcl
-read_stage 3_2_repair
+read_stage 3_3_repair
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -13,7 +13,7 @@ progress "cells legalized"
 # Check that every cell reaches the grid
 connect_supplies
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $out/3_3_placed.$net.rpt
+  check_power_grid -net $net -error_file $out/3_4_placed.$net.rpt
 }
 
 # Report area and utilization: cells and taps with the macros, over the core
@@ -37,7 +37,7 @@ puts [format "flow: %d cells of %.1f um2 and macros of %.1f um2 in a core of %.1
 
 # Report timing at both corners and list the worst paths with their units
 estimate_parasitics -placement
-report_slack 3_3_placed
+report_slack 3_4_placed
 proc unit_of {pin} {
   set instance [file dirname $pin]
   if {$instance eq "." || [string first / $instance] < 0} {
@@ -45,7 +45,7 @@ proc unit_of {pin} {
   }
   return [lindex [split $instance /] 0]
 }
-set paths [open $out/3_3_placed.paths.tsv w]
+set paths [open $out/3_4_placed.paths.tsv w]
 puts $paths "slack_ps\tlevels\tstart_unit\tstartpoint\tend_unit\tendpoint"
 foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
   set path [$path_end path]
@@ -65,4 +65,4 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
 }
 close $paths
 
-write_stage 3_3_placed
+write_stage 3_4_placed

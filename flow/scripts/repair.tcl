@@ -1,6 +1,6 @@
 # Repair before the clock tree
 source flow/scripts/load.tcl
-read_stage 3_1_global
+read_stage 3_2_stitch
 estimate_parasitics -placement
 
 # Give every switching port its own buffer
@@ -20,5 +20,5 @@ progress "setup repaired"
 
 connect_supplies
 estimate_parasitics -placement
-report_slack 3_2_repair
-write_stage 3_2_repair
+report_slack 3_3_repair
+write_stage 3_3_repair

@@ -1,0 +1,58 @@
+# GDS stream-out
+import os
+import re
+import sys
+
+import klayout.db as db
+
+design = os.environ["DESIGN"]
+out = os.environ["OUT_DIR"]
+platform = os.environ["PLATFORM_DIR"]
+lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+cell_gds = os.environ["CELL_GDS"].split()
+allow_empty = re.compile(os.environ["GDS_ALLOW_EMPTY"])
+
+# Read the DEF with the kit's layer map and every LEF named by absolute path,
+# because the technology file's own LEF paths count from the DEF's folder
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+layout = db.Layout()
+layout.read(os.path.join(out, "6_final.def"), options)
+top = layout.cell(design)
+print(f"stream: read {out}/6_final.def, {layout.cells()} cells")
+
+# Empty the cells that the LEF gave, keeping the vias, and merge the kit's GDS
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in cell_gds:
+    layout.read(path)
+    print(f"stream: merged {path}")
+
+# Copy the design's tree alone into the output
+final = db.Layout()
+final.dbu = layout.dbu
+final_top = final.create_cell(design)
+final_top.copy_tree(top)
+
+# Fail on a cell without layout, except the SRAM abstracts that the kit ships
+# without GDS content
+errors = 0
+for cell in final.each_cell():
+    if cell.is_empty():
+        if allow_empty.match(cell.name):
+            print(f"stream: {cell.name} has no layout, as allowed")
+        else:
+            print(f"stream: ERROR {cell.name} has no layout")
+            errors += 1
+    elif cell.name != design and cell.parent_cells() == 0:
+        print(f"stream: ERROR orphan cell {cell.name}")
+        errors += 1
+if errors:
+    sys.exit(f"stream: {errors} errors")
+
+final.write(os.path.join(out, "6_final.gds"))
+print(f"stream: wrote {out}/6_final.gds with {final.cells()} cells")
