@@ -204,21 +204,35 @@ check-floorplan: $(OUT)/$(CHECK_STAGE).odb $(OUT)/1_synth.v
 validate:
 	$(SIGNOFF) validate signoff/$(LEVEL).toml
 
-# Continuous integration: sign-off's source checks at both levels, the slice
-# through detailed placement with the early checks on it, and the top's
-# synthesis with the early checks on its netlist. Both halves run even when
-# the first fails, and either failure fails the whole.
+# Continuous integration: sign-off's source checks and mutants at both
+# levels, beside the slice through detailed placement with the early checks
+# on it and the top's synthesis with the early checks on its netlist. The two
+# halves run side by side, and either failure fails the whole.
+MUTANT_CORES ?= 6
+
 ci:
-	status=0; $(MAKE) ci-design || status=1; $(MAKE) ci-flow || status=1; exit $$status
+	$(MAKE) -k -j2 ci-design ci-flow
 
 ci-design:
-	$(SIGNOFF) run signoff/rob_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/rob_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/rob_slice.toml --only lock,design,bench,mutants -j $(MUTANT_CORES)
+	$(SIGNOFF) run signoff/rob_top.toml --only lock,design,bench,mutants -j $(MUTANT_CORES)
 
 ci-flow:
 	$(MAKE) LEVEL=rob_slice validate placed
 	$(MAKE) LEVEL=rob_slice check-floorplan early
 	$(MAKE) LEVEL=rob_top validate synth early
+
+# Protocol models, outside CI
+.PHONY: model check-latency check-fourstate
+model:
+	model/run_models.sh
+
+# The project's own checks on the RTL
+check-latency:
+	scripts/check_latency.sh
+
+check-fourstate:
+	scripts/check_fourstate.sh
 
 # Run a Tcl script of your own in the level's flow environment
 openroad-script:
