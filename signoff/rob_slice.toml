@@ -41,3 +41,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan; after global placement they are stitched by location into eight chains of equal length (to one flop), from scan_in to scan_out in place of the RTL's tie-offs, on the one clock domain with scan_en on every SE"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no clock gate for test_mode to hold open; the port stays in the fixed slice port list"

@@ -21,9 +21,9 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "rob_slice"
-lef = "build/flow/rob_slice/rob_slice.lef"
+lef = "build/flow/rob_slice/views/rob_slice.lef"
 gds = "build/flow/rob_slice/6_final.gds"
-lib = { slow = "build/flow/rob_slice/rob_slice_slow.lib", typical = "build/flow/rob_slice/rob_slice_typical.lib", fast = "build/flow/rob_slice/rob_slice_fast.lib" }
+lib = { slow = "build/flow/rob_slice/views/rob_slice_slow.lib", typical = "build/flow/rob_slice/views/rob_slice_typical.lib", fast = "build/flow/rob_slice/views/rob_slice_fast.lib" }
 
 # Test ports in functional mode, at the shift budget's share of the period
 [[timing.port]]

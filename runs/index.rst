@@ -1,0 +1,78 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup figures are at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 27 ps uncertainty; hold figures are the worse of the two corners. Cell area leaves out the
+SRAMs (four of 281 um2 in each slice). Figures before the clock tree use ideal clocks. Records of the runs that
+changed the design or the flow are linked below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - P1
+     - rob_slice
+     - global placement
+     - -861.0
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 4,581 (synthesis)
+   * - P2
+     - rob_slice
+     - detailed placement, chains stitched
+     - +30.7
+     - 0
+     - -17.2
+     - not run
+     - not run
+     - 4,965
+   * - S3
+     - rob_slice
+     - routed, GDS, views
+     - 0.0
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 5,175
+   * - T1
+     - rob_top
+     - global placement (trial slice view)
+     - -142.1
+     - -4,956
+     - -17.4
+     - not run
+     - not run
+     - 5,978 (synthesis)
+   * - T2
+     - rob_top
+     - legal placement in fences
+     - -2,576
+     - -3,400,000
+     - -17.3
+     - not run
+     - not run
+     - not recorded
+   * - T3
+     - rob_top
+     - setup repair after T2 (stopped by DPL-0036)
+     - -1,228
+     - -820,000
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+
+Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`top_placement` (T1 to T3),
+:doc:`drr_share` (bench).
