@@ -392,31 +392,47 @@ listed with the ports in the interface document.
 Floorplan
 =========
 
-The outlines below are planning figures derived from the areas. They will be replaced by the figures measured after
-the first synthesis.
+The outlines below were derived by the floorplan scripts from the first synthesized areas at 53% utilization
+(cells and macros over the core). The plan's figures are kept beside them, since the slice came out 1.7 times the
+planned cell count.
 
 .. list-table:: Slice outline
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 27 27
 
    * - Item
-     - Area
+     - Plan
+     - Measured
    * - Four ``fakeregfile_128x64``, 8.36 x 33.6 um each
      - 1,124 um2
-   * - Cells (about 24,000 after scan, tree and repair)
+     - 1,124 um2
+   * - Cells at synthesis
+     - about 24,000
+     - 40,408 (4,581 um2)
+   * - Cells after scan, tree, repair and routing
      - about 3,700 um2
-   * - Sum at 53% utilization (cells and macros)
-     - about 9,100 um2
-   * - Outline, 55 um high (SRAM height plus a 21 um datapath band) by 165 um
-     - 9,075 um2
+     - 43,662 (5,114 um2)
+   * - Core
+     - 165 x 55 um
+     - 179.7 x 59.9 um
+   * - Die
+     -
+     - 181.9 x 62.1 um
+   * - Utilization, routed
+     - 53%
+     - 58.5%
 
-The SRAMs sit flush with the outer edge in two pairs, one R0 and one MY, so that the pin edges of each pair face a
-shared logic column. The completion write and aligner datapath lies between the SRAMs and the spine-facing edge,
-and the port flops lie within a few um of their pins. The 708 signal pins (349 inputs, 359 outputs) sit on the
-spine-facing edge on M4 and M6, centred on the clock pin, about 0.47 um apart on each layer.
+The SRAMs sit flush with the slice's south edge in two pairs, one MY and one R0, so that the pin edges of each pair
+face a shared logic column. The completion write and aligner datapath lies between the SRAMs and the north edge,
+which carries the partition pins. A south instance is placed R0 and a north instance MX, so the pins of both face
+the spine. The 708 signal pins (349 inputs, 359 outputs) use M3 and M5, the vertical layers that a pin on a
+horizontal edge needs, with the clock pin at the middle of the edge. The slice routes on M2 to M6 and has its
+supply pins on M6.
 
 The top is a 5:1 strip between the GPU (north) and the display engine (south), both frozen, with no signal pins on
-the long edges. The die is 30 + 4 x 165 + 3 x 12 + 60 = 786 um wide: a west region of 30 um (completion router,
+the long edges. The plan made the die 30 + 4 x 165 + 3 x 12 + 60 = 786 um wide. From the measured slice the
+floorplan script derives 31.97 + 4 x 181.87 + 3 x 11.66 + 58.48 = 855.5 um by 2 x 62.1 + 44.82 + margins = 171.2 um,
+with the end regions sized from their cells at 30% and the band from its wiring. The plan's layout was: a west region of 30 um (completion router,
 AR arbiter, reset synchronizer, clock entry), four columns of slice pairs with 12 um channels, and an east region
 of 60 um (frame request input, DRR, release FIFO and output, registers, clock divider). It is 2 x 55 + 47 = 157 um
 high. The spine band needs about 45 um for its east-west wiring: about 1,100 signals at the west end on M4 and M6
@@ -454,7 +470,7 @@ share the arrival of the port and datapath flops. The partition clock-latency bu
      - about 350 ps
      -
    * - Partition clock-latency budget, slice pin to sinks
-     - about 150 ps
+     - about 150 ps (measured 192.8 ps, 113.7 ps at FF)
      - one figure, each instance within 15 ps
    * - Core insertion delay
      - about 500 ps
@@ -466,8 +482,11 @@ share the arrival of the port and datapath flops. The partition clock-latency bu
      -
      - 100 ps
 
-The budget of 150 ps holds until the first slice tree is measured. It is then replaced by the measured figure at
-each corner, and the top's branches are matched to it.
+The routed slice measures 192.8 ps at SS and 113.7 ps at FF from its clock pin to the mean of its flops and SRAM
+clock pins (25.8 ps of skew), so these are the partition clock-latency budget, and the top's branches are matched
+to them. With the plan's 350 ps of trunk the core insertion would be about 543 ps. The trunk as built is estimated
+at 325 to 378 ps to the taps with SLVT buffers, which leaves the insertion at risk against its 595 ps limit until the
+end taps are fed from earlier in the trunk.
 
 Partition port budgets
 ======================
