@@ -46,6 +46,15 @@ changed the design or the flow are linked below the table.
      - 0
      - 0
      - 5,175
+   * - T0
+     - rob_top
+     - synthesis, no wire load, slices by their routed view
+     - +224.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,978
    * - T1
      - rob_top
      - global placement (trial slice view)
