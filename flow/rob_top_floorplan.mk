@@ -1,7 +1,15 @@
 # Top floorplan, power grid, clock trunk and placement settings
 
-# Slice view, an abstract of the placed slice until the routed one exists
+# Slice views: the routed slice's abstract and Liberty of each corner once
+# they are written, and until then an abstract of the placed slice
+SLICE_VIEWS := build/flow/rob_slice/views
+ifneq ($(wildcard $(SLICE_VIEWS)/rob_slice.lef),)
+export SLICE_LEF := $(SLICE_VIEWS)/rob_slice.lef
+export SLICE_LIB_SLOW := $(SLICE_VIEWS)/rob_slice_slow.lib
+export SLICE_LIB_FAST := $(SLICE_VIEWS)/rob_slice_fast.lib
+else
 export SLICE_LEF := build/flow/top_trial/rob_slice.lef
+endif
 export SLICE_MASTER := rob_slice
 
 # Units by region, as instance name prefixes; % stands for the pair index
@@ -48,10 +56,33 @@ export BUMP_VSS_ORIGIN := 50.0 50.0
 export BUMP_PAD_SIZE := 16.0
 export BUMP_POINT_STEP := 4.0
 
-# Clock trunk
-export TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+# Clock trunk. SLVT buffers take about 45 ps off the way to the pair taps,
+# which the core insertion delay needs once the slice's own tree is added.
+export TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 export TRUNK_SPACING := 110.0
 export TRUNK_NDR_LAYERS := M6 M7
 
 # Placement
 export TOP_PLACE_DENSITY := 0.55
+
+# Repair
+export SETUP_MARGIN_PS := 10
+export HOLD_MARGIN_PS := 8
+export HOLD_BUFFER_PERCENT := 20
+
+# Clock tree below the taps. The registers of each tap are delayed to the
+# slices' arrival, the slice pin arrival plus the partition's own latency.
+export TOP_CTS_INPUT := 3_3_repair
+export SLICE_CLOCK_LATENCY := build/flow/rob_slice/clock_latency.txt
+export SLICE_CLOCK_PIN := clk
+export CLOCK_WIRE_LAYER := M5
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 20
+export CTS_CLUSTER_DIAMETER := 20
+export CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
+
+# Routing and fill
+export ROUTE_LAYER_ADJUSTMENT := 0.25
+export ROUTE_ITERATIONS := 64
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -82,6 +82,15 @@ changed the design or the flow are linked below the table.
      - not run
      - not run
      - not recorded
+   * - T4
+     - rob_top
+     - legal placement in fences, six units kept in synthesis
+     - -1,331
+     - -1,557,696
+     - -20.3
+     - not run
+     - not run
+     - 6,293 (synthesis)
 
-Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`top_placement` (T1 to T3),
+Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`top_placement` (T1 to T4),
 :doc:`drr_share` (bench).

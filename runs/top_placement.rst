@@ -2,7 +2,7 @@
 Top placement, so far
 ======================
 
-Runs T1 to T3 took ``rob_top`` (41,645 cells at synthesis, the eight slices as hard blocks) through the floorplan,
+Runs T1 to T4 took ``rob_top`` (41,645 cells at synthesis, the eight slices as hard blocks) through the floorplan,
 power grid, clock trunk and placement. The floorplan holds: a die of 855.5 x 171.2 um (5.00:1), pins only on the
 west and east edges (484 and 479), every slice on the grid with its 708 pins on track and facing the spine, and a
 grid of M7 to M9 that passes check_power_grid with every slice supply pin joined. Placement does not yet meet
@@ -32,6 +32,21 @@ The next run keeps the module hierarchy of the top's units in synthesis, so that
 path and the fences hold exactly the logic that they were drawn for. A separate finding was fixed on the way:
 synthesis had merged the west and east core reset synchronizers into one register, because they are equal.
 ``rob_sync`` now keeps its flops, and both copies survive.
+
+T4 kept six units in synthesis (``rob_cpl_router``, ``rob_ar_arb``, ``rob_req_in``, ``rob_drr``, ``rob_rel_fifo``,
+``rob_regs``; 45,318 cells) and legalized in the fences with no cell across an edge::
+
+    flow: 3_2_legal slow setup WNS -1331.0 ps TNS -1557696.4 ps, hold WNS -16.1 ps
+    flow: 3_2_legal fast setup WNS -1120.3 ps TNS -59433.9 ps, hold WNS -20.3 ps
+
+The misses are now mostly long nets that no repair has buffered yet: ``core_rst_n`` to the east synchronizer
+(-1331 ps, an unbuffered net across the strip), the tied scan outputs of slices 6 and 7 to the west edge (about
+-1200 ps), and ``u_rel_mid.out_valid`` to the release FIFO at the east end (-735 ps, 7 levels, 30% wire). The
+spine stations, release merges and port enables are still unnamed after synthesis, because the synthesis script
+keeps a unit only when it elaborates to one module, and their zones come from their neighbours. Repair was not
+run on T4.
+
+.. image:: rob_top_placed.png
 
 Clock trunk
 ===========

@@ -1,5 +1,6 @@
 # Top floorplan
 source flow/scripts/load.tcl
+source flow/scripts/top_libraries.tcl
 
 # Read the kit, the slice view and the netlist
 read_lef $::env(TECH_LEF)
@@ -121,7 +122,7 @@ foreach prefix [array names zone_of] {
 set unknown {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^([^.]+)\.} $name -> prefix]} {
+  if {![regexp {^([^./]+)[./]} $name -> prefix]} {
     set prefix $name
     if {[string match {_*_} $name]} continue
   }

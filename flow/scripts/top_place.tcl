@@ -1,7 +1,9 @@
 # Top global placement
 source flow/scripts/load.tcl
+source flow/scripts/top_libraries.tcl
 read_stage 2_4_clock_trunk
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 # Place the short-edge pins next to their cells, keeping each on its edge
 proc place_top_pins {} {
@@ -36,9 +38,9 @@ foreach bpin [[$block findBTerm $::env(PIN_CLOCK)] getBPins] {
   $bpin setPlacementStatus FIRM
 }
 
-# Lift the fences for global placement and restore them for legalization.
-# With the slices fixed, the placer counts every fixed cell of the die
-# against each fence, finds it overfull and diverges (GPL-0304).
+# Lift the fences for global placement. With the slices fixed, the placer
+# counts every fixed cell of the die against each fence, finds it overfull and
+# diverges (GPL-0304).
 set fences {}
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
@@ -51,23 +53,14 @@ foreach region [$block getRegions] {
 }
 progress "[llength $fences] fences lifted"
 
-# Spread the cells without timing, then place the pins next to their cells
+# Spread the cells, place the pins next to them and place again
 global_placement -skip_io -density $::env(TOP_PLACE_DENSITY)
 place_top_pins
 progress "pins placed"
-
-# Place with timing at the slow corner, since the clock is still ideal there
-global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+global_placement -density $::env(TOP_PLACE_DENSITY)
 progress "cells placed"
 
-# Report setup and hold of the top's own paths. The slices have no timing
-# view yet, so paths into and out of them end and start at no timed pin.
-estimate_parasitics -placement
-report_slack 3_1_global
-set unconstrained [check_setup -verbose]
-puts "flow: check_setup [expr {$unconstrained ? {clean} : {found unconstrained or unclocked paths}}]"
-
-# Restore the fences and legalize the cells into them
+# Restore the fences
 foreach fence $fences {
   lassign $fence region_name group_name type box members
   set region [odb::dbRegion_create $block $region_name]
@@ -78,17 +71,7 @@ foreach fence $fences {
     $group addInst $inst
   }
 }
-detailed_placement
-check_placement -verbose
-progress "cells legalized"
-estimate_parasitics -placement
-report_slack 3_1_global_legal
 
-# Check the grid now that every cell is joined
-connect_supplies
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $out/3_1_global.$net.rpt
-}
-
+# Keep the placement with the fences restored. The zones are brought into
+# their fences and legalized in the next stage.
 write_stage 3_1_global
-write_def $out/3_1_global.def

@@ -1,0 +1,41 @@
+# Top global route
+source flow/scripts/load.tcl
+source flow/scripts/top_libraries.tcl
+source flow/scripts/clock.tcl
+source flow/scripts/top_fences.tcl
+read_clocked_stage 4_2_cts_repair -placement
+
+# Leave part of each layer's tracks to the detailed router
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+
+# Route, and keep the database of a congested run for the congestion map
+pin_access
+set congestion $out/5_1_grt.congestion.rpt
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion} message]} {
+  write_db $out/5_1_grt.failed.odb
+  utl::error FLW 80 "global route left overflow, see $congestion: $message"
+}
+puts "flow: global route finished without overflow"
+progress "routed"
+
+# Repair with the routes' parasitics, then legalize the new buffers inside
+# the fences where they were put and route them
+estimate_parasitics -global_routing
+report_slack 5_1_grt_before
+global_route -start_incremental
+repair_design
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+fit_zones_to_fences
+legalize_in_fences
+global_route -end_incremental -congestion_report_file $congestion
+progress "repaired"
+
+check_placement -verbose
+connect_supplies
+estimate_parasitics -global_routing
+report_slack 5_1_grt
+report_hold_buffers
+write_stage 5_1_grt

@@ -6,10 +6,11 @@ order, in SRAM slots, and releases each ring's bytes in order on a 256-bit AXI4-
 a byte-based deficit round-robin over 32 rings. It is built in ASAP7 at 1.125 GHz as a top level (`rob_top`) with
 eight instances of one hardened slice partition (`rob_slice`, 64 tags and four 128x64 SRAMs each).
 
-![Routed slice partition](runs/rob_slice_routed.png)
+![Placed top level](runs/rob_top_placed.png)
 
-The routed slice partition (181.9 x 62.1 um). The four SRAMs sit at its south edge and the partition pins on the
-north edge, which faces the spine.
+The top level as placed in run T4 (855.5 x 171.2 um, not yet routed): eight slices in four mirrored pairs, the
+spine band between them with the station fences, and the west and east regions at the ends. The routed slice is
+in runs/rob_slice_routed.png.
 
 ## Status
 
@@ -20,7 +21,7 @@ flat targets below are not measured. Figures are from commit 778c662 unless a ro
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
 | Setup and hold closed flat at SS and FF, parasitics extracted at both levels | not measured flat (top not placed); slice alone: setup +0.26 ps at SS, hold +4.6 ps at FF | S3 |
-| Core clock insertion at most 595 ps | not measured flat; slice 192.8 ps at SS, top trunk estimated at 325 to 378 ps to its taps | S3, T2 |
+| Core clock insertion at most 595 ps | not measured flat; slice 192.8 ps at SS, top trunk estimated at 326 to 380 ps to its taps | S3, T4 |
 | Register clock insertion at most 714 ps | not measured | none |
 | Skew at most 100 ps over every core flop and SRAM clock pin, flat | not measured flat; slice alone 25.8 ps | S3 |
 | One partition clock-latency budget, each instance within 15 ps | budget 192.8 ps at SS, 113.7 ps at FF; flat not measured | S3 |
