@@ -14,13 +14,16 @@ in runs/rob_slice_routed.png.
 
 ## Status
 
-This is not signed off. The slice partition is routed and has had a whole sign-off run. The top level is
-floorplanned with its grid and clock trunk, but its cells are not yet placed legally with timing met, so the
-flat targets below are not measured. Figures are from commit 778c662 unless a row says otherwise.
+This is not signed off. The slice partition is routed, and its whole sign-off run ends SIGNOFF OPEN: setup, hold,
+DRC, LVS, equivalence, gate simulation, mutants and coverage pass, while static IR drop (1.24% against the slice's
+0.5% share) and 22 data-pin slews at SS stay listed in signoff/pending. The top level is floorplanned with its
+grid and clock trunk and is legally placed, but far from timing, with no clock tree, routing or sign-off yet, so
+the flat targets below are not measured. Slice figures come from the layout built at commit 778c662 (runs S3),
+top figures from commit ee7b5df (run T4).
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
-| Setup and hold closed flat at SS and FF, parasitics extracted at both levels | not measured flat (top not placed); slice alone: setup +0.26 ps at SS, hold +4.6 ps at FF | S3 |
+| Setup and hold closed flat at SS and FF, parasitics extracted at both levels | not measured flat (top not routed); slice alone: setup +0.26 ps at SS, hold +4.6 ps at FF | S3 |
 | Core clock insertion at most 595 ps | not measured flat; slice 192.8 ps at SS, top trunk estimated at 326 to 380 ps to its taps | S3, T4 |
 | Register clock insertion at most 714 ps | not measured | none |
 | Skew at most 100 ps over every core flop and SRAM clock pin, flat | not measured flat; slice alone 25.8 ps | S3 |
@@ -35,9 +38,9 @@ flat targets below are not measured. Figures are from commit 778c662 unless a ro
 Closed: the specification, interface and integration documents, the design review table, the Python reference
 model and the Murphi models of the tag and release protocol, the RTL of both levels, the self-checking testbench
 (12 runs, mutants and coverage pass at both levels), constraints by mode, and the flow of the slice to GDS and
-views. Open: the top level's placement, clock tree and routing, sign-off of the top, flat timing across the eight
-instances, insertion delay and skew flat, IR drop, the scan shift simulation, and RTL freeze. signoff/pending lists
-every failing sign-off item with its figure.
+views, with its sign-off run. Open: the slice's IR drop and slews, the top level's timing closure, clock tree and
+routing, sign-off of the top, flat timing across the eight instances, insertion delay and skew flat, the IR sum,
+the scan shift simulation, and RTL freeze. signoff/pending lists each open item with its best figure.
 
 ## Layout of the repository
 
