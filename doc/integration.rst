@@ -97,9 +97,10 @@ M6:
 ========= ==================================================================================== =====
 Edge      Pins                                                                                 Count
 ========= ==================================================================================== =====
-West      ``core_clk``, ``core_rst_n``, ``m_axi_*``, ``scan_in``, ``scan_out``, ``scan_en``,   484
-          ``test_mode``
-East      ``req_*``, ``rel_*``, ``s_axil_*``, ``reg_rst_n``, ``reg_clk_phase``                 479
+West      ``core_clk``, ``core_rst_n``, ``m_axi_*``, ``scan_en``, ``test_mode``,               414
+          ``scan_in`` and ``scan_out`` of chains 0 to 31, 64 and 65
+East      ``req_*``, ``rel_*``, ``s_axil_*``, ``reg_rst_n``, ``reg_clk_phase``,                549
+          ``scan_in`` and ``scan_out`` of chains 32 to 63 and 66 to 68
 ========= ==================================================================================== =====
 
 Put the fabric stop that serves the block next to the west edge, since the AXI4 read ports have a 40% budget (356

@@ -314,7 +314,13 @@ There are no asynchronous clocks. Setup uncertainty is 27 ps and hold uncertaint
 In the functional mode, sign-off sets ``test_mode`` = 0 and ``scan_en`` = 0 by case analysis. In the shift mode,
 sign-off sets only ``scan_en`` = 1 and leaves ``test_mode`` free, so that the clock passes the register clock gate
 and the ``reg_clk`` flops and their chain are timed and repaired. The shift-mode constraints define no ``reg_clk``
-generated clock. The flow's own constraints leave both pins free in both modes.
+generated clock. The flow's own constraints leave both pins free in both modes, with five core cycles (two
+register cycles) for their paths, since both change only between shift and capture on the 5 ns shift clock.
+
+The scan outputs carry no functional data: the RTL ties them low, and the chains that the flow stitches drive them
+only for shift. The functional mode therefore sets a false path to ``scan_out``, and the shift mode times it at 40%
+of the shift period. At the top, ``scan_out`` of the centre slices runs about 400 um to the nearer edge, which missed
+the functional mode's 40% output budget by 122 ps after repair with ideal clocks (run T5).
 
 Resets
 ======
@@ -441,9 +447,12 @@ is made 47 um so that the strip is 5:1. South slices are placed R0 and north sli
 spine-facing edge. Pair k holds slices 2k (south) and 2k + 1 (north), and pair 0 is at the west end.
 
 Signal pins are only on the short edges, on M4 and M6. The west edge has ``core_clk``, ``core_rst_n``, the AXI4
-read master (342 pins), ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` (484 pins in all). The east edge
-has the frame requests and credits (74), the release stream (297), AXI4-Lite (106), ``reg_rst_n`` and
-``reg_clk_phase`` (479 in all). Channels carry only repeaters and clock buffers, at most 12 um wide.
+read master (342 pins), ``scan_en``, ``test_mode`` and the scan ports of the chains in the west half (414 pins in
+all). The east edge has the frame requests and credits (74), the release stream (297), AXI4-Lite (106),
+``reg_rst_n``, ``reg_clk_phase`` and the scan ports of the chains in the east half (549 in all). A chain's ports
+sit on the edge nearer its flops, to keep the shift paths short: chains 0 to 31 (pairs
+0 and 1) and the top's chains 64 and 65 on the west edge, chains 32 to 63 (pairs 2 and 3) and 66 to 68 on the
+east edge. Channels carry only repeaters and clock buffers, at most 12 um wide.
 
 Clock structure
 ===============

@@ -4,6 +4,8 @@ DESIGN := rob_slice
 DESIGN_JSON := designs/rob_slice.json
 EARLY_INPUT := 3_4_placed.odb
 FLOW_SDC := flow/sdc/rob_slice.flow.sdc
+STAGE_RULES := partition_stages
+PICTURE_SCRIPT := flow/scripts/picture.py
 
 # Synthesis
 VT_LIST := LVT RVT SLVT
@@ -44,6 +46,8 @@ SCAN_IN := scan_in
 SCAN_OUT := scan_out
 SCAN_BAND := 1.5
 SCAN_SYNC_FIRST :=
+SCAN_PLAIN :=
+SCAN_FIRST_CHAIN := 0
 
 # Power grid
 SUPPLY_PIN_LAYER := M6

@@ -4,10 +4,121 @@ DESIGN := rob_top
 DESIGN_JSON := designs/rob_top.json
 EARLY_INPUT := 1_synth.v
 FLOW_SDC := flow/sdc/rob_top.flow.sdc
+STAGE_RULES := top_stages
+PICTURE_SCRIPT := flow/scripts/top_picture.py
 
 # Synthesis
 VT_LIST := LVT RVT SLVT
 MACROS := fakeregfile_128x64
 CLOCK_PERIOD_PS := 888.9
-KEEP_MODULES := rob_cpl_router rob_ar_arb rob_req_in rob_drr rob_rel_fifo rob_regs
+KEEP_MODULES := rob_cpl_router rob_ar_arb rob_req_in rob_drr rob_rel_fifo rob_regs \
+  rob_spine_station rob_rel_mux rob_port_enable
 BLACKBOXES := rob_slice
+
+# Scan: four chains on the core clock and one on the register clock, after
+# the slices' 64. The reset synchronizers keep their asynchronous flops.
+SCAN_ENABLE := scan_en
+SCAN_CHAINS := core_clk 4 u_clk_div.u_gate.u_icg/GCLK 1
+SCAN_FIRST_CHAIN := 64
+SCAN_IN := scan_in
+SCAN_OUT := scan_out
+SCAN_BAND := 10.0
+SCAN_SYNC_FIRST :=
+SCAN_PLAIN := u_core_rst_*.stage* u_reg_rst*.stage*
+
+# Slice views, written by the routed slice one corner a session
+SLICE_DIR := build/flow/rob_slice
+SLICE_VIEWS := $(SLICE_DIR)/views
+export SLICE_LEF := $(SLICE_VIEWS)/rob_slice.lef
+export BLOCK_LIBS_SLOW := $(SLICE_VIEWS)/rob_slice_slow.lib
+export BLOCK_LIBS_FAST := $(SLICE_VIEWS)/rob_slice_fast.lib
+export BLOCK_LEFS := $(SLICE_LEF)
+export BLOCK_GDS := $(SLICE_DIR)/6_final.gds
+export SLICE_MASTER := rob_slice
+
+# Units by region, as instance name prefixes; % stands for the pair index
+export TOP_WEST_UNITS := u_cpl_router u_ar_arb u_core_rst_west u_west_open
+export TOP_EAST_UNITS := u_req_in u_drr u_rel_fifo u_regs u_clk_div u_core_rst_east u_reg_rst_core u_reg_rst u_east_open
+export TOP_PAIR_UNITS := u_station_% u_rel_pad_%
+export TOP_CENTRE_UNITS := u_rel_mid
+
+# Floorplan. The end regions start at 30% because they take the port buses
+# and grow with scan, repair and hold buffers. The spine band is sized by the
+# east-west signals that cross its busiest line, on the share of each layer's
+# tracks that is left after cell pins, straps and the clock trunk.
+export TOP_END_UTILIZATION := 30
+export TOP_CHANNEL_MAX := 12.0
+export TOP_ASPECT_RATIO := 5.0
+export TOP_SPINE_TRACK_USE := M2 0.1 M4 0.7 M6 0.5
+export TOP_FENCE_UTILIZATION := 50
+export TOP_FENCE_END_MARGIN := 0.1
+export TOP_CORE_MARGIN := 1.08
+export MACRO_HALO := 1.08
+export TAP_DISTANCE := 25
+
+# Pins, on the short edges only
+export TOP_PIN_LAYERS := M4 M6
+export TOP_PIN_WEST := m_axi_* core_rst_n scan_* test_mode
+export TOP_PIN_EAST := req_* rel_* s_axil_* reg_rst_n reg_clk_phase
+# Scan ports of the slices of pairs 2 and 3 and of the top's east chains, as
+# ranges of chain indices
+export TOP_SCAN_EAST_CHAINS := 32 63 66 68
+export PIN_CLOCK := core_clk
+export PIN_CLOCK_LAYER := M6
+
+# Routing
+export SIGNAL_LAYERS := M1-M7
+export TOP_SIGNAL_WIRE_LAYER := M4
+export CLOCK_LAYERS := M4-M7
+
+# Power grid
+export TOP_PDN_INPUT := 2_2_scan
+export TOP_M7_PITCH := 10.8
+export TOP_M89_PITCH := 8.0
+export TOP_M89_WIDTH := 1.6
+
+# Bumps for static IR analysis, each rail on its own grid
+export BUMP_PITCH := 50.0
+export BUMP_VDD_ORIGIN := 25.0 25.0
+export BUMP_VSS_ORIGIN := 50.0 50.0
+export BUMP_PAD_SIZE := 16.0
+export BUMP_POINT_STEP := 4.0
+
+# Clock trunk. SLVT buffers take about 45 ps off the way to the pair taps,
+# which the core insertion delay needs once the slice's own tree is added.
+export TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
+export TRUNK_SPACING := 110.0
+export TRUNK_NDR_LAYERS := M6 M7
+
+# Placement
+export TOP_PLACE_DENSITY := 0.55
+
+# Repair
+export SETUP_MARGIN_PS := 10
+# Slew and load are repaired with a margin, because extracted wires come out
+# slower than the estimate that the repair reads
+export SLEW_MARGIN_PERCENT := 15
+# Trees for nets of very high fanout ahead of repair: leaf groups and the
+# buffer of each level, from the leaves up
+export FANOUT_TREE_NETS := scan_en
+export FANOUT_TREE_SIZE := 32
+export FANOUT_TREE_BUFFERS := BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export HOLD_MARGIN_PS := 8
+export HOLD_BUFFER_PERCENT := 20
+
+# Clock tree below the taps. The registers of each tap are delayed to the
+# slices' arrival, the slice pin arrival plus the partition's own latency.
+export TOP_CTS_INPUT := 3_4_repair
+export SLICE_CLOCK_LATENCY := $(SLICE_DIR)/6_final.clock_latency.txt
+export SLICE_CLOCK_PIN := clk
+export CLOCK_WIRE_LAYER := M5
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 20
+export CTS_CLUSTER_DIAMETER := 20
+export CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
+
+# Routing and fill
+export ROUTE_LAYER_ADJUSTMENT := 0.25
+export ROUTE_ITERATIONS := 64
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

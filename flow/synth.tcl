@@ -43,15 +43,22 @@ foreach module $::env(BLACKBOXES) {
   }
 }
 
-# Keep the units as modules so that paths and cells name their unit
+# Keep the units as modules so that paths and cells name their unit. A unit
+# whose instances take different parameters elaborates to one module a
+# variant, and each variant is kept under the unit's name and a number.
 foreach module $::env(KEEP_MODULES) {
-  set found [tee -q -s result.string select -list-mod "=${module}\$*"]
-  if {[llength $found] != 1} {
-    error "unit $module elaborates to [llength $found] modules"
+  set found [lsort [tee -q -s result.string select -list-mod "=${module}\$*"]]
+  if {[llength $found] == 0} {
+    error "unit $module is not in the design"
   }
-  yosys chtype -map [lindex $found 0] $module
-  yosys rename [lindex $found 0] $module
-  setattr -mod -set keep_hierarchy 1 $module
+  set index 0
+  foreach variant $found {
+    set name [expr {[llength $found] == 1 ? $module : "${module}_$index"}]
+    yosys chtype -map $variant $name
+    yosys rename $variant $name
+    setattr -mod -set keep_hierarchy 1 $name
+    incr index
+  }
 }
 
 # Elaborate to generic gates, without a carry map or early ABC

@@ -11,12 +11,26 @@ proc read_libraries {} {
   suppress_message STA 1212
   suppress_message STA 1111
   define_corners slow fast
-  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) [block_libraries SLOW]] {
     read_liberty -corner slow $lib
   }
-  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) [block_libraries FAST]] {
     read_liberty -corner fast $lib
   }
+}
+
+# Hardened blocks' views of one corner, which a level without blocks leaves unset
+proc block_libraries {corner} {
+  set name BLOCK_LIBS_$corner
+  if {![info exists ::env($name)]} {
+    return {}
+  }
+  foreach lib $::env($name) {
+    if {![file exists $lib]} {
+      utl::error FLW 3 "block view $lib is missing"
+    }
+  }
+  return $::env($name)
 }
 
 # Read the constraints and fail on any warning, such as a name that matches nothing

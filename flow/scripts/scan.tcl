@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 31 "no scan flop for [$master getName]"
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -33,6 +34,9 @@ foreach inst [$block getInsts] {
   }
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   foreach {pin net} $connections {
     [$scan findITerm $pin] connect $net
   }
@@ -41,15 +45,26 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Count what is left
+# Count what is left. Reset synchronizers keep their asynchronous flops,
+# which have no scan twin, and stay out of the chains.
 set plain 0
+set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFF* $master] || [string match ASYNC* $master]} {
+  if {![string match DFF* $master] && ![string match ASYNC* $master]} continue
+  set excluded 0
+  foreach pattern $::env(SCAN_PLAIN) {
+    if {[string match $pattern [$inst getName]]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    incr kept
+  } else {
     incr plain
   }
 }
-puts "flow: $swapped flops swapped to scan flops, $plain plain flops left"
+puts "flow: $swapped flops swapped to scan flops, $kept synchronizer flops kept plain, $plain other plain flops left"
 if {$plain} {
   utl::error FLW 32 "$plain flops have no scan twin"
 }

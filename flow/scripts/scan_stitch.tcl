@@ -21,8 +21,10 @@ proc driver_of {net} {
   return NULL
 }
 
-# Trace a clock pin back through buffers to the port or pin that roots its tree
-proc clock_root {iterm} {
+# Trace a clock pin back through buffers to the port or pin that roots its
+# tree. Enable gates are passed through, so that gated flops share their
+# clock's chains, unless the gate's output is itself a root of the settings.
+proc clock_root {iterm roots} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -31,10 +33,14 @@ proc clock_root {iterm} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {![is_buffer $inst]} {
-      return [$inst getName]/[[$driver getMTerm] getName]
+    set pin [$inst getName]/[[$driver getMTerm] getName]
+    if {[is_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match {ICG*} [[$inst getMaster] getName]] && $pin ni $roots} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return $pin
     }
-    set net [[$inst findITerm A] getNet]
   }
   return ""
 }
@@ -48,15 +54,16 @@ proc centre {inst} {
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match {SDF*} [[$inst getMaster] getName]]} continue
-  set root [clock_root [$inst findITerm CLK]]
+  set root [clock_root [$inst findITerm CLK] [dict keys $::env(SCAN_CHAINS)]]
   if {$root eq ""} {
     utl::error FLW 60 "[$inst getName] has no clock"
   }
   dict lappend domains $root $inst
 }
 
-# Give each domain its chains, numbered in the order of the settings
-set first 0
+# Give each domain its chains, numbered in the order of the settings from
+# the level's first own chain
+set first $::env(SCAN_FIRST_CHAIN)
 set plan {}
 foreach {root count} $::env(SCAN_CHAINS) {
   if {![dict exists $domains $root]} {
@@ -191,12 +198,20 @@ dict for {root flops} $domains {
   set chains [order_domain $flops $count $band_dbu]
   for {set index 0} {$index < $count} {incr index} {
     set chain_index [expr {$first + $index}]
-    set chain [keep_off_end [lindex $chains $index] $::env(SCAN_SYNC_FIRST)]
+    set chain [lindex $chains $index]
     set scan_in [$block findBTerm "$::env(SCAN_IN)\[$chain_index\]"]
     set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$chain_index\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
       utl::error FLW 66 "no scan port for chain $chain_index"
     }
+
+    # Walk the column towards the scan output, so that the chain ends near
+    # it, because the output is timed in the functional mode as well
+    set out_x [lindex [centre $scan_out] 0]
+    if {abs([lindex [centre [lindex $chain 0]] 0] - $out_x) < abs([lindex [centre [lindex $chain end]] 0] - $out_x)} {
+      set chain [lreverse $chain]
+    }
+    set chain [keep_off_end $chain $::env(SCAN_SYNC_FIRST)]
     set net [$scan_in getNet]
     set wire 0
     set previous [centre $scan_in]

@@ -8,7 +8,9 @@ import klayout.db as db
 design = os.environ["DESIGN"]
 out = os.environ["OUT_DIR"]
 platform = os.environ["PLATFORM_DIR"]
-lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+block_lefs = os.environ.get("BLOCK_LEFS", "").split()
+block_gds = os.environ.get("BLOCK_GDS", "").split()
+lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split() + block_lefs
 cell_gds = os.environ["CELL_GDS"].split()
 allow_empty = re.compile(os.environ["GDS_ALLOW_EMPTY"])
 
@@ -31,6 +33,14 @@ for cell in layout.each_cell():
 for path in cell_gds:
     layout.read(path)
     print(f"stream: merged {path}")
+
+# Fill the hardened blocks from their own GDS. Their kit cells and vias are
+# already in the layout, so only cells that are still empty take new content.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for path in block_gds:
+    layout.read(path, block_options)
+    print(f"stream: merged block {path}")
 
 # Copy the design's tree alone into the output
 final = db.Layout()

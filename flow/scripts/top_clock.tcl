@@ -1,6 +1,5 @@
 # Top clock trunk
 source flow/scripts/load.tcl
-source flow/scripts/top_libraries.tcl
 read_stage 2_3_pdn
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

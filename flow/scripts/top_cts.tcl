@@ -1,9 +1,11 @@
 # Top clock tree below the trunk taps
 source flow/scripts/load.tcl
-source flow/scripts/top_libraries.tcl
 source flow/scripts/clock.tcl
 source flow/scripts/top_fences.tcl
 read_stage $::env(TOP_CTS_INPUT)
+
+# Estimate signal wires on M4, where the long east-west nets run
+set_wire_rc -signal -layer $::env(TOP_SIGNAL_WIRE_LAYER)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]

@@ -1,14 +1,17 @@
 # Top repair against the built tree
 source flow/scripts/load.tcl
-source flow/scripts/top_libraries.tcl
 source flow/scripts/clock.tcl
 source flow/scripts/top_fences.tcl
 read_clocked_stage 4_1_cts -placement
+
+# Estimate signal wires on M4, where the long east-west nets run
+set_wire_rc -signal -layer $::env(TOP_SIGNAL_WIRE_LAYER)
+estimate_parasitics -placement
 report_slack 4_2_cts_before
 
 # Repair slew and capacitance, then setup, then hold at both corners. The
 # hold margin covers the difference between flat timing and the top alone.
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT) -cap_margin $::env(SLEW_MARGIN_PERCENT)
 progress "design repaired"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)

@@ -189,10 +189,12 @@ proc fence_outliers {depth} {
 # Legalize with the fences lifted and check that every cell stayed in its
 # fence. The cells are already inside their fences, and the legalizer's own
 # region handling searched for over eight minutes and then failed (DPL-0017).
+# Repair buffers on nets that cross a slice can land over its middle, more
+# than the default 100 rows from a free row (DPL-0036), so they may move further.
 proc legalize_in_fences {} {
   for {set round 1} {$round <= 8} {incr round} {
     set fences [lift_fences]
-    detailed_placement
+    detailed_placement -max_displacement {1000 300}
     restore_fences $fences
     set outliers [fence_outliers $round]
     puts "flow: legalization round $round left $outliers cells across a fence edge"

@@ -1,6 +1,5 @@
 # Top floorplan
 source flow/scripts/load.tcl
-source flow/scripts/top_libraries.tcl
 
 # Read the kit, the slice view and the netlist
 read_lef $::env(TECH_LEF)
@@ -273,11 +272,28 @@ proc busiest_crossing {west_width east_width die_width} {
   return [list $most $where]
 }
 
+# Put the scan ports of chains that lie in the east half on the east edge,
+# so that their outputs, which are timed in the functional mode too, stay short
+proc scan_side {name} {
+  if {![regexp {^(scan_in|scan_out)\[(\d+)\]$} $name -> base index]} {
+    return ""
+  }
+  foreach {first last} $::env(TOP_SCAN_EAST_CHAINS) {
+    if {$index >= $first && $index <= $last} {
+      return east
+    }
+  }
+  return west
+}
+
 # Sort a port onto its edge
 proc bterm_side {name} {
   set base [regsub {\[\d+\]$} $name {}]
   if {$base eq $::env(PIN_CLOCK)} {
     return west
+  }
+  if {[scan_side $name] ne ""} {
+    return [scan_side $name]
   }
   foreach side {west east} {
     foreach pattern $::env(TOP_PIN_[string toupper $side]) {

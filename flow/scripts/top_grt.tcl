@@ -1,9 +1,12 @@
 # Top global route
 source flow/scripts/load.tcl
-source flow/scripts/top_libraries.tcl
 source flow/scripts/clock.tcl
 source flow/scripts/top_fences.tcl
 read_clocked_stage 4_2_cts_repair -placement
+
+# Estimate signal wires on M4, where the long east-west nets run
+set_wire_rc -signal -layer $::env(TOP_SIGNAL_WIRE_LAYER)
+estimate_parasitics -placement
 
 # Leave part of each layer's tracks to the detailed router
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
@@ -23,7 +26,7 @@ progress "routed"
 estimate_parasitics -global_routing
 report_slack 5_1_grt_before
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT) -cap_margin $::env(SLEW_MARGIN_PERCENT)
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \

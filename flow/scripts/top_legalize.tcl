@@ -1,8 +1,10 @@
 # Top legalization inside the fences
 source flow/scripts/load.tcl
-source flow/scripts/top_libraries.tcl
 source flow/scripts/top_fences.tcl
-read_stage 3_1_global
+read_stage 3_2_stitch
+
+# Estimate signal wires on M4, where the long east-west nets run
+set_wire_rc -signal -layer $::env(TOP_SIGNAL_WIRE_LAYER)
 set block [ord::get_db_block]
 
 # Keep only the units' own cells in the fences. Logic that the floorplan gave
@@ -108,14 +110,14 @@ progress "cells legalized"
 
 # Report setup and hold of the top's own paths
 estimate_parasitics -placement
-report_slack 3_2_legal
+report_slack 3_3_legal
 set setup_clean [check_setup -verbose]
 puts "flow: check_setup [expr {$setup_clean ? {clean} : {found unconstrained or unclocked paths}}]"
 
 # Check the grid now that every cell is joined
 connect_supplies
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $out/3_2_legal.$net.rpt
+  check_power_grid -net $net -error_file $out/3_3_legal.$net.rpt
 }
 
-write_stage 3_2_legal
+write_stage 3_3_legal

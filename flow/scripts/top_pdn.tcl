@@ -1,6 +1,5 @@
 # Top power grid
 source flow/scripts/load.tcl
-source flow/scripts/top_libraries.tcl
 read_db $out/$::env(TOP_PDN_INPUT).odb
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -1,9 +1,24 @@
 # Top global placement
 source flow/scripts/load.tcl
-source flow/scripts/top_libraries.tcl
 read_stage 2_4_clock_trunk
+
+# Estimate signal wires on M4, where the long east-west nets run
+set_wire_rc -signal -layer $::env(TOP_SIGNAL_WIRE_LAYER)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+
+# Put the scan ports of chains that lie in the east half on the east edge
+proc scan_side {name} {
+  if {![regexp {^(scan_in|scan_out)\[(\d+)\]$} $name -> base index]} {
+    return ""
+  }
+  foreach {first last} $::env(TOP_SCAN_EAST_CHAINS) {
+    if {$index >= $first && $index <= $last} {
+      return east
+    }
+  }
+  return west
+}
 
 # Place the short-edge pins next to their cells, keeping each on its edge
 proc place_top_pins {} {
@@ -14,8 +29,8 @@ proc place_top_pins {} {
     set name [$bterm getName]
     if {$name eq $::env(PIN_CLOCK)} continue
     set base [regsub {\[\d+\]$} $name {}]
-    set side ""
-    foreach edge {west east} {
+    set side [scan_side $name]
+    foreach edge [expr {$side eq "" ? {west east} : {}}] {
       foreach pattern $::env(TOP_PIN_[string toupper $edge]) {
         if {[string match $pattern $base]} {
           set side $edge

@@ -64,6 +64,11 @@ set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$core -max 355.6 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# Scan outputs carry no functional data. The RTL ties them low, and the
+# chains that the flow stitches drive them only for shift, which the shift
+# mode times, so they are not timed in the functional mode.
+set_false_path -to [get_ports scan_out*]
+
 # Asynchronous resets
 # Both resets assert at once and release through two-flop synchronizers in
 # their own domains, so they keep a bound of one core period on the wire to

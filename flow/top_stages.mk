@@ -1,0 +1,113 @@
+# Stages of the top level
+
+TOP_FLOORPLAN_SETTINGS = $(TOP_END_UTILIZATION) $(TOP_CHANNEL_MAX) $(TOP_ASPECT_RATIO) $(TOP_SPINE_TRACK_USE) \
+  $(TOP_FENCE_UTILIZATION) $(TOP_FENCE_END_MARGIN) $(TOP_CORE_MARGIN) $(MACRO_HALO) $(TAP_DISTANCE) \
+  $(TOP_PIN_LAYERS) $(TOP_PIN_WEST) $(TOP_PIN_EAST) $(TOP_SCAN_EAST_CHAINS) $(PIN_CLOCK) $(PIN_CLOCK_LAYER) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) \
+  $(TOP_WEST_UNITS) $(TOP_EAST_UNITS) $(TOP_PAIR_UNITS) $(TOP_CENTRE_UNITS)
+TOP_PDN_SETTINGS = $(TOP_M7_PITCH) $(TOP_M89_PITCH) $(TOP_M89_WIDTH) $(BUMP_PITCH) $(BUMP_VDD_ORIGIN) \
+  $(BUMP_VSS_ORIGIN) $(BUMP_PAD_SIZE) $(BUMP_POINT_STEP)
+TOP_TRUNK_SETTINGS = $(TRUNK_BUFFER) $(TRUNK_SPACING) $(TRUNK_NDR_LAYERS)
+TOP_CTS_SETTINGS = $(CTS_SETTINGS) $(CLOCK_PAD_BUFFER) $(SLICE_CLOCK_PIN)
+TOP_FENCES := flow/scripts/top_fences.tcl
+
+# Floorplan: outline, slices on the grid, fences, pins, rows and taps
+floorplan: $(OUT)/2_1_floorplan.odb
+$(OUT)/2_1_floorplan.sum: $(OUT)/1_synth.v flow/scripts/top_floorplan.tcl $(TOP_FENCES) $(SLICE_LEF) $(STAGE_COMMON) FORCE
+	$(call checksum,$(TOP_FLOORPLAN_SETTINGS))
+$(OUT)/2_1_floorplan.odb: $(OUT)/2_1_floorplan.sum
+	$(OPENROAD_RUN) -log $(OUT)/2_1_floorplan.log flow/scripts/top_floorplan.tcl
+
+# Scan flops in place of plain flops
+scan: $(OUT)/2_2_scan.odb
+$(OUT)/2_2_scan.sum: $(OUT)/2_1_floorplan.odb flow/scripts/scan.tcl $(STAGE_COMMON) FORCE
+	$(call checksum,$(SCAN_ENABLE) $(SCAN_PLAIN))
+$(OUT)/2_2_scan.odb: $(OUT)/2_2_scan.sum
+	$(OPENROAD_RUN) -log $(OUT)/2_2_scan.log flow/scripts/scan.tcl
+
+# Power grid of M7 to M9 over the slices, and the bumps' feed points
+pdn: $(OUT)/2_3_pdn.odb
+$(OUT)/2_3_pdn.sum: $(OUT)/2_2_scan.odb flow/scripts/top_pdn.tcl scripts/ir_sources.tcl $(STAGE_COMMON) FORCE
+	$(call checksum,$(TOP_PDN_SETTINGS))
+$(OUT)/2_3_pdn.odb: $(OUT)/2_3_pdn.sum
+	$(OPENROAD_RUN) -log $(OUT)/2_3_pdn.log flow/scripts/top_pdn.tcl
+	$(OPENROAD_RUN) -log $(OUT)/ir_sources.log scripts/ir_sources.tcl
+
+# Clock trunk along the spine
+trunk: $(OUT)/2_4_clock_trunk.odb
+$(OUT)/2_4_clock_trunk.sum: $(OUT)/2_3_pdn.odb flow/scripts/top_clock.tcl $(STAGE_COMMON) FORCE
+	$(call checksum,$(TOP_TRUNK_SETTINGS))
+$(OUT)/2_4_clock_trunk.odb: $(OUT)/2_4_clock_trunk.sum
+	$(OPENROAD_RUN) -log $(OUT)/2_4_clock_trunk.log flow/scripts/top_clock.tcl
+
+# Global placement with the fences lifted
+global: $(OUT)/3_1_global.odb
+$(OUT)/3_1_global.sum: $(OUT)/2_4_clock_trunk.odb flow/scripts/top_place.tcl $(TOP_FENCES) $(STAGE_COMMON) FORCE
+	$(call checksum,$(TOP_PLACE_DENSITY) $(TOP_SCAN_EAST_CHAINS) $(TOP_SIGNAL_WIRE_LAYER))
+$(OUT)/3_1_global.odb: $(OUT)/3_1_global.sum
+	$(OPENROAD_RUN) -log $(OUT)/3_1_global.log flow/scripts/top_place.tcl
+
+# Scan chains stitched by location
+stitch: $(OUT)/3_2_stitch.odb
+$(OUT)/3_2_stitch.sum: $(OUT)/3_1_global.odb flow/scripts/scan_stitch.tcl $(STAGE_COMMON) FORCE
+	$(call checksum,$(STITCH_SETTINGS))
+$(OUT)/3_2_stitch.odb: $(OUT)/3_2_stitch.sum
+	$(OPENROAD_RUN) -log $(OUT)/3_2_stitch.log flow/scripts/scan_stitch.tcl
+
+# Legal placement inside the fences
+legal: $(OUT)/3_3_legal.odb
+$(OUT)/3_3_legal.sum: $(OUT)/3_2_stitch.odb flow/scripts/top_legalize.tcl $(TOP_FENCES) $(STAGE_COMMON) FORCE
+	$(call checksum,$(TOP_PLACE_DENSITY))
+$(OUT)/3_3_legal.odb: $(OUT)/3_3_legal.sum
+	$(OPENROAD_RUN) -log $(OUT)/3_3_legal.log flow/scripts/top_legalize.tcl
+
+# Repair with ideal clocks
+repair: $(OUT)/3_4_repair.odb
+$(OUT)/3_4_repair.sum: $(OUT)/3_3_legal.odb flow/scripts/top_repair.tcl $(TOP_FENCES) $(STAGE_COMMON) FORCE
+	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(FANOUT_TREE_NETS) $(FANOUT_TREE_SIZE) $(FANOUT_TREE_BUFFERS) $(REPAIR_DONT_USE))
+$(OUT)/3_4_repair.odb: $(OUT)/3_4_repair.sum
+	$(OPENROAD_RUN) -log $(OUT)/3_4_repair.log flow/scripts/top_repair.tcl
+
+# Clock tree below the trunk's taps, balanced to the slices' latency
+cts: $(OUT)/4_1_cts.odb
+$(OUT)/4_1_cts.sum: $(OUT)/3_4_repair.odb flow/scripts/top_cts.tcl $(SLICE_CLOCK_LATENCY) $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+	$(call checksum,$(TOP_CTS_SETTINGS))
+$(OUT)/4_1_cts.odb: $(OUT)/4_1_cts.sum
+	$(OPENROAD_RUN) -log $(OUT)/4_1_cts.log flow/scripts/top_cts.tcl
+
+# Repair against the built tree
+cts-repair: $(OUT)/4_2_cts_repair.odb
+$(OUT)/4_2_cts_repair.sum: $(OUT)/4_1_cts.odb flow/scripts/top_cts_repair.tcl $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(HOLD_SETTINGS))
+$(OUT)/4_2_cts_repair.odb: $(OUT)/4_2_cts_repair.sum
+	$(OPENROAD_RUN) -log $(OUT)/4_2_cts_repair.log flow/scripts/top_cts_repair.tcl
+
+# Global route, with repair on the routes' parasitics
+grt: $(OUT)/5_1_grt.odb
+$(OUT)/5_1_grt.sum: $(OUT)/4_2_cts_repair.odb flow/scripts/top_grt.tcl $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(HOLD_SETTINGS) $(ROUTE_SETTINGS))
+$(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.sum
+	$(OPENROAD_RUN) -log $(OUT)/5_1_grt.log flow/scripts/top_grt.tcl
+
+# Detailed route
+route: $(OUT)/5_2_route.odb
+$(OUT)/5_2_route.sum: $(OUT)/5_1_grt.odb flow/scripts/detail_route.tcl $(STAGE_COMMON) FORCE
+	$(call checksum,$(ROUTE_SETTINGS))
+$(OUT)/5_2_route.odb: $(OUT)/5_2_route.sum
+	$(OPENROAD_RUN) -log $(OUT)/5_2_route.log flow/scripts/detail_route.tcl
+
+# Fill cells
+fill: $(OUT)/5_3_fill.odb
+$(OUT)/5_3_fill.sum: $(OUT)/5_2_route.odb flow/scripts/fill.tcl $(STAGE_COMMON) FORCE
+	$(call checksum,$(FILL_CELLS))
+$(OUT)/5_3_fill.odb: $(OUT)/5_3_fill.sum
+	$(OPENROAD_RUN) -log $(OUT)/5_3_fill.log flow/scripts/fill.tcl
+
+# Final database, DEF, netlist and parasitics, with the routed timing
+final: $(OUT)/6_final.odb
+$(OUT)/6_final.sum: $(OUT)/5_3_fill.odb flow/scripts/final.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+	$(call checksum,)
+$(OUT)/6_final.odb: $(OUT)/6_final.sum
+	$(OPENROAD_RUN) -log $(OUT)/6_final.log flow/scripts/final.tcl
+
+# The whole top, from the RTL to its layout picture
+all-stages: gds picture
