@@ -14,6 +14,8 @@ PYTHON ?= $(PYTHON_EXE)
 
 include flow/$(LEVEL).mk
 include flow/kit.mk
+include scripts/checks.mk
+include tb/tb.mk
 
 OUT := build/flow/$(LEVEL)
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
@@ -104,8 +106,8 @@ check-floorplan: $(OUT)/$(CHECK_STAGE).odb $(OUT)/1_synth.v
 validate:
 	$(SIGNOFF) validate signoff/$(LEVEL).toml
 
-# Continuous integration: sign-off's source checks and mutants at both
-# levels, beside the slice through detailed placement with the early checks
+# Continuous integration: sign-off's source checks, coverage and mutants at
+# both levels, beside the slice through detailed placement with the early checks
 # on it and the top's synthesis with the early checks on its netlist. The two
 # halves run side by side, and either failure fails the whole.
 MUTANT_CORES ?= 6
@@ -114,13 +116,21 @@ ci:
 	$(MAKE) -k -j2 ci-design ci-flow
 
 ci-design:
-	$(SIGNOFF) run signoff/rob_slice.toml --only lock,design,bench,mutants -j $(MUTANT_CORES)
-	$(SIGNOFF) run signoff/rob_top.toml --only lock,design,bench,mutants -j $(MUTANT_CORES)
+	$(SIGNOFF) run signoff/rob_slice.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES)
+	$(SIGNOFF) run signoff/rob_top.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES)
 
 ci-flow:
 	$(MAKE) LEVEL=rob_slice validate placed
 	$(MAKE) LEVEL=rob_slice check-floorplan early
 	$(MAKE) LEVEL=rob_top validate synth early
+
+# Sign-off: the whole run of each level, the slice first, then the project's
+# own checks on the flat design
+.PHONY: signoff
+signoff:
+	$(SIGNOFF) run signoff/rob_slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/rob_top.toml -j $(THREADS)
+	$(MAKE) -k signoff-own check-latency check-fourstate check-scan-shift
 
 # Protocol models, outside CI
 .PHONY: model check-latency check-fourstate

@@ -241,6 +241,9 @@ Concurrent events
    * - A grant and a read-ahead on one slice read port
      - The grant wins. The read-ahead uses a cycle with no grant at the read-address stage, and the DRR leaves one
        such cycle for each crd_readahead pulse.
+   * - Read-aheads of several rings of one slice waiting for a free read cycle
+     - They are served one per cycle, in round robin from the local ring after the one served last (local ring 0
+       first after reset).
    * - A tag freed and allocated again
      - The tag is freed only after both beats of its read have been received and its last needed slot has been
        read. It is allocated no earlier than the next cycle, its slots' written flags are cleared then, and beats
@@ -254,9 +257,10 @@ Concurrent events
    * - A RING_ENABLE write while its ring is active
      - Clearing the bit stops new splits only. The frame in split and beats already fetched are still released.
    * - A request for a ring that has no credit
-     - Protocol violation. The request is held in the skid register and ``req_ready`` is 0 until an entry of the
-       ring is free, which holds up every ring. The credit of that entry is still pulsed, so the descriptor
-       engine's count is wrong until the next core reset.
+     - Protocol violation. The request waits in the dispatch register until an entry of the ring is free, with
+       ``req_ready`` still 1. ``req_ready`` falls once the next request has gone into the skid register, and
+       then every ring is held up. The credit of the freed entry is still pulsed, so the descriptor engine's
+       count is wrong until the next core reset.
    * - A request and a credit pulse for one ring in one cycle
      - The pulse is for an entry freed earlier. The credit can be used from the next cycle.
    * - Credits of several rings due in one cycle

@@ -317,10 +317,12 @@ and the ``reg_clk`` flops and their chain are timed and repaired. The shift-mode
 generated clock. The flow's own constraints leave both pins free in both modes, with five core cycles (two
 register cycles) for their paths, since both change only between shift and capture on the 5 ns shift clock.
 
-The scan outputs carry no functional data: the RTL ties them low, and the chains that the flow stitches drive them
-only for shift. The functional mode therefore sets a false path to ``scan_out``, and the shift mode times it at 40%
-of the shift period. At the top, ``scan_out`` of the centre slices runs about 400 um to the nearer edge, which missed
-the functional mode's 40% output budget by 122 ps after repair with ideal clocks (run T5).
+The scan ports carry no functional data: the RTL ties ``scan_out`` low and reads ``scan_in`` nowhere, and the chains
+that the flow stitches use them only for shift. At the top, the functional mode therefore sets false paths to
+``scan_out`` and from ``scan_in``, and the shift mode times both at 40% of the shift period. The ports of the centre
+slices' chains run about 400 um to the nearer edge: ``scan_out`` missed the functional mode's 40% budget by 122 ps
+after repair with ideal clocks, and ``scan_in`` missed it by 140 ps into the slices' scan inputs in flat timing
+before routing, since a scan flop's SI keeps its setup check with ``scan_en`` held low (run T5).
 
 Resets
 ======

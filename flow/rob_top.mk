@@ -119,6 +119,9 @@ export CTS_CLUSTER_DIAMETER := 20
 export CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
 
 # Routing and fill
-export ROUTE_LAYER_ADJUSTMENT := 0.25
+# The first global route of the top overflowed by one or two tracks a gcell
+# on M2, M4 and M6 at the east end of pair 3, where the release merge meets
+# the release FIFO, so the top keeps less of each layer in reserve
+export ROUTE_LAYER_ADJUSTMENT := 0.15
 export ROUTE_ITERATIONS := 64
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

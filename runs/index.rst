@@ -91,6 +91,24 @@ changed the design or the flow are linked below the table.
      - not run
      - not run
      - 6,293 (synthesis)
+   * - T5
+     - rob_top
+     - repair against the clock tree, all units kept; global route overflowed
+     - -49.9
+     - -943.6
+     - -172.5 (flow, see record), -37.7 (flat, one corner)
+     - 1,985 (probe)
+     - not run
+     - 11,305
+   * - F1
+     - chip, flat
+     - T5 with estimated wires and eight S3 slices
+     - -140.5
+     - -2,879
+     - -66.2
+     - not run
+     - not run
+     - 52,217 (chip)
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`top_placement` (T1 to T4),
-:doc:`drr_share` (bench).
+:doc:`top_clock_tree` (T5), :doc:`own_checks` (F1), :doc:`drr_share` (bench).

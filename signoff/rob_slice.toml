@@ -46,3 +46,10 @@ reason = "scan flops are swapped in after the floorplan; after global placement 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no clock gate for test_mode to hold open; the port stays in the fixed slice port list"
+
+# Slice-level bench: the reset values of the release outputs, which the top
+# merges only while rls_valid is 1
+[[extra_bench]]
+top = "rob_slice_tb"
+files = ["tb/rob_slice_tb.sv"]
+plusargs = ["+test=idle"]

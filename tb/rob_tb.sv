@@ -245,6 +245,8 @@ module rob_tb;
   int next_seq[32];
   int req_gap_pct;
   bit req_pause;
+  bit req_stall_allowed;
+  int overdraw_ring;
   bit req_busy;
   int req_ring_sel;
   frame_t req_frame;
@@ -345,6 +347,10 @@ module rob_tb;
   bit contended_prev;
   longint contended_bytes[32];
   int backlog_rings[2];
+
+  // read-ahead order: ARIDs in AR order
+  bit ar_watch;
+  int ar_log [$];
 
   // AXI4-Lite master
   typedef struct packed {
@@ -503,7 +509,7 @@ module rob_tb;
           fail("req_ready did not open after core reset");
           req_open = 1'b1;
         end
-      end else if (req_ready !== 1'b1) begin
+      end else if (req_ready !== 1'b1 && !req_stall_allowed) begin
         fail("req_ready low outside reset");
       end
       if (!rready_open) begin
@@ -593,7 +599,7 @@ module rob_tb;
 
   function automatic bit ring_ready(int ring);
     frame_t f;
-    if (credits[ring] <= 0) return 1'b0;
+    if (credits[ring] <= 0 && ring != overdraw_ring) return 1'b0;
     if (send_q[ring].size() == 0) begin
       if (gen_left[ring] == 0) return 1'b0;
       send_q[ring].push_back(gen_frame(ring));
@@ -625,6 +631,7 @@ module rob_tb;
     expect_q[ring].push_back(f);
     outstanding[ring] += f.len;
     credits[ring]--;
+    if (ring == overdraw_ring) overdraw_ring = -1;
     frames_sent++;
     last_req_cycle = cycle + 1;
   endtask
@@ -716,6 +723,7 @@ module rob_tb;
     reads_issued++;
     reads_outstanding++;
     last_ar_cycle = cycle;
+    if (ar_watch) ar_log.push_back(id);
 
     // Mark the beats that hold frame bytes
     slot = frame_slot(ring, n.seq);
@@ -1197,6 +1205,8 @@ module rob_tb;
     tready_burst = 0;
     req_gap_pct = 0;
     req_pause = 1'b0;
+    req_stall_allowed = 1'b0;
+    overdraw_ring = -1;
   endfunction
 
   function automatic void release_held(int ring);
@@ -1999,6 +2009,63 @@ module rob_tb;
     wait_cycles(3000);
     reg_write(ADDR_ENABLE, 32'hFFFF_FFFF);
     drain(20000);
+    credit_violation_phase();
+  endtask
+
+  // Wait until the descriptor engine has handed over every frame of a ring
+  task automatic wait_sent(int ring, string what);
+    longint start;
+    start = cycle;
+    while ((send_q[ring].size() > 0 || (req_busy && req_ring_sel == ring)) && cycle - start < 500) @(tick);
+    if (send_q[ring].size() > 0 || (req_busy && req_ring_sel == ring))
+      fail($sformatf("%s: the request for ring %0d was not accepted", what, ring));
+  endtask
+
+  // A request for a ring that has no credit is held, and req_ready falls for
+  // every ring, until an entry of that ring is free. The entry's credit is
+  // still pulsed, so the bench counts the request as a credit spent below zero.
+  task automatic credit_violation_phase();
+    string what;
+    longint start;
+    int low_cycles;
+    what = "disabled_ring: request without a credit";
+    progress(what);
+    reg_write(ADDR_ENABLE, 32'hFFFF_FFDF);
+    send_q[5].push_back(make_frame(5, 48'h30_0000, 100));
+    wait_sent(5, what);
+    send_q[5].push_back(make_frame(5, 48'h30_1000, 200));
+    wait_sent(5, what);
+    if (credits[5] != 0) fail($sformatf("%s: ring 5 holds %0d credits, expected 0", what, credits[5]));
+
+    // Send the request without a credit, then requests of two other rings
+    req_stall_allowed = 1'b1;
+    overdraw_ring = 5;
+    send_q[5].push_back(make_frame(5, 48'h30_2000, 300));
+    wait_sent(5, what);
+    send_q[6].push_back(make_frame(6, 48'h30_3000, 64));
+    wait_sent(6, what);
+    send_q[7].push_back(make_frame(7, 48'h30_4000, 64));
+    wait_cycles(20);
+    start = cycle;
+    low_cycles = 0;
+    while (cycle - start < 200) begin
+      @(tick);
+      if (req_ready === 1'b0) low_cycles++;
+    end
+    if (low_cycles != 200) fail($sformatf("%s: req_ready was high in %0d of 200 cycles with the request held", what,
+                                          200 - low_cycles));
+    if (send_q[7].size() == 0 && !(req_busy && req_ring_sel == 7))
+      fail($sformatf("%s: ring 7's request was accepted while the request without a credit was held", what));
+
+    // Free an entry of ring 5, after which every frame goes through
+    reg_write(ADDR_ENABLE, 32'hFFFF_FFFF);
+    start = cycle;
+    while (req_ready !== 1'b1 && cycle - start < 500) @(tick);
+    if (req_ready !== 1'b1) fail($sformatf("%s: req_ready stayed low after ring 5 was enabled", what));
+    wait_sent(7, what);
+    req_stall_allowed = 1'b0;
+    drain(5000);
+    if (credits[5] != 2) fail($sformatf("%s: ring 5 holds %0d credits after draining, expected 2", what, credits[5]));
   endtask
 
   // One ring on each slice, local ring rotated by shift, so that no other link moves the slot table
@@ -2067,6 +2134,44 @@ module rob_tb;
     drain(3000);
   endtask
 
+  // Give local ring high tags 32 and up, while every read of a slice-mate on
+  // tags 0 to 31 is held. A tag's credit needs only its own two beats, so the
+  // frame on the high tags must be released while the low tags wait.
+  task automatic held_partner_phase(int high);
+    int low;
+    int done_high[8];
+    longint start;
+    bit waiting;
+    logic [47:0] base;
+    low = (high + 1) % 4;
+    base = 48'h70_0000 + 48'h10_0000 * 48'(high);
+    progress($sformatf("tag_reuse: local ring %0d on tags 32 and up, tags 0 to 31 held", high));
+    lat_min = 4;
+    lat_max = 20;
+    for (int s = 0; s < 8; s++) begin
+      hold_ring[s + 8 * low] = 1'b1;
+      send_q[s + 8 * low].push_back(make_frame(s + 8 * low, base, 2048));
+    end
+    for (int s = 0; s < 8; s++) wait_held(s + 8 * low, 32, 2000, "tag_reuse: held partner");
+    for (int s = 0; s < 8; s++) begin
+      done_high[s] = frames_done[s + 8 * high];
+      send_q[s + 8 * high].push_back(make_frame(s + 8 * high, base + 48'h8000, 1024));
+    end
+    start = cycle;
+    do begin
+      @(tick);
+      waiting = 1'b0;
+      for (int s = 0; s < 8; s++) if (frames_done[s + 8 * high] == done_high[s]) waiting = 1'b1;
+    end while (waiting && cycle - start < 1500);
+    for (int s = 0; s < 8; s++) begin
+      if (frames_done[s + 8 * high] == done_high[s])
+        fail($sformatf("ring %0d on tags 32 and up was not released while tags 0 to 31 were held", s + 8 * high));
+      hold_ring[s + 8 * low] = 1'b0;
+      release_held(s + 8 * low);
+    end
+    drain(3000);
+  endtask
+
   // End a two-read frame on tag 8j + s of slice s, with a one-read frame linked behind it early
   task automatic last_tag_phase(int round);
     longint start;
@@ -2107,6 +2212,109 @@ module rob_tb;
     drain(3000);
   endtask
 
+  // Wait until a held ring has issued a count of reads
+  task automatic wait_held(int ring, int count, int limit, string what);
+    longint start;
+    start = cycle;
+    while (held_q[ring].size() < count && cycle - start < longint'(limit)) @(tick);
+    if (held_q[ring].size() < count) fail($sformatf("%s: ring %0d issued %0d of %0d reads", what, ring,
+                                                    held_q[ring].size(), count));
+  endtask
+
+  // Two read-aheads of one slice that wait for a free read cycle together are
+  // served in round robin, from the local ring after the one served last. A
+  // lone read-ahead of local ring 3 sets that point. Local ring 2 then streams
+  // resident data and takes every read cycle, while local ring 1 and, a few
+  // cycles later, local ring 3 become ready, so local ring 1 must be served
+  // first. Each of these read-aheads reads the only needed half of its tag and
+  // frees it, and local ring 0 waits for exactly those two tags, the lowest of
+  // the slice, so the order of their reuse on AR is the order of service.
+  task automatic readahead_order_phase(int slice, int lag);
+    int ring[4];
+    int id_first;
+    int id_second;
+    int seen_first;
+    int seen_second;
+    int busy;
+    longint start;
+    logic [47:0] base;
+    string what;
+    for (int l = 0; l < 4; l++) ring[l] = slice + 8 * l;
+    base = 48'hC0_0000 + 48'h1_0000 * 48'(4 * slice + lag);
+    what = $sformatf("tag_reuse: read-ahead order, slice %0d, lag %0d", slice, lag);
+    progress(what);
+    lat_min = 6;
+    lat_max = 6;
+
+    // Serve a lone read-ahead of local ring 3
+    send_q[ring[3]].push_back(make_frame(ring[3], base + 48'h3000 + 48'd40, 24));
+    drain(2000);
+
+    // Put local rings 1 and 3 on tags 0 and 1, each one read whose only needed half is the read-ahead
+    hold_ring[ring[1]] = 1'b1;
+    hold_ring[ring[3]] = 1'b1;
+    send_q[ring[1]].push_back(make_frame(ring[1], base + 48'd40, 24));
+    wait_held(ring[1], 1, 500, what);
+    send_q[ring[3]].push_back(make_frame(ring[3], base + 48'h1000 + 48'd40, 24));
+    wait_held(ring[3], 1, 500, what);
+    if (held_q[ring[1]].size() != 1 || held_q[ring[3]].size() != 1) return;
+    id_first = held_q[ring[1]][0];
+    id_second = held_q[ring[3]][0];
+    if (id_first != 64 * slice || id_second != 64 * slice + 1)
+      fail($sformatf("%s: local rings 1 and 3 took ARIDs %h and %h, not the slice's tags 0 and 1", what, id_first,
+                     id_second));
+
+    // Make local ring 2's frame resident behind a held stream, and let local ring 0 take every other tag
+    tready_hold = 1'b1;
+    hold_ring[ring[0]] = 1'b1;
+    send_q[ring[2]].push_back(make_frame(ring[2], base + 48'h2000, 2048));
+    send_q[ring[0]].push_back(make_frame(ring[0], base + 48'h8000, 4096));
+    start = cycle;
+    do begin
+      @(tick);
+      busy = need_q[ring[2]].size() + send_q[ring[2]].size();
+      for (int id = 64 * slice; id < 64 * slice + 64; id++) if (rd_busy[id] && rd_ring[id] == ring[2]) busy++;
+    end while (busy > 0 && cycle - start < 1000);
+    if (busy > 0) fail($sformatf("%s: local ring 2's reads did not return", what));
+
+    // Stream local ring 2, then make local ring 1 ready, and local ring 3 a little later
+    start = bytes_done[ring[2]];
+    tready_hold = 1'b0;
+    for (int i = 0; i < 200 && bytes_done[ring[2]] < start + 256; i++) @(tick);
+    ar_log.delete();
+    ar_watch = 1'b1;
+    hold_ring[ring[1]] = 1'b0;
+    release_held(ring[1]);
+    wait_cycles(2 + lag);
+    hold_ring[ring[3]] = 1'b0;
+    release_held(ring[3]);
+
+    // Find the reuse of both tags
+    start = cycle;
+    seen_first = -1;
+    seen_second = -1;
+    while ((seen_first < 0 || seen_second < 0) && cycle - start < 1000) begin
+      @(tick);
+      for (int i = 0; i < ar_log.size(); i++) begin
+        if (ar_log[i] == id_first && seen_first < 0) seen_first = i;
+        if (ar_log[i] == id_second && seen_second < 0) seen_second = i;
+      end
+    end
+    ar_watch = 1'b0;
+    if (expect_q[ring[2]].size() == 0 || expect_q[ring[2]][0].done >= 2048 - 256)
+      fail($sformatf("%s: local ring 2 was no longer streaming", what));
+    if (seen_first < 0 || seen_second < 0)
+      fail($sformatf("%s: tags 0 and 1 were not reused (positions %0d and %0d)", what, seen_first, seen_second));
+    else if (seen_second < seen_first)
+      fail($sformatf("%s: local ring 3's read-ahead was served before local ring 1's", what));
+
+    hold_ring[ring[0]] = 1'b0;
+    release_held(ring[0]);
+    lat_min = 4;
+    lat_max = 40;
+    drain(3000);
+  endtask
+
   task automatic run_tag_reuse();
     frame_t f;
     int delays[3];
@@ -2115,6 +2323,7 @@ module rob_tb;
     for (int shift = 0; shift < 4; shift++) lone_ring_phase(shift);
     for (int round = 0; round < 8; round++) last_tag_phase(round);
     for (int high = 0; high < 4; high++) high_tag_phase(high);
+    for (int high = 0; high < 4; high++) held_partner_phase(high);
     delays = '{300, 700, 1500};
     for (int i = 0; i < 3; i++) begin
       start_done = frames_done[0];
@@ -2134,6 +2343,9 @@ module rob_tb;
       lat_min = 1;
       lat_max = 20;
       drain(40000);
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int lag = 0; lag < 2; lag++) readahead_order_phase(slice, lag);
     end
   endtask
 
@@ -2191,6 +2403,7 @@ module rob_tb;
     measure_first = 0;
     measure_last = 0;
     track_backlog = 1'b0;
+    ar_watch = 1'b0;
     contended_cycles = 0;
     contended_periods = 0;
     contended_prev = 1'b0;

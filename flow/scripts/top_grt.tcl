@@ -8,6 +8,19 @@ read_clocked_stage 4_2_cts_repair -placement
 set_wire_rc -signal -layer $::env(TOP_SIGNAL_WIRE_LAYER)
 estimate_parasitics -placement
 
+# Give each tie load a tie cell of its own beside it. Synthesis maps one
+# tie cell for the whole design, whose net to the four reset synchronizers
+# spanned the strip and crossed blocked rows.
+foreach tie [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+fit_zones_to_fences
+legalize_in_fences
+connect_supplies
+progress "tie cells placed by their loads"
+
 # Leave part of each layer's tracks to the detailed router
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
 

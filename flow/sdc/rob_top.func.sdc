@@ -64,10 +64,12 @@ set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$core -max 355.6 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-# Scan outputs carry no functional data. The RTL ties them low, and the
-# chains that the flow stitches drive them only for shift, which the shift
-# mode times, so they are not timed in the functional mode.
+# Scan ports carry no functional data. The RTL ties the outputs low and reads
+# the inputs nowhere, and the chains that the flow stitches use them only for
+# shift, which the shift mode times, so they are not timed in this mode. A
+# scan flop's SI keeps its setup check with scan_en held low.
 set_false_path -to [get_ports scan_out*]
+set_false_path -from [get_ports scan_in*]
 
 # Asynchronous resets
 # Both resets assert at once and release through two-flop synchronizers in

@@ -1,0 +1,119 @@
+=========================
+Enschede-ROB flat checks
+=========================
+
+Enschede-ROB is signed off level by level: the ``signoff`` command times the slice partition alone and times the
+top with each of its eight slice instances replaced by the slice's Liberty view. Several targets of the
+specification exist only for the assembled chip, so four scripts of the project measure them on the final data of
+both levels. Each script prints the files that it reads, its figures and a PASS or FAIL, and it fails on a miss as
+well as on anything it cannot read, such as a missing file, a missing report section or an unparsed line.
+
+Running the checks
+==================
+
+Run the checks after sign-off has written both levels' layouts, parasitics and reports::
+
+    make -j2 signoff-own
+
+``signoff-own`` runs the four targets below and lets each reach its verdict even when another fails. The flat
+sessions hold about 5 GB each, and at most two run at once whatever ``-j`` you give, because the shift sessions
+wait for the functional ones. Results go to ``build/checks/``.
+
+============== ============================ =======================================================================
+Target         Script                       Limit (the specification's)
+============== ============================ =======================================================================
+check-flat     ``scripts/flat_timing.tcl``  setup and hold slack at least 0 at SS and FF, functional and shift mode
+check-clock    ``scripts/check_clock.tcl``  core insertion 595 ps, register clock 714 ps, skew 100 ps, budget 15 ps
+check-cells    ``scripts/check_cells.tcl``  hold buffers under 10% of cell area, SLVT at most 35% of cells
+check-ir-sum   ``scripts/check_ir_sum.tcl`` static IR drop of both levels summed, at most 3% per rail
+============== ============================ =======================================================================
+
+The inputs default to sign-off's output, and you can point each at other data on the make command line.
+
+==================== ==================================================== =============================================
+Variable             Default                                              Contents
+==================== ==================================================== =============================================
+``TOP_NETLIST``      ``build/signoff/rob_top/layout/final.v``             the top's final netlist
+``SLICE_NETLIST``    ``build/signoff/rob_slice/layout/final.v``           the slice's final netlist
+``TOP_PARASITICS``   ``build/signoff/rob_top/parasitics``                 ``SS.spef`` and ``FF.spef`` of the top
+``SLICE_PARASITICS`` ``build/signoff/rob_slice/parasitics``               ``SS.spef`` and ``FF.spef`` of the slice
+``CLOCK_BUDGET``     ``build/flow/rob_slice/6_final.clock_latency.txt``   the slice's measured clock arrival
+``IR_REPORTS``       ``build/signoff/NAME/report.json``                   the sign-off reports of both levels
+``CHECKS_OUT``       ``build/checks``                                     results
+==================== ==================================================== =============================================
+
+The Liberty files are the kit's NLDM libraries of the corner (``SLOW_LIBS`` or ``FAST_LIBS`` of ``flow/kit.mk``)
+and the SRAM's view, and ``scripts/checks.mk`` must therefore be included after ``flow/kit.mk``.
+
+Flat timing
+===========
+
+``flat_timing.tcl`` runs in OpenSTA, one session for each mode and corner (``func_SS``, ``func_FF``, ``shift_SS``,
+``shift_FF``). It reads the corner's Liberty files, both final netlists, and links ``rob_top``. It then reads the
+top's parasitics once and the slice's once for every instance with ``read_spef -path u_slice_K``, so all eight
+instances carry the slice's extracted wires. The mode's SDC (``flow/sdc/rob_top.func.sdc`` or
+``rob_top.shift.sdc``) is read with the tree taken as built, so every clock is propagated and the port budgets
+count from the mean clock arrival that ``/opt/signoff/sdc.tcl`` finds on the flat design. A warning while the SDC
+is read fails the session, and so does any driver with a load but without parasitics.
+
+The session reports, for each instance and for the top's own endpoints, the number of endpoints, the failing
+ones, TNS and WNS of setup and of hold, and the whole chip's figures. Every slack must be at least 0 ps (or
+``FLAT_SLACK_LIMIT_PS``) for setup and hold at both corners. The eight instances must also carry the same number of
+setup and of hold checks, and none may have none, since a difference means that an instance lost its clock or a
+constraint. The worst paths of each path group are written in full to ``MODE_CORNER.setup.rpt`` and
+``MODE_CORNER.hold.rpt``, the figures to ``MODE_CORNER.timing.txt`` and the session's output to ``MODE_CORNER.log``.
+
+To run one session by hand, set ``FLAT_MODE``, ``FLAT_CORNER``, ``FLAT_OUT``, ``FLAT_SDC``, ``FLAT_LIBS``,
+``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_SLICE_NETLIST``, ``FLAT_SLICE_SPEF`` and ``CLOCK_BUDGET`` and call
+``sta -no_init -no_splash -exit scripts/flat_timing.tcl`` from the repository's root. The session exits with 0 on a
+pass, 3 when it finished with a miss, and 1 when it could not finish. At 378,000 cells a session takes 8 to 10
+minutes, most of it in reading the parasitics and the SDC, whose mean clock arrival times the whole design.
+
+Clock tree
+==========
+
+``check_clock.tcl`` runs inside the functional sessions at SS and FF, on the same flat timing. A sink is every
+flop clock pin (clock gates aside) and every SRAM clock pin. Its arrival is taken midway between the earliest and
+the latest rising edge, as the partition budget is measured, so the 5% derates cancel. The figures are:
+
+* core insertion: the latest arrival of ``core_clk`` at any core sink, all levels, at most 595 ps;
+* register clock insertion: the latest arrival at a ``reg_clk`` sink, from the ``core_clk`` port, at most 714 ps;
+* skew: the latest less the earliest arrival over every ``core_clk`` flop and SRAM clock pin, at most 100 ps;
+* partition budget: for each instance, the mean arrival at its flops less the arrival at its ``clk`` pin, within
+  15 ps of the slice's budget at that corner (``budget slow`` for SS, ``budget fast`` for FF in ``CLOCK_BUDGET``).
+
+The instance's pin is no timing node in the flat netlist, so its arrival is read at the cells that the pin drives
+inside the instance (the slice's root clock buffer). The budget file is also held to the netlist: each instance
+must have exactly the flop and SRAM pin counts that the file lists, or the budget belongs to another database and
+the check fails.
+
+Note that the slice measures its budget from the clock source at its own port, so the budget includes the delay of
+the driving cell that the slice's SDC puts on that port (11.7 ps at SS and 6.2 ps at FF on the routed slice), while
+the flat figure starts at the pin. A flat figure that matches the slice's own tree therefore reads about that much
+below the budget.
+
+The per-instance table, the whole chip's figures and the verdict go to ``func_CORNER.clock.txt``, and every sink's
+arrival to ``func_CORNER.sinks.tsv``. The limits can be changed with ``CORE_INSERTION_LIMIT_PS``,
+``REGISTER_INSERTION_LIMIT_PS``, ``SKEW_LIMIT_PS`` and ``BUDGET_TOLERANCE_PS``.
+
+Cell shares
+===========
+
+``check_cells.tcl`` runs in OpenROAD on both final netlists and the kit's LEF views, linked flat, so the whole chip
+is counted: the top's cells and each of the eight instances. SRAMs, taps and fillers are left out. A cell's area is
+that of its LEF abstract. The flow inserts hold buffers only through ``repair_timing -hold`` (in
+``flow/scripts/cts_repair.tcl``, ``global_route.tcl`` and the top's counterparts), which names every buffer it adds
+``hold`` followed by a number, and a later resize keeps that name. A hold buffer is therefore an instance whose own
+name, after its last hierarchy separator, is ``hold`` and digits (``u_slice_3/hold4591``), and a cell of any other
+kind with such a name fails the check. Hold buffers must take under 10% of the cell area, and cells whose name ends
+in ``_ASAP7_75t_SL`` must be at most 35% of the cells (``HOLD_AREA_LIMIT_PCT``, ``SLVT_LIMIT_PCT``). The table goes to
+``build/checks/cells/cells.txt``.
+
+IR drop sum
+===========
+
+The drops of the two levels add, because the slice's grid hangs from the top's. ``check_ir_sum.tcl`` reads each
+level's sign-off report (``report.json``), takes the ``drop/RAIL`` items of its ``ir`` check, and sums the
+percentages of each rail over the levels. A report that lists ``ir`` as not run, has no such item, gives a rail
+that another level lacks, or has an item whose text does not start with the percentage fails the check. The sum
+must be at most 3% on every rail (``IR_SUM_LIMIT_PCT``), and the table goes to ``build/checks/ir/ir_sum.txt``.
