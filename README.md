@@ -20,7 +20,7 @@ DRC, LVS, equivalence, gate simulation, mutants and coverage pass, while static 
 its clock tree, but its global route overflows at the east end of pair 3, so it has no detailed route, GDS or
 sign-off run. The flat checks of the project ran once on the whole chip with the top's wires estimated (run F1).
 Slice figures come from the layout built at commit 778c662 (run S3), top figures from commit 82e1271 (run T5), and
-flat figures from the checks of commit FLATCOMMIT (run F1).
+flat figures from the checks of commit e7e0ab9 (run F1).
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
