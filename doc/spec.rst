@@ -478,26 +478,27 @@ share the arrival of the port and datapath flops. The partition clock-latency bu
      - Plan
      - Limit
    * - Top trunk, pin to slice clock pins
-     - about 350 ps
+     - about 350 ps (measured 372 to 387 ps)
      -
    * - Partition clock-latency budget, slice pin to sinks
      - about 150 ps (measured 192.8 ps, 113.7 ps at FF)
      - one figure, each instance within 15 ps
    * - Core insertion delay
-     - about 500 ps
+     - about 500 ps (measured 543 to 643 ps)
      - 595 ps
    * - ``reg_clk`` insertion delay
-     - about 580 ps
+     - about 580 ps (measured 586 to 637 ps)
      - 714 ps
    * - Skew over every core flop and SRAM clock pin, flat
-     -
+     - (measured 99.5 ps)
      - 100 ps
 
 The routed slice measures 192.8 ps at SS and 113.7 ps at FF from its clock pin to the mean of its flops and SRAM
 clock pins (25.8 ps of skew), so these are the partition clock-latency budget, and the top's branches are matched
-to them. With the plan's 350 ps of trunk the core insertion would be about 543 ps. The trunk as built is estimated
-at 325 to 378 ps to the taps with SLVT buffers, which leaves the insertion at risk against its 595 ps limit until the
-end taps are fed from earlier in the trunk.
+to them. The measured figures in the table come from flat timing of the top after its clock tree, with estimated
+wires, and eight routed slices (run F1). The pairs and the slices meet the limit, but the registers of the two end
+regions reach 643 ps: their taps are the trunk's last, their trees serve about 3,500 sinks each, and their clock
+gates' branches end up to 87 ps apart. These regions need shorter trees and taps fed from earlier in the trunk.
 
 Partition port budgets
 ======================
