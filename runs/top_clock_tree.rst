@@ -92,8 +92,17 @@ real overflows lie between x = 700 and 760 um in the spine band, at the east end
 merge of slices 6 and 7 and the release FIFO's repair buffers meet. The other 316 were on one net: synthesis maps one
 tie cell for the whole design, and its net runs from x = 609 um to the four reset synchronizers at both ends,
 across rows that are blocked. The grt stage now gives each tie load its own tie cell, and the top keeps 15% of each
-layer in reserve rather than 25%. With those changes the stage was still in its congestion rounds after an hour,
-and it was stopped.
+layer in reserve rather than 25%. With those changes a trial of the stage finished global routing without overflow
+after 65 minutes of congestion rounds, in which the router took the double-width rule off the four pair tap nets::
+
+    flow: global route finished without overflow
+    flow: routed at 3903 s
+    flow: 5_1_grt_before slow setup WNS -97.9 ps TNS -6385.2 ps, hold WNS 3.8 ps
+    flow: 5_1_grt_before fast setup WNS 176.2 ps TNS 0.0 ps, hold WNS -123.4 ps
+
+It then stopped in repair (EST-0104), because the script repaired inside the incremental route, and no database
+was written. The stage now repairs outside it and wraps only the legalization, but it has not run since. A run of
+the stage itself with the same changes was stopped after 2.5 hours, still in its congestion rounds with 100 allowed.
 
 =============================== ============ ============ ============ ============ ============
 Stage                           Setup SS     Hold SS      Setup FF     Hold FF      Cells

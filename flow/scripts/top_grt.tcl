@@ -36,14 +36,20 @@ progress "routed"
 
 # Repair with the routes' parasitics, then legalize the new buffers inside
 # the fences where they were put and route them
+# Repair runs outside the incremental route, which only takes the moves of
+# legalization: with repair inside it, the estimate stopped (EST-0104).
 estimate_parasitics -global_routing
 report_slack 5_1_grt_before
-global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT) -cap_margin $::env(SLEW_MARGIN_PERCENT)
+global_route -start_incremental
+fit_zones_to_fences
+legalize_in_fences
+global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+global_route -start_incremental
 fit_zones_to_fences
 legalize_in_fences
 global_route -end_incremental -congestion_report_file $congestion
