@@ -17,8 +17,8 @@ and east regions at the ends. The routed slice is in runs/rob_slice_routed.png.
 This is not signed off. The slice partition is routed, and its whole sign-off run ends SIGNOFF OPEN: setup, hold,
 DRC, LVS, equivalence, gate simulation, mutants and coverage pass, while static IR drop (1.24% against the slice's
 0.5% share) and 22 data-pin slews at SS stay listed in signoff/pending. The top level is scanned, repaired and has
-its clock tree, but its global route overflows at the east end of pair 3, so it has no detailed route, GDS or
-sign-off run. The flat checks of the project ran once on the whole chip with the top's wires estimated (run F1).
+its clock tree. Its global route first overflowed at the east end of pair 3. With the fixes that followed, a trial
+routed it globally without overflow, then stopped in repair, so the top has no detailed route, GDS or sign-off run. The flat checks of the project ran once on the whole chip with the top's wires estimated (run F1).
 Slice figures come from the layout built at commit 778c662 (run S3), top figures from commit 82e1271 (run T5), and
 flat figures from the checks of commit e7e0ab9 (run F1).
 
