@@ -49,15 +49,19 @@ SCAN_SYNC_FIRST :=
 SCAN_PLAIN :=
 SCAN_FIRST_CHAIN := 0
 
-# Power grid
+# Power grid. The M5 pitch is nominal: the grid script sets it to divide the
+# distance between the two SRAM logic columns into whole steps.
 SUPPLY_PIN_LAYER := M6
-STRAP_M5_PITCH := 5.4
+STRAP_M5_PITCH := 3.2
 STRAP_M6_PITCH := 5.4
 
 # Placement; routability-driven placement adds about two minutes
 PLACE_DENSITY := 0.62
 PLACE_ROUTABILITY := 0
-SETUP_MARGIN_PS := 0
+
+# Setup margin of every repair. Long nets lost up to 12 ps between global
+# route and extraction, and sign-off wants 10 ps left at SS.
+SETUP_MARGIN_PS := 25
 
 # Clock tree in the first flavour. Clock wires are estimated on M5, where the
 # tree runs, rather than at the platform's average of the layers.
@@ -68,9 +72,14 @@ CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 20
 SRAM_CLOCK_BUFFERS = $(foreach drive,2 3 4 6f 8 12,BUFx$(drive)_ASAP7_75t_$(PRIMARY_TAG))
 
-# Hold repair. The margin covers the 4 to 6 ps by which flat timing reads
-# hold inside a partition worse than the partition alone.
-HOLD_MARGIN_PS := 8
+# Hold repair. Extraction takes about 3.5 ps of hold at FF from the global
+# route's estimate, and 12 ps must be left at sign-off to cover the 4 to 6 ps
+# by which flat timing reads hold inside a partition worse than alone. The
+# shift paths from one scan flop to the next lie between 8 and 20 ps before
+# repair, so they take a smaller margin: at 18 ps they alone needed about
+# 4,000 hold buffers, 6% of the cell area.
+HOLD_MARGIN_PS := 18
+export SHIFT_HOLD_MARGIN_PS := 15
 HOLD_BUFFER_PERCENT := 20
 
 # Routing

@@ -16,17 +16,25 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $con
 puts "flow: global route finished without overflow"
 progress "routed"
 
-# Repair with the routes' parasitics: slew and capacitance, then setup and hold
+# Repair with the routes' parasitics: slew and capacitance, then setup and
+# hold at the shift and capture margins as before the route. Slew and
+# capacitance keep a 20% margin, since pins that met the limit on these
+# estimates reached 348 ps against 320 on the extracted routes.
 estimate_parasitics -global_routing
 report_slack 5_1_grt_before
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set scan_inputs [get_pins -hierarchical */SI]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+unset_path_exceptions -hold -to $scan_inputs
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -11,8 +11,10 @@ progress "ports buffered"
 repair_tie_fanout -separation 0.5 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]
 repair_tie_fanout -separation 0.5 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_HIGH) 1]
 
-# Repair slew, capacitance and fanout, then setup, with both corners loaded
-repair_design
+# Repair slew, capacitance and fanout, then setup, with both corners loaded.
+# Slew and capacitance keep a 20% margin, because the extracted routes read
+# slews up to 9% above the estimates that repair sees.
+repair_design -slew_margin 20 -cap_margin 20
 progress "design repaired"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
