@@ -35,7 +35,17 @@ for path in cell_gds:
     print(f"stream: merged {path}")
 
 # Fill the hardened blocks from their own GDS. Their kit cells and vias are
-# already in the layout, so only cells that are still empty take new content.
+# already in the layout and are skipped, while a block's own cell is marked as
+# a ghost cell, which the reader fills whatever the conflict mode.
+block_names = []
+for path in block_lefs:
+    with open(path) as lef:
+        block_names += re.findall(r"^MACRO\s+(\S+)", lef.read(), re.MULTILINE)
+for name in block_names:
+    cell = layout.cell(name)
+    if cell is None:
+        sys.exit(f"stream: block {name} is not in the layout")
+    cell.ghost_cell = True
 block_options = db.LoadLayoutOptions()
 block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in block_gds:
