@@ -117,6 +117,9 @@ export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 export CTS_CLUSTER_SIZE := 20
 export CTS_CLUSTER_DIAMETER := 20
 export CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
+# The buffers of the end regions' gate branches, and the gates a buffer drives
+export GATE_BRANCH_BUFFER := BUFx16f_ASAP7_75t_L
+export GATE_CLUSTER_SIZE := 8
 
 # Routing and fill
 # The first global route of the top overflowed by one or two tracks a gcell
@@ -124,4 +127,6 @@ export CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
 # the release FIFO, so the top keeps less of each layer in reserve
 export ROUTE_LAYER_ADJUSTMENT := 0.15
 export ROUTE_ITERATIONS := 64
+export TOP_CONGESTION_ROUNDS := 30
+export TOP_OVERFLOW_LIMIT := 100
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -7,7 +7,7 @@ TOP_FLOORPLAN_SETTINGS = $(TOP_END_UTILIZATION) $(TOP_CHANNEL_MAX) $(TOP_ASPECT_
 TOP_PDN_SETTINGS = $(TOP_M7_PITCH) $(TOP_M89_PITCH) $(TOP_M89_WIDTH) $(BUMP_PITCH) $(BUMP_VDD_ORIGIN) \
   $(BUMP_VSS_ORIGIN) $(BUMP_PAD_SIZE) $(BUMP_POINT_STEP)
 TOP_TRUNK_SETTINGS = $(TRUNK_BUFFER) $(TRUNK_SPACING) $(TRUNK_NDR_LAYERS)
-TOP_CTS_SETTINGS = $(CTS_SETTINGS) $(CLOCK_PAD_BUFFER) $(SLICE_CLOCK_PIN)
+TOP_CTS_SETTINGS = $(CTS_SETTINGS) $(CLOCK_PAD_BUFFER) $(GATE_BRANCH_BUFFER) $(GATE_CLUSTER_SIZE) $(SLICE_CLOCK_PIN)
 TOP_FENCES := flow/scripts/top_fences.tcl
 
 # Floorplan: outline, slices on the grid, fences, pins, rows and taps
@@ -84,7 +84,7 @@ $(OUT)/4_2_cts_repair.odb: $(OUT)/4_2_cts_repair.sum
 # Global route, with repair on the routes' parasitics
 grt: $(OUT)/5_1_grt.odb
 $(OUT)/5_1_grt.sum: $(OUT)/4_2_cts_repair.odb flow/scripts/top_grt.tcl $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
-	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(HOLD_SETTINGS) $(ROUTE_SETTINGS))
+	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(HOLD_SETTINGS) $(ROUTE_SETTINGS) $(TOP_CONGESTION_ROUNDS) $(TOP_OVERFLOW_LIMIT))
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.sum
 	$(OPENROAD_RUN) -log $(OUT)/5_1_grt.log flow/scripts/top_grt.tcl
 

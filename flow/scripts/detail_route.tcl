@@ -19,6 +19,10 @@ if {[file exists $out/5_2_route.drc.rpt]} {
 }
 puts "flow: $violations routing violations"
 write_stage 5_2_route
+
+# Keep a copy of a route with violations, since make deletes the stage's
+# database when the stage fails
 if {$violations} {
+  write_db $out/5_2_route.failed.odb
   utl::error FLW 81 "$violations routing violations, see $out/5_2_route.drc.rpt"
 }

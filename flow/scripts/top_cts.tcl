@@ -46,11 +46,48 @@ set gate [$block findInst u_clk_div.u_gate.u_icg]
 # Move each tap's registers onto a branch of their own, so that the slice
 # clock pins and the register clock gate stay on the tap and the registers
 # can be delayed to the slices' arrival
+# A tap whose loads include clock gates gets a second branch for the gates
+# alone. On one branch with the registers, a gated register arrived a gate
+# and a subtree later than its ungated neighbours (56 to 87 ps in the end
+# regions), and the tree builder's own tree to the gates still took three or
+# four buffer levels. The gate branch is built here instead: the gates in
+# clusters of at most GATE_CLUSTER_SIZE, sorted along the fence, each cluster
+# on a buffer at its centre, and those buffers on one root at theirs. The
+# root is fed from the net ahead of the tap buffer, one trunk buffer earlier
+# than the registers. Both branches are then delayed to the same target.
 set root_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
+set gate_root_master [$db findMaster $::env(GATE_BRANCH_BUFFER)]
 set branch_nets {}
+set branches {}
+proc place_at_centre {inst iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  $inst setPlacementStatus PLACED
+}
+proc add_driver {master name input loads} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $inst
+}
 foreach name $taps {
   set tap $tap_net($name)
   set loads {}
+  set gate_loads {}
   foreach iterm [$tap getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
@@ -58,22 +95,48 @@ foreach name $taps {
     }
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock] || $inst eq $gate} continue
-    lappend loads $iterm
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gate_loads $iterm
+    } else {
+      lappend loads $iterm
+    }
   }
-  set root($name) [odb::dbInst_create $block $root_master clock_registers_$name]
-  set net [odb::dbNet_create $block clock_registers_${name}_net]
-  $net setSigType CLOCK
-  [$root($name) findITerm A] connect $tap
-  [$root($name) findITerm Y] connect $net
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  set root($name) [add_driver $root_master clock_registers_$name $tap $loads]
   lassign [$driver getLocation] x y
   $root($name) setLocation $x [expr {$y + [[$driver getMaster] getHeight]}]
   $root($name) setPlacementStatus PLACED
-  lappend branch_nets [$net getName]
-  puts "flow: tap $name keeps [expr {[llength [$tap getITerms]] - 2}] pins, branch takes [llength $loads] registers"
+  lappend branch_nets [[[$root($name) findITerm Y] getNet] getName]
+  lappend branches $name
+  set message "flow: tap $name keeps [expr {[llength [$tap getITerms]] - 2}] pins, branch takes [llength $loads] registers"
+  if {[llength $gate_loads]} {
+    set group ${name}_gates
+    set feed [[$driver findITerm A] getNet]
+    set sorted [lsort -integer -index 1 [lmap iterm $gate_loads {
+      list $iterm [lindex [[$iterm getInst] getLocation] 1]
+    }]]
+    set size $::env(GATE_CLUSTER_SIZE)
+    set clusters [expr {int(ceil([llength $sorted] / double($size)))}]
+    set root($group) [add_driver $gate_root_master clock_registers_$group $feed {}]
+    set cluster_pins {}
+    for {set k 0} {$k < $clusters} {incr k} {
+      set members [lmap pair [lrange $sorted [expr {$k * $size}] [expr {($k + 1) * $size - 1}]] {lindex $pair 0}]
+      if {$clusters == 1} {
+        foreach iterm $members {
+          $iterm disconnect
+          $iterm connect [[$root($group) findITerm Y] getNet]
+        }
+        set cluster_pins $members
+        break
+      }
+      set buffer [add_driver $gate_root_master clock_gates_${name}_$k [[$root($group) findITerm Y] getNet] $members]
+      place_at_centre $buffer $members
+      lappend cluster_pins [$buffer findITerm A]
+    }
+    place_at_centre $root($group) $cluster_pins
+    lappend branches $group
+    append message ", gate branch [llength $gate_loads] clock gates in $clusters clusters"
+  }
+  puts $message
 }
 connect_supplies
 
@@ -128,7 +191,7 @@ proc branch_of {iterm} {
   }
   return ""
 }
-set groups [concat $taps gated]
+set groups [concat $branches gated]
 foreach group $groups {
   set sinks($group) {}
 }
@@ -179,7 +242,7 @@ foreach group $groups {
   set step($group) 20.0
 }
 set entry(gated) [$gate findITerm CLK]
-foreach name $taps {
+foreach name $branches {
   set entry($name) [$root($name) findITerm A]
 }
 proc add_pad {group} {
@@ -222,7 +285,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set count [expr {int(round(($target - $now) / $step($group)))}]
     set count [expr {max($count, -[llength $pads($group)])}]
-    puts [format "flow: round %d %-5s %5d registers at %6.1f ps, target %6.1f ps, %d pads, step %.1f ps, change %+d" \
+    puts [format "flow: round %d %-11s %5d registers at %6.1f ps, target %6.1f ps, %d pads, step %.1f ps, change %+d" \
       $round $group [llength $sinks($group)] $now $target [llength $pads($group)] $step($group) $count]
     set before($group) $now
     set added($group) $count
@@ -249,17 +312,17 @@ connect_supplies
 measure
 set report [open $out/4_1_cts.clock_latency.txt w]
 puts $report "# Clock arrival from $::env(PIN_CLOCK) in ps, propagated, placement parasitics; slices as pin arrival plus budget"
-puts $report [format "%-6s %-8s %6s %8s %8s %8s" corner sinks count mean min max]
+puts $report [format "%-6s %-11s %6s %8s %8s %8s" corner sinks count mean min max]
 foreach corner {slow fast} {
   set everything {}
   foreach group $groups {
     set values $arrival($group,$corner)
     lappend everything {*}$values
-    puts $report [format "%-6s %-8s %6d %8.1f %8.1f %8.1f" $corner $group [llength $values] [mean $values] \
+    puts $report [format "%-6s %-11s %6d %8.1f %8.1f %8.1f" $corner $group [llength $values] [mean $values] \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
   set flat [lmap value $slice_arrival($corner) {expr {$value + $budget($corner)}}]
-  puts $report [format "%-6s %-8s %6d %8.1f %8.1f %8.1f" $corner slices [llength $flat] [mean $flat] \
+  puts $report [format "%-6s %-11s %6d %8.1f %8.1f %8.1f" $corner slices [llength $flat] [mean $flat] \
     [tcl::mathfunc::min {*}$flat] [tcl::mathfunc::max {*}$flat]]
   foreach pin $slice_pins value $slice_arrival($corner) {
     puts $report [format "%-6s %-8s pin %.1f flat %.1f, %+.1f from the branch target" $corner \

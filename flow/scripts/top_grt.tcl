@@ -24,14 +24,31 @@ progress "tie cells placed by their loads"
 # Leave part of each layer's tracks to the detailed router
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
 
-# Route, and keep the database of a congested run for the congestion map
+# Route, and keep the database of a congested run for the congestion map.
+# The congestion rounds are limited, since a trial with ten rounds ended
+# without overflow after 53 minutes and one with a hundred had not ended after
+# two and a half hours. A few overflowed gcells are left to the detailed
+# router; more stop the stage.
 pin_access
 set congestion $out/5_1_grt.congestion.rpt
-if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion} message]} {
-  write_db $out/5_1_grt.failed.odb
-  utl::error FLW 80 "global route left overflow, see $congestion: $message"
+file delete $congestion
+global_route -congestion_iterations $::env(TOP_CONGESTION_ROUNDS) -allow_congestion -verbose \
+  -congestion_report_file $congestion
+set overflow 0
+if {[file exists $congestion]} {
+  set report [open $congestion]
+  foreach line [split [read $report] \n] {
+    if {[regexp {overflow:\s*(\d+)} $line -> count]} {
+      incr overflow $count
+    }
+  }
+  close $report
 }
-puts "flow: global route finished without overflow"
+puts "flow: global route left $overflow tracks of overflow"
+if {$overflow > $::env(TOP_OVERFLOW_LIMIT)} {
+  write_db $out/5_1_grt.failed.odb
+  utl::error FLW 80 "global route left $overflow tracks of overflow, see $congestion"
+}
 progress "routed"
 
 # Repair with the routes' parasitics, then legalize the new buffers inside
