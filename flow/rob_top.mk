@@ -127,6 +127,8 @@ export GATE_CLUSTER_SIZE := 8
 # the release FIFO, so the top keeps less of each layer in reserve
 export ROUTE_LAYER_ADJUSTMENT := 0.15
 export ROUTE_ITERATIONS := 64
-export TOP_CONGESTION_ROUNDS := 30
-export TOP_OVERFLOW_LIMIT := 100
+export TOP_CONGESTION_ROUNDS := 15
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# The top has no ECO stage: its final database is the filled one
+export FINAL_INPUT := 5_3_fill

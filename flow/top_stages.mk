@@ -81,10 +81,17 @@ $(OUT)/4_2_cts_repair.sum: $(OUT)/4_1_cts.odb flow/scripts/top_cts_repair.tcl $(
 $(OUT)/4_2_cts_repair.odb: $(OUT)/4_2_cts_repair.sum
 	$(OPENROAD_RUN) -log $(OUT)/4_2_cts_repair.log flow/scripts/top_cts_repair.tcl
 
+# Tie cells by their loads, and the pair taps at single width
+ties: $(OUT)/5_0_ties.odb
+$(OUT)/5_0_ties.sum: $(OUT)/4_2_cts_repair.odb flow/scripts/top_ties.tcl $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+	$(call checksum,$(TIE_LOW) $(TIE_HIGH))
+$(OUT)/5_0_ties.odb: $(OUT)/5_0_ties.sum
+	$(OPENROAD_RUN) -log $(OUT)/5_0_ties.log flow/scripts/top_ties.tcl
+
 # Global route, with repair on the routes' parasitics
 grt: $(OUT)/5_1_grt.odb
-$(OUT)/5_1_grt.sum: $(OUT)/4_2_cts_repair.odb flow/scripts/top_grt.tcl $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
-	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(HOLD_SETTINGS) $(ROUTE_SETTINGS) $(TOP_CONGESTION_ROUNDS) $(TOP_OVERFLOW_LIMIT))
+$(OUT)/5_1_grt.sum: $(OUT)/5_0_ties.odb flow/scripts/top_grt.tcl $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(HOLD_SETTINGS) $(ROUTE_SETTINGS) $(TOP_CONGESTION_ROUNDS))
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.sum
 	$(OPENROAD_RUN) -log $(OUT)/5_1_grt.log flow/scripts/top_grt.tcl
 
