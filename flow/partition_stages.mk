@@ -84,9 +84,21 @@ $(OUT)/5_3_fill.sum: $(OUT)/5_2_route.odb flow/scripts/fill.tcl $(STAGE_COMMON) 
 $(OUT)/5_3_fill.odb: $(OUT)/5_3_fill.sum
 	$(OPENROAD_RUN) -log $(OUT)/5_3_fill.log flow/scripts/fill.tcl
 
+# ECO on the routed database against its extracted parasitics: slew,
+# clock-pin slew and late clock leaves, then setup and hold. The input is
+# extracted in a session of its own, since extraction drops the router's
+# patches. The final stage reads the ECO's database only where the level's
+# FINAL_INPUT names it.
+eco: $(OUT)/5_4_eco.odb
+$(OUT)/5_4_eco.sum: $(OUT)/5_3_fill.odb flow/scripts/eco.tcl $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+	$(call checksum,$(ECO_SETTINGS) $(HOLD_BUFFER_PERCENT) $(ROUTE_SETTINGS) $(FILL_CELLS))
+$(OUT)/5_4_eco.odb: $(OUT)/5_4_eco.sum
+	ECO_EXTRACT=1 $(OPENROAD_RUN) -log $(OUT)/5_4_eco_extract.log flow/scripts/eco.tcl
+	$(OPENROAD_RUN) -log $(OUT)/5_4_eco.log flow/scripts/eco.tcl
+
 # Final database, DEF, netlist and parasitics, with the routed timing
 final: $(OUT)/6_final.odb
-$(OUT)/6_final.sum: $(OUT)/5_3_fill.odb flow/scripts/final.tcl $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+$(OUT)/6_final.sum: $(OUT)/$(FINAL_INPUT).odb flow/scripts/final.tcl $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
 	$(call checksum,)
 $(OUT)/6_final.odb: $(OUT)/6_final.sum
 	$(OPENROAD_RUN) -log $(OUT)/6_final.log flow/scripts/final.tcl

@@ -87,3 +87,23 @@ ROUTE_LAYER_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
 FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 VIEW_SDC := flow/sdc/rob_slice.views.sdc
+
+# ECO on the routed partition. Data pins are held 20 ps under the library's
+# 320 ps and repaired with a further margin for the nets that the ECO routes
+# anew, whose estimates miss detours. Clock pins are held 10 ps under the
+# 60 ps that sign-off allows at TT. A clock pin over that target has its net
+# split, and so has the net of longest wire delay ahead of each sink later
+# than the global route's latest sink.
+export ECO_DATA_SLEW_PS := 300
+export ECO_SLEW_MARGIN := 10
+export ECO_CLOCK_SLEW_PS := 50
+export ECO_CLOCK_ARRIVAL_PS := 212
+export ECO_SETUP_MARGIN_PS := 13
+export ECO_HOLD_MARGIN_PS := 13
+ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_ARRIVAL_PS) \
+  $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)
+
+# The final stage reads the filled route. The ECO stage is not in the chain:
+# its trial (E1) mended most slews but left hold at +4.3 ps at FF, broke the
+# clock slew limit at an SRAM pin and moved the abstract's obstruction.
+export FINAL_INPUT := 5_3_fill

@@ -130,5 +130,5 @@ export ROUTE_ITERATIONS := 64
 export TOP_CONGESTION_ROUNDS := 15
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
-# The top has no ECO stage: its final database is the filled one
+# The final stage reads the filled route
 export FINAL_INPUT := 5_3_fill

@@ -2,13 +2,7 @@
 set ::clock_tree_built 1
 source flow/scripts/load.tcl
 source flow/scripts/clock.tcl
-
-# Read the slice's ECO stage, or the stage that a level names instead
-set input 5_4_eco
-if {[info exists ::env(FINAL_INPUT)]} {
-  set input $::env(FINAL_INPUT)
-}
-read_db $out/$input.odb
+read_db $out/$::env(FINAL_INPUT).odb
 read_libraries
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]

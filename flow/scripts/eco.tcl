@@ -1,0 +1,326 @@
+# Routed slice ECO
+set ::clock_tree_built 1
+source flow/scripts/load.tcl
+source flow/scripts/clock.tcl
+read_db $out/5_3_fill.odb
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Read the slow, fast and typical views
+suppress_message STA 1212
+suppress_message STA 1111
+define_corners slow fast typical
+foreach {corner libs} [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)] {
+  foreach lib [concat $libs $::env(MACRO_LIBS)] {
+    read_liberty -corner $corner $lib
+  }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Extract the routed input in a session of its own. Extraction drops the
+# router's patches, which this session must keep for the nets left alone.
+set input_parasitics $out/5_4_eco.input.spef
+if {[info exists ::env(ECO_EXTRACT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $input_parasitics
+  file delete $design.totCap
+  progress "input parasitics extracted"
+  exit
+}
+
+# Pins over a slew limit at one corner, as {pin limit slew}
+proc slew_violators {corner} {
+  set file $::env(OUT_DIR)/5_4_eco.slew.rpt
+  report_check_types -max_slew -violators -scenes $corner -digits 1 > $file
+  set stream [open $file]
+  set pins {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin limit slew]} {
+      if {[dict exists $pins $pin]} continue
+      dict set pins $pin [list $limit $slew]
+    }
+  }
+  close $stream
+  return [dict map {pin values} $pins {set values}]
+}
+
+# Print the pins over each slew limit at every corner
+proc report_slews {name} {
+  foreach corner {slow fast typical} {
+    set counts {}
+    set worst {}
+    dict for {pin values} [slew_violators $corner] {
+      lassign $values limit slew
+      dict incr counts $limit
+      if {![dict exists $worst $limit] || $slew > [lindex [dict get $worst $limit] 1]} {
+        dict set worst $limit [list $pin $slew]
+      }
+    }
+    if {![dict size $counts]} {
+      puts "flow: $name $corner no pin over its slew limit"
+    }
+    dict for {limit count} $counts {
+      lassign [dict get $worst $limit] pin slew
+      puts [format "flow: %s %s %d pins over %s ps, worst %s ps at %s" $name $corner $count $limit $slew $pin]
+    }
+  }
+}
+
+# Greatest slew at the clock sinks at one corner, as {pin slew}
+proc clock_pin_slews {corner} {
+  set scene [sta::find_scene $corner]
+  set slews {}
+  dict for {group pins} [clock_sinks] {
+    foreach pin $pins {
+      set vertex [lindex [$pin vertices] 0]
+      set slew 0.0
+      foreach transition {rise fall} {
+        set slew [expr {max($slew, [sta::Vertex_slew_scenes_string $vertex $transition $scene max 0 2])}]
+      }
+      dict set slews [get_full_name $pin] $slew
+    }
+  }
+  return $slews
+}
+
+# Print the clock sinks over the slew target at TT
+proc report_clock_slews {name} {
+  set over 0
+  set worst 0.0
+  dict for {pin slew} [clock_pin_slews typical] {
+    if {$slew > $::env(ECO_CLOCK_SLEW_PS)} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $pin
+    }
+  }
+  puts [format "flow: %s typical %d clock pins over %s ps, worst %.1f ps at %s" \
+    $name $over $::env(ECO_CLOCK_SLEW_PS) $worst $worst_pin]
+}
+
+# Annotate the extracted parasitics
+set_clock_wires
+read_constraints
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $input_parasitics
+}
+progress "parasitics read"
+
+# Hold every pin to a margin under the library's slew limit, so that the
+# reports and the repair see each pin to mend
+set_max_transition $::env(ECO_DATA_SLEW_PS) [current_design]
+report_slack 5_4_eco_before
+report_slews 5_4_eco_before
+report_clock_slews 5_4_eco_before
+
+# STA pin of a clock buffer's pin
+proc buffer_pin {iterm} {
+  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Find the clock nets to split. A clock pin over the slew target at TT takes
+# its own net. A sink later than the arrival target at SS takes the net with
+# the longest wire delay on its way from the clock pin.
+set splits {}
+dict for {pin slew} [clock_pin_slews typical] {
+  if {$slew <= $::env(ECO_CLOCK_SLEW_PS)} continue
+  set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
+  dict set splits [$net getName] $net
+}
+set arrivals [clock_arrivals]
+foreach group {flop sram} {
+  foreach {name arrival} [dict get $arrivals $group slow] {
+    if {$arrival <= $::env(ECO_CLOCK_ARRIVAL_PS)} continue
+    set load [sta::find_pin $name]
+    set longest -1.0
+    while {1} {
+      set net [[sta::sta_to_db_pin $load] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set delay [expr {[pin_arrival $load slow] - [pin_arrival [buffer_pin $driver] slow]}]
+      if {$delay > $longest} {
+        set longest $delay
+        set slowest $net
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} break
+      set load [buffer_pin $input]
+    }
+    if {$longest >= 0} {
+      dict set splits [$slowest getName] $slowest
+    }
+  }
+}
+puts "flow: [dict size $splits] clock nets to split: [dict keys $splits]"
+
+# Pins of a net, in a form that compares
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+# Record every instance and the pins of every signal net before the edits
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set connections [$net getName] [net_pins $net]
+}
+remove_fillers
+global_route -start_incremental
+
+# Split each net: a second buffer of the same cell, on the same input net,
+# takes the half of the loads on the far side of the median along the longer
+# side of the net's box
+dict for {name net} $splits {
+  set driver [$net getFirstOutput]
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set half [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  set middle [lindex [lindex $high 0] $axis]
+  set moved [expr {[lindex [list {} $buffer_x $buffer_y] $axis] < $middle ? $high : $low}]
+
+  set clone [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_eco]
+  set clone_net [odb::dbNet_create $block ${name}_eco]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect $input
+  [$clone findITerm Y] connect $clone_net
+  set x 0
+  set y 0
+  foreach sink $moved {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  $clone setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $clone setPlacementStatus PLACED
+  puts "flow: $name split, [llength $moved] of [llength $sinks] loads on [$clone getName]"
+}
+progress "clock nets split"
+
+# Repair slew and capacitance, then setup and hold at the ECO's margins
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+progress "design repaired"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+progress "timing repaired"
+
+# Find the new and resized instances
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "flow: [llength $changed] instances new or resized"
+
+# Legalize only the changed instances, every other one held in place
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {PLACED LOCKED} && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 1]
+  }
+}
+check_placement -verbose
+progress "placed"
+
+# Destroy the wires of every net whose pins changed, and of every net on a
+# changed instance
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "flow: [dict size $touched] nets to route again"
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $out/5_4_eco.congestion.rpt
+progress "globally routed"
+set drc_report $out/5_4_eco.drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+progress "routed"
+
+# Fail on any violation that the router left
+set violations 0
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  foreach line [split [read $stream] \n] {
+    if {[string match {violation type:*} [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $stream
+}
+puts "flow: $violations routing violations"
+
+# Fill again and write the database
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+connect_supplies
+write_stage 5_4_eco
+if {$violations} {
+  utl::error FLW 82 "$violations routing violations, see $drc_report"
+}
+
+# Report the result on its own extracted parasitics. The database is
+# already written, so the patches that extraction drops are kept.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/5_4_eco.spef
+file delete $design.totCap
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $out/5_4_eco.spef
+}
+progress "parasitics extracted"
+report_slack 5_4_eco
+report_slews 5_4_eco
+report_clock_slews 5_4_eco
+report_hold_buffers
+write_clock_latency $out/5_4_eco.clock_latency.txt
+progress "5_4_eco reported"
