@@ -128,7 +128,8 @@ export GATE_CLUSTER_SIZE := 8
 export ROUTE_LAYER_ADJUSTMENT := 0.15
 export ROUTE_ITERATIONS := 64
 export TOP_CONGESTION_ROUNDS := 15
-export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Fillers of every flavour, since a gap takes the implant of its neighbours
+export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 
 # The final stage reads the filled route
 export FINAL_INPUT := 5_3_fill

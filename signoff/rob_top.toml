@@ -55,6 +55,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "the slices' scan inputs reach only scan flop SI pins, which scan_en, held low in the functional mode, deselects"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 reason = "both resets assert asynchronously and are released through two-flop synchronizers in their own domains"
@@ -69,3 +76,18 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 what = "constant_output"
 names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
 reason = "every read is two 32-byte beats of an incrementing burst"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]"]
+reason = "every read fetches one aligned 64-byte block, so the six low address bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register block answers OKAY or SLVERR only, whose low bit is zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"

@@ -11,11 +11,14 @@ platform = os.environ["PLATFORM_DIR"]
 block_lefs = os.environ.get("BLOCK_LEFS", "").split()
 block_gds = os.environ.get("BLOCK_GDS", "").split()
 lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split() + block_lefs
+lefs = [os.path.abspath(path) for path in lefs]
 cell_gds = os.environ["CELL_GDS"].split()
 allow_empty = re.compile(os.environ["GDS_ALLOW_EMPTY"])
 
 # Read the DEF with the kit's layer map and every LEF named by absolute path,
-# because the technology file's own LEF paths count from the DEF's folder
+# because the reader takes a relative LEF path from the DEF's folder. A block
+# whose LEF is not found becomes a dummy cell, and a mirrored copy of it lands
+# off its place.
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
