@@ -89,21 +89,27 @@ FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLE
 VIEW_SDC := flow/sdc/rob_slice.views.sdc
 
 # ECO on the routed partition. Data pins are held 20 ps under the library's
-# 320 ps and repaired with a further margin for the nets that the ECO routes
-# anew, whose estimates miss detours. Clock pins are held 10 ps under the
-# 60 ps that sign-off allows at TT. A clock pin over that target has its net
-# split, and so has the net of longest wire delay ahead of each sink later
-# than the global route's latest sink.
+# 320 ps and repaired with a further margin. Clock pins are held 10 ps under
+# the 60 ps that sign-off allows at TT. The buffer that drives a clock pin over
+# that target, and the one ahead of the slowest wire above each register later
+# than the global route's latest sink, are resized rather than split, and the
+# latter is moved halfway towards its loads. Timing repair still sees the
+# extracted wires of those nets. They are stale once the nets are rerouted,
+# and the registers below them then launch up to about 7 ps earlier at FF
+# than repair sees, so hold is repaired to 17 ps. At 20 ps repair took 1,793
+# hold buffers, about 10% of the cell area. Slew is repaired 20% under the
+# limit, since rerouted nets can detour again.
 export ECO_DATA_SLEW_PS := 300
-export ECO_SLEW_MARGIN := 10
+export ECO_SLEW_MARGIN := 20
 export ECO_CLOCK_SLEW_PS := 50
 export ECO_CLOCK_ARRIVAL_PS := 212
-export ECO_SETUP_MARGIN_PS := 13
-export ECO_HOLD_MARGIN_PS := 13
+export ECO_CLOCK_BUFFER := BUFx16f
+export ECO_SETUP_MARGIN_PS := 14
+export ECO_HOLD_MARGIN_PS := 17
 ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_ARRIVAL_PS) \
-  $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)
+  $(ECO_CLOCK_BUFFER) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)
 
 # The final stage reads the filled route. The ECO stage is not in the chain:
-# its trial (E1) mended most slews but left hold at +4.3 ps at FF, broke the
-# clock slew limit at an SRAM pin and moved the abstract's obstruction.
+# its last trial (E2) left hold at +6.5 ps at FF and six pins over 300 ps, and
+# moved the abstract's obstruction, which the top is built from.
 export FINAL_INPUT := 5_3_fill

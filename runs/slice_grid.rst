@@ -1,10 +1,10 @@
-===================================
-Slice grid and routed ECO (S4, E1)
-===================================
+=======================================
+Slice grid and routed ECOs (S4, E1, E2)
+=======================================
 
 Run S3 left the slice's static IR drop at 1.24% on VDD against its 0.5% share, worst at SRAM 0, and 22 data pins
-over the 320 ps slew limit. Run S4 changed the grid and the repair margins, and trial E1 tried an ECO on the routed
-S4 database.
+over the 320 ps slew limit. Run S4 changed the grid and the repair margins, and trials E1 and E2 tried an ECO on the
+routed S4 database.
 
 Grid and margins (S4)
 =====================
@@ -59,9 +59,37 @@ Hold WNS at FF                 +11.2 ps       +4.3 ps
 Latest clock sink at SS        224.6 ps       214.2 ps
 ============================== ============== ==============
 
-E1 is not in the flow's chain. Hold fell to +4.3 ps on shift paths in the slot table, because the split clock nets
+E1 is not in the flow's chain, and neither is E2 below. Hold fell to +4.3 ps on shift paths in the slot table, because the split clock nets
 had no parasitics during timing repair (EST-0027); the split of the SRAM clock nets pushed SRAM 0's clock pin over
 the 60 ps limit; and a new buffer's M4 wire at y = 0.108 um moved the abstract's obstruction edge, which would have
 changed the view that the top was built from. A second round on the E1 result was worse (hold +1.3 ps, SRAM clock
 slew 96.8 ps). The next attempt should leave macro clock pins and single-load nets alone, route the clock splits
 before timing repair, keep the ECO's wires inside the abstract's obstruction, and look again at the strap pitch.
+
+Second ECO (E2)
+===============
+
+E2 resizes the driver of each clock pin over 50 ps at TT to BUFx16f instead of splitting its net, moves the buffer
+ahead of the late slot-table leaves halfway towards them, splits a data net that repair cannot mend with a copy of its
+driver, keeps 20% slew margin and 17 ps hold margin, and fences the ECO's routing inside the abstract's obstruction
+box with routing blockages. The stage writes the abstract before and after and fails when they differ.
+
+============================== ============== ============== ==============
+Figure (flow)                  S4             E1             E2
+============================== ============== ============== ==============
+Pins over 300 ps, SS/FF/TT     286/228/213    34/30/23       6/0/1
+Worst data slew at SS          457.5 ps       386.3 ps       320.7 ps
+Worst clock pin slew at TT     95.1 ps        61.0 ps        38.5 ps
+Setup WNS at SS                +9.9 ps        +12.3 ps       +15.8 ps
+Hold WNS at FF                 +11.2 ps       +4.3 ps        +6.5 ps
+Latest clock sink at SS        224.6 ps       214.2 ps       211.9 ps
+Hold buffers                   7.08%          7.12%          8.04%
+============================== ============== ============== ==============
+
+E2 took 52 minutes, 45 of them in detailed routing of 1,731 nets, and stopped on its own abstract check: the
+obstruction box shrank from (0.817, 0.133) to (0.823, 0.175) um, because with the blockages in place the router
+also moved wires of nets that the ECO had not touched (``net4619`` at x = 0.837 um). Hold at FF stays short of the
++9 ps goal on ``u_slot_table/keep[115]`` to ``keep[102]``, whose launch clock arrives 8 to 10 ps earlier once its
+detoured leaf net is routed again, after hold repair has run. The next attempt should route the changed clock nets
+first and repair hold on their extracted wires, and keep the ECO's new wires inside the box without blocking the
+nets that define its edges.

@@ -117,45 +117,56 @@ report_slack 5_4_eco_before
 report_slews 5_4_eco_before
 report_clock_slews 5_4_eco_before
 
-# STA pin of a clock buffer's pin
-proc buffer_pin {iterm} {
-  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# Write the abstract of the input, which the top was built from
+write_abstract_lef -bloat_occupied_layers $out/5_4_eco.input.lef
+
+# Obstruction box of each layer in the abstract, in database units
+proc abstract_obstructions {file units} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set boxes {}
+  set layer {}
+  foreach line [split [string range $text [string first "\n  OBS" $text] end] \n] {
+    if {[regexp {LAYER\s+(\S+)\s*;} $line -> layer]} continue
+    if {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      dict set boxes $layer [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+    }
+  }
+  return $boxes
 }
 
-# Find the clock nets to split. A clock pin over the slew target at TT takes
-# its own net. A sink later than the arrival target at SS takes the net with
-# the longest wire delay on its way from the clock pin.
-set splits {}
-dict for {pin slew} [clock_pin_slews typical] {
-  if {$slew <= $::env(ECO_CLOCK_SLEW_PS)} continue
-  set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
-  dict set splits [$net getName] $net
-}
-set arrivals [clock_arrivals]
-foreach group {flop sram} {
-  foreach {name arrival} [dict get $arrivals $group slow] {
-    if {$arrival <= $::env(ECO_CLOCK_ARRIVAL_PS)} continue
-    set load [sta::find_pin $name]
-    set longest -1.0
-    while {1} {
-      set net [[sta::sta_to_db_pin $load] getNet]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set delay [expr {[pin_arrival $load slow] - [pin_arrival [buffer_pin $driver] slow]}]
-      if {$delay > $longest} {
-        set longest $delay
-        set slowest $net
-      }
-      set input [[$driver getInst] findITerm A]
-      if {$input eq "NULL"} break
-      set load [buffer_pin $input]
-    }
-    if {$longest >= 0} {
-      dict set splits [$slowest getName] $slowest
+# Block routing outside the abstract's obstruction box on every routing
+# layer. Each blockage stops one track pitch short of the box and counts as a
+# wire of minimum width. At one minimum spacing the router moved untouched
+# nets on the box edge inward, which shrank the box. A routing layer with no
+# shapes in the abstract is blocked whole.
+set obstructions [abstract_obstructions $out/5_4_eco.input.lef $units]
+set die [$block getDieArea]
+set blockages {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set name [$layer getName]
+  if {![dict exists $obstructions $name]} {
+    lappend blockages [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    continue
+  }
+  lassign [dict get $obstructions $name] x1 y1 x2 y2
+  set gap [expr {max([$layer getPitch], 2 * [$layer getSpacing])}]
+  foreach strip [list \
+    [list [$die xMin] [$die yMin] [$die xMax] [expr {$y1 - $gap}]] \
+    [list [$die xMin] [expr {$y2 + $gap}] [$die xMax] [$die yMax]] \
+    [list [$die xMin] [$die yMin] [expr {$x1 - $gap}] [$die yMax]] \
+    [list [expr {$x2 + $gap}] [$die yMin] [$die xMax] [$die yMax]]] {
+    lassign $strip left bottom right top
+    if {$right > $left && $top > $bottom} {
+      set blockage [odb::dbObstruction_create $block $layer $left $bottom $right $top]
+      $blockage setEffectiveWidth [$layer getWidth]
+      lappend blockages $blockage
     }
   }
 }
-puts "flow: [dict size $splits] clock nets to split: [dict keys $splits]"
+puts "flow: [llength $blockages] routing blockages outside the abstract's obstruction box"
 
 # Pins of a net, in a form that compares
 proc net_pins {net} {
@@ -165,7 +176,7 @@ proc net_pins {net} {
 # Record every instance and the pins of every signal net before the edits
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
 }
 set connections {}
 foreach net [$block getNets] {
@@ -175,36 +186,156 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Split each net: a second buffer of the same cell, on the same input net,
-# takes the half of the loads on the far side of the median along the longer
-# side of the net's box
+# STA pin of a cell's pin
+proc buffer_pin {iterm} {
+  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Find the clock buffers to resize: the driver of each clock pin over the
+# slew target at TT, and, for each register later than the arrival target
+# at SS, the driver of the net with the longest wire delay on its way from
+# the clock pin
+set resizes {}
+dict for {pin slew} [clock_pin_slews typical] {
+  if {$slew <= $::env(ECO_CLOCK_SLEW_PS)} continue
+  set driver [[[sta::sta_to_db_pin [sta::find_pin $pin]] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict set resizes [[$driver getInst] getName] [$driver getInst]
+  }
+}
+set late {}
+set arrivals [clock_arrivals]
+foreach {name arrival} [dict get $arrivals flop slow] {
+  if {$arrival <= $::env(ECO_CLOCK_ARRIVAL_PS)} continue
+  set load [sta::find_pin $name]
+  set longest -1.0
+  while {1} {
+    set net [[sta::sta_to_db_pin $load] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set delay [expr {[pin_arrival $load slow] - [pin_arrival [buffer_pin $driver] slow]}]
+    if {$delay > $longest} {
+      set longest $delay
+      set slowest [$driver getInst]
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set load [buffer_pin $input]
+  }
+  if {$longest >= 0} {
+    dict set resizes [$slowest getName] $slowest
+    dict set late [$slowest getName] $slowest
+  }
+}
+
+# Resize them to the ECO's clock buffer in their own threshold voltage. The
+# nets keep their extracted wires, so repair sees the new arrivals.
+dict for {name inst} $resizes {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx(\d+)f?(_\S+)$} $master -> drive suffix]} {
+    puts "flow: $name is a $master, left alone"
+    continue
+  }
+  regexp {^BUFx(\d+)} $::env(ECO_CLOCK_BUFFER) -> target
+  if {$drive >= $target} {
+    puts "flow: $name is already a $master"
+    continue
+  }
+  replace_cell $name $::env(ECO_CLOCK_BUFFER)$suffix
+  puts "flow: clock buffer $name resized from $master to $::env(ECO_CLOCK_BUFFER)$suffix"
+}
+
+# Move each buffer ahead of late registers halfway from the driver of its
+# input to the middle of its loads. Such a net routed 91 um for a 35 x 22 um
+# box, and as long again when rerouted in place, so the long wire is shared
+# between the two nets instead.
+dict for {name inst} $late {
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    incr loads
+  }
+  lassign [[[[[$inst findITerm A] getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
+  $inst setLocation [expr {($driver_x + $x / $loads) / 2}] [expr {($driver_y + $y / $loads) / 2}]
+  $inst setPlacementStatus PLACED
+  puts "flow: clock buffer $name moved to [lmap value [$inst getLocation] {expr {$value / double($units)}}] um"
+}
+progress "clock buffers resized and moved"
+
+# Repair slew and capacitance on the data nets
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+progress "design repaired"
+
+# Find the data nets still over the limit, which repair leaves alone where
+# the driver is already the largest and the net's Steiner estimate misses
+# the router's detour
+set splits {}
+foreach corner {slow fast typical} {
+  dict for {pin values} [slew_violators $corner] {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} continue
+    dict set splits [$net getName] $net
+  }
+}
+puts "flow: [dict size $splits] data nets over the limit after repair: [dict keys $splits]"
+
+# Split each one: a copy of its driver, on the same input nets, takes the
+# half of the loads on the far side of the median along the longer side of
+# the net's box
 dict for {name net} $splits {
   set driver [$net getFirstOutput]
-  set buffer [$driver getInst]
-  set input [[$buffer findITerm A] getNet]
+  if {$driver eq "NULL"} {
+    puts "flow: $name is driven by a port, left alone"
+    continue
+  }
+  set cell [$driver getInst]
+  set outputs {}
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $outputs] != 1} {
+    puts "flow: $name is driven by a [[$cell getMaster] getName], left alone"
+    continue
+  }
   set sinks {}
   foreach iterm [$net getITerms] {
     if {$iterm eq $driver} continue
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
+  if {[llength $sinks] < 2} {
+    puts "flow: $name has a single load, left alone"
+    continue
+  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sinks [lsort -integer -index $axis $sinks]
-  lassign [$buffer getLocation] buffer_x buffer_y
+  lassign [$cell getLocation] cell_x cell_y
   set half [expr {[llength $sinks] / 2}]
   set low [lrange $sinks 0 [expr {$half - 1}]]
   set high [lrange $sinks $half end]
   set middle [lindex [lindex $high 0] $axis]
-  set moved [expr {[lindex [list {} $buffer_x $buffer_y] $axis] < $middle ? $high : $low}]
+  set moved [expr {[lindex [list {} $cell_x $cell_y] $axis] < $middle ? $high : $low}]
 
-  set clone [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_eco]
+  set clone [odb::dbInst_create $block [$cell getMaster] [$cell getName]_eco]
   set clone_net [odb::dbNet_create $block ${name}_eco]
-  $clone_net setSigType CLOCK
-  [$clone findITerm A] connect $input
-  [$clone findITerm Y] connect $clone_net
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
   set x 0
   set y 0
   foreach sink $moved {
@@ -218,25 +349,29 @@ dict for {name net} $splits {
   $clone setPlacementStatus PLACED
   puts "flow: $name split, [llength $moved] of [llength $sinks] loads on [$clone getName]"
 }
-progress "clock nets split"
+progress "data nets split"
 
-# Repair slew and capacitance, then setup and hold at the ECO's margins
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-progress "design repaired"
+# Repair setup and hold at the ECO's margins
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+report_slack 5_4_eco_repaired
 progress "timing repaired"
 
-# Find the new and resized instances
+# Find the new, resized and moved instances
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $before $name] master status location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
     lappend changed $inst
   }
 }
-puts "flow: [llength $changed] instances new or resized"
+puts "flow: [llength $changed] instances new, resized or moved"
 
 # Legalize only the changed instances, every other one held in place
 foreach inst [$block getInsts] {
@@ -286,7 +421,7 @@ set drc_report $out/5_4_eco.drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 progress "routed"
 
-# Fail on any violation that the router left
+# Count the violations that the router left
 set violations 0
 if {[file exists $drc_report]} {
   set stream [open $drc_report]
@@ -299,13 +434,29 @@ if {[file exists $drc_report]} {
 }
 puts "flow: $violations routing violations"
 
-# Fill again and write the database
+# Remove the blockages, fill again and write the database
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 connect_supplies
 write_stage 5_4_eco
-if {$violations} {
-  utl::error FLW 82 "$violations routing violations, see $drc_report"
+
+# Compare the abstract with the input's
+write_abstract_lef -bloat_occupied_layers $out/5_4_eco.lef
+set abstracts {}
+foreach file [list $out/5_4_eco.input.lef $out/5_4_eco.lef] {
+  set stream [open $file]
+  lappend abstracts [read $stream]
+  close $stream
+}
+set abstract_changed [expr {[lindex $abstracts 0] ne [lindex $abstracts 1]}]
+if {$abstract_changed} {
+  puts "flow: abstract changed: [dict get [abstract_obstructions $out/5_4_eco.lef $units] M2] against\
+    [dict get $obstructions M2] in database units"
+} else {
+  puts "flow: abstract unchanged"
 }
 
 # Report the result on its own extracted parasitics. The database is
@@ -324,3 +475,15 @@ report_clock_slews 5_4_eco
 report_hold_buffers
 write_clock_latency $out/5_4_eco.clock_latency.txt
 progress "5_4_eco reported"
+
+# Fail on routing violations or a changed abstract, keeping a copy of the
+# database, since make deletes the stage's database when the stage fails
+if {$violations || $abstract_changed} {
+  file copy -force $out/5_4_eco.odb $out/5_4_eco.failed.odb
+}
+if {$violations} {
+  utl::error FLW 82 "$violations routing violations, see $drc_report"
+}
+if {$abstract_changed} {
+  utl::error FLW 83 "the abstract differs from the input's, see $out/5_4_eco.lef"
+}
