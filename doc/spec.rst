@@ -478,27 +478,27 @@ share the arrival of the port and datapath flops. The partition clock-latency bu
      - Plan
      - Limit
    * - Top trunk, pin to slice clock pins
-     - about 350 ps (measured 372 to 387 ps)
+     - about 350 ps (measured 345 to 369 ps)
      -
    * - Partition clock-latency budget, slice pin to sinks
-     - about 150 ps (measured 192.8 ps, 113.7 ps at FF)
+     - about 150 ps (measured 197.0 ps, 116.4 ps at FF)
      - one figure, each instance within 15 ps
    * - Core insertion delay
-     - about 500 ps (measured 543 to 643 ps)
+     - about 500 ps (measured 515 to 590 ps)
      - 595 ps
    * - ``reg_clk`` insertion delay
-     - about 580 ps (measured 586 to 637 ps)
+     - about 580 ps (measured 584 to 644 ps)
      - 714 ps
    * - Skew over every core flop and SRAM clock pin, flat
-     - (measured 99.5 ps)
+     - (measured 75.5 ps)
      - 100 ps
 
-The routed slice measures 192.8 ps at SS and 113.7 ps at FF from its clock pin to the mean of its flops and SRAM
-clock pins (25.8 ps of skew), so these are the partition clock-latency budget, and the top's branches are matched
-to them. The measured figures in the table come from flat timing of the top after its clock tree, with estimated
-wires, and eight routed slices (run F1). The pairs and the slices meet the limit, but the registers of the two end
-regions reach 643 ps: their taps are the trunk's last, their trees serve about 3,500 sinks each, and their clock
-gates' branches end up to 87 ps apart. These regions need shorter trees and taps fed from earlier in the trunk.
+The routed slice measures 197.0 ps at SS and 116.4 ps at FF from its clock pin to the mean of its flops and SRAM
+clock pins, so these are the partition clock-latency budget, and the top's branches are matched to them. The
+measured figures in the table come from flat timing of the routed chip, both levels extracted (run F2). The end
+regions' clock gates have a branch of their own, clusters of eight gates on strong buffers fed one trunk buffer
+ahead of the registers, because on the register branch their registers arrived up to 87 ps late. The plan's 500 ps
+of insertion assumed a 150 ps slice; the slice's deeper tree takes the difference, and the core still meets 595 ps.
 
 Partition port budgets
 ======================

@@ -109,6 +109,52 @@ changed the design or the flow are linked below the table.
      - not run
      - not run
      - 52,217 (chip)
+   * - S4
+     - rob_slice
+     - routed, GDS, views, sign-off (grid fitted to the SRAMs)
+     - +9.9
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 5,358
+   * - E1
+     - rob_slice
+     - routed ECO on S4 (not adopted)
+     - +12.3 (flow)
+     - 0
+     - +4.3 (flow)
+     - not recorded
+     - 0
+     - 5,367
+   * - E2
+     - rob_slice
+     - routed ECO on S4 (not adopted)
+     - +15.8 (flow)
+     - 0
+     - +6.5 (flow)
+     - not recorded
+     - 0
+     - not recorded
+   * - T6
+     - rob_top
+     - routed, GDS, sign-off (slices of S4)
+     - -17.1 (flow)
+     - -205.9 (flow)
+     - +3.6 at SS (flow)
+     - 0
+     - 0
+     - 11,519
+   * - F2
+     - chip, flat
+     - T6 and eight S4 slices, both extracted
+     - -17.1
+     - -209.8
+     - -4.2
+     - 0
+     - 0
+     - 54,384 (chip)
 
-Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`top_placement` (T1 to T4),
-:doc:`top_clock_tree` (T5), :doc:`own_checks` (F1), :doc:`drr_share` (bench).
+Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
+:doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
+:doc:`drr_share` (bench).

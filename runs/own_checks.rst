@@ -1,6 +1,57 @@
-=====================================
-Flat checks before routing (run F1)
-=====================================
+=================================
+Flat checks (runs F1 and F2)
+=================================
+
+Flat checks after routing (F2)
+==============================
+
+Run F2 took the project's own checks (see the flat checks guide in doc/) over the routed chip: the top of run T6 and
+the slice of run S4, each level's netlist and SPEF from its own sign-off run (``build/signoff/NAME/layout/final.v``
+and ``parasitics/CORNER.spef``, the slice's with ``read_spef -path`` for each of the eight instances). 424,654 cells
+were linked; only the four unread register address inputs have no parasitics. The four sessions took 14 minutes,
+two at a time.
+
+=========== ============ ============ ============ ============ =====================================================
+Mode        Setup SS     Hold SS      Setup FF     Hold FF      Worst paths
+=========== ============ ============ ============ ============ =====================================================
+func        -17.1        +3.6         +195.7       -4.2         setup: 32 top endpoints in ``u_ar_arb`` and ``u_drr``
+shift       +1890.5      -104.1       +2229.6      -88.8        hold: ``s_axil_*`` inputs into ``u_regs``
+=========== ============ ============ ============ ============ =====================================================
+
+Every slice instance passes in both modes (setup +9.9 ps at SS, hold +11.2 ps at FF). The functional setup misses
+are launched late and captured early inside the top's own regions: ``u_ar_arb/read_ptr[22]`` launches at 593.2 ps
+and ``block_q[18]`` captures at 518.7 ps, so 74.5 ps of skew between two branches of the west region outweighs the
+60.7 ps of common path that the analysis credits back. The functional hold misses at FF are five paths from
+``rel_tready`` into ``u_rel_fifo/out_keep_q`` (-3.6 to -0.6 ps) and one inside the release FIFO (-4.2 ps).
+
+The shift hold misses (62 endpoints at SS, 67 at FF) run from the register interface's inputs into the ``u_regs``
+flops on ``reg_clk``. The shift constraints time those inputs against the scan clock, and the ``reg_clk`` registers
+sit behind the divider's gate and its pads, 80 to 100 ps later than the core flops that the input delay is
+measured against. In shift mode the flops take their scan inputs, so these paths carry no shifted data; they stay
+listed as misses until the shift constraints or the tree say otherwise.
+
+================================== ================ ================ ============
+Figure                             SS               FF               Limit
+================================== ================ ================ ============
+core insertion, 50,431 sinks       515.0 to 590.4   355.1 to 421.4   595
+core skew                          75.5             66.3             100
+register clock insertion, max      643.5            447.8            714
+slice latency against the budget   -7.7 to -11.8    -1.6 to -4.5     within 15
+================================== ================ ================ ============
+
+=========== ========= ============ ============== ============
+Level       Cells     Area (um2)   Hold buffers   SLVT cells
+=========== ========= ============ ============== ============
+rob_top     66,374    11,518.5     4.52%          13.67%
+rob_slice   44,781    5,358.2      7.10%          16.23%
+chip        424,622   54,384.0     6.55%          15.83%
+=========== ========= ============ ============== ============
+
+The clock checks and the cell shares pass, flat timing fails. The IR sum ran once the top's sign-off run had its
+``ir`` check (see the README).
+
+Flat checks before routing (F1)
+===============================
 
 The project's own checks (see the flat checks guide in doc/) were run once on the whole chip before the top is
 routed: the top after repair against its clock tree (run T5, stage 4_2_cts_repair) with placement-estimated
@@ -9,7 +60,7 @@ say where the chip stands. They are no sign-off, because the top's wires are est
 read the same estimate.
 
 Flat timing
-===========
+-----------
 
 396,465 cells were linked, every driver with a load was annotated, and each session took 7 to 8 minutes.
 
@@ -24,7 +75,7 @@ Inside the slices, setup and hold pass in every instance (hold +4.6 ps at FF). T
 endpoints) are the scan inputs of the centre slices, which the functional mode no longer times since this run.
 
 Clock
-=====
+-----
 
 =================================== ================ ================ ============
 Figure                              SS               FF               Limit
@@ -40,7 +91,7 @@ The west region's registers set the core insertion (see the record of run T5). T
 put on its clock port (11.7 ps at SS, 6.2 ps at FF), while the flat figure starts at the slice's pin.
 
 Cells
-=====
+-----
 
 =========== ========= ============ ============== ============
 Level       Cells     Area (um2)   Hold buffers   SLVT cells
@@ -53,7 +104,7 @@ chip        396,433   52,216.6     3.00%          16.93%
 The IR sum did not run on real data: the top has no sign-off run, so its report lists ``ir`` as not run.
 
 Seen to fail
-============
+------------
 
 Each check was run once on a bad input and failed:
 
