@@ -139,11 +139,11 @@ changed the design or the flow are linked below the table.
    * - T6
      - rob_top
      - routed, GDS, sign-off (slices of S4)
-     - -17.1 (flow)
-     - -205.9 (flow)
-     - +3.6 at SS (flow)
+     - -17.1
+     - -205.9
+     - -4.2 (functional), -99.6 (shift, from inputs)
      - 0
-     - 0
+     - 0 (router); sign-off M4.W.3 472, M6.W.3 4, M7.W.3 2
      - 11,519
    * - F2
      - chip, flat

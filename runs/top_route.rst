@@ -115,3 +115,42 @@ The final stage, both corners in one session, on its own extraction::
 
 The top's own flops arrive between 518.2 and 590.4 ps at SS on extracted wires, inside the 595 ps limit that the
 placement estimate had missed by 8 ps in the east gate branch.
+
+Sign-off
+========
+
+``signoff run signoff/rob_top.toml`` on the final layout took 126 minutes on 8 threads. The first attempt found the
+mirrored slices misplaced in the GDS, four constant and unread ports that the design means, and the static crossing
+from ``scan_in`` into the slices; it was stopped, and those were mended or listed before the run below.
+
+=============== ========= ===================================================================================
+Check           Verdict   Figure
+=============== ========= ===================================================================================
+slack           FAIL      setup -17.1 ps at SS (31 endpoints); hold -4.2 ps at FF (1); shift hold -99.6 ps at
+                          SS (62)
+electrical      FAIL      19 pins over 320 ps at SS, worst 973.3 ps; 144 ports without a buffer
+clocks          FAIL      16 clock pins at up to 73.4 ps against 60 ps at TT
+drc             FAIL      M4.W.3 472, M6.W.3 4, M7.W.3 2 in 340 of 1,700 windows
+ir              FAIL      VDD 4.46% at slice 7, VSS 13.25% in the spine band at the east end of pair 3
+record          ERROR     the run was not made with ``--record``
+levels          OPEN      the slice's run is OPEN
+=============== ========= ===================================================================================
+
+Every other check passes: design, structure, equivalence, bench, coverage, mutants, gate simulation, placement,
+grid, macros, crossings, LVS (the mirrored slices at their places), power, exceptions, constraints, SDC and corners.
+
+The setup misses are the skew of the west region's two branches, not long logic: ``u_ar_arb/read_ptr[22]``
+launches at 593.2 ps and ``block_q[18]`` captures at 518.7 ps. The 973 ps slew is one net of the release FIFO; the
+other 18 pins lie between 320 and 475 ps, where repair's 15% margin on the global route's estimate fell short of the
+extracted wires. The port buffer rule needs a buffer at every port, which the top's flow never inserts.
+
+Next steps
+==========
+
+- A routed ECO of the top, as a stage like the slice's: setup repair on the 31 endpoints (or useful skew on the west
+  register branch), hold on the release FIFO's paths, slew on the 19 pins, and the release FIFO's leaf clock nets.
+- Port buffers at the top's floorplan, and the shift constraints or the ``reg_clk`` branch for the register
+  interface's hold paths in shift mode.
+- A trace of the VSS drop at the east end of pair 3 (13.25%), which may be a missing path in the grid there.
+- The trunk's rule at 1.5 or 3 times the minimum width, if the W.3 markers come from it, and a trace of the M4.W.3
+  markers over slice 1.

@@ -6,47 +6,82 @@ order, in SRAM slots, and releases each ring's bytes in order on a 256-bit AXI4-
 a byte-based deficit round-robin over 32 rings. It is built in ASAP7 at 1.125 GHz as a top level (`rob_top`) with
 eight instances of one hardened slice partition (`rob_slice`, 64 tags and four 128x64 SRAMs each).
 
-![Top level after its clock tree](runs/rob_top_cts.png)
+![Top level, routed](runs/rob_top_routed.png)
 
-The top level after repair against its clock tree in run T5 (855.5 x 171.2 um, not yet routed): eight slices in
-four mirrored pairs (white, with the M6 straps), the spine band between them with the station fences, and the west
-and east regions at the ends. The routed slice is in runs/rob_slice_routed.png.
+The routed top level of run T6 (849.1 x 197.1 um): eight slices in four mirrored pairs (white, with the M6 straps),
+the spine band between them with the station fences, and the west and east regions at the ends. The routed slice
+(181.9 x 62.1 um) is in runs/rob_slice_routed.png.
 
 ## Status
 
-This is not signed off. The slice partition is routed, and its whole sign-off run ends SIGNOFF OPEN: setup, hold,
-DRC, LVS, equivalence, gate simulation, mutants and coverage pass, while static IR drop (1.24% against the slice's
-0.5% share) and 22 data-pin slews at SS stay listed in signoff/pending. The top level is scanned, repaired and has
-its clock tree. Its global route first overflowed at the east end of pair 3. With the fixes that followed, a trial
-routed it globally without overflow, then stopped in repair, so the top has no detailed route, GDS or sign-off run. The flat checks of the project ran once on the whole chip with the top's wires estimated (run F1).
-Slice figures come from the layout built at commit 778c662 (run S3), top figures from commit 82e1271 (run T5), and
-flat figures from the checks of commit e7e0ab9 (run F1).
+This is not signed off. Both levels are routed and have a GDS and a whole sign-off run. Slice figures come from the
+layout built at commit 1cc3a65 (run S4) and its sign-off run, top figures from the layout built from commit e3e9d84
+on, its last stages at bc2259f (run T6), and its sign-off run, and flat figures from the project's checks on both
+(run F2).
+
+The slice's sign-off ends SIGNOFF OPEN: 25 checks pass, among them setup (+9.9 ps at SS), hold (+11.2 ps at FF),
+static IR drop (0.30%), DRC, LVS, equivalence, gate simulation, mutants and coverage. Slews open it: 217 data pins
+over 320 ps and 2 clock pins over 60 ps, all on 15 nets that detailed routing took round on M3 and M4. Two trials of
+a routed ECO mended most of them but cost hold or changed the slice's abstract, so they are not in the flow (see
+runs/slice_grid.rst).
+
+The top's sign-off ends SIGNOFF FAIL after 126 minutes: 23 checks pass, among them design, structure,
+equivalence, bench, coverage, mutants, gate simulation, placement, grid, macros, crossings, LVS, routing, power,
+exceptions, constraints and corners. It fails on:
+
+- slack: functional setup -17.1 ps at SS on 31 endpoints in the west region (``u_ar_arb``, ``u_drr``), launched
+  late and captured early across 74.5 ps of skew between two branches; functional hold -4.2 ps at FF on one path
+  in the release FIFO; shift hold -99.6 ps at SS on 62 paths from the register interface's inputs into the
+  ``reg_clk`` registers;
+- electrical: 19 pins over the 320 ps slew limit at SS, worst 973 ps at ``u_rel_fifo/_11280_/C2``, and 144 ports
+  that meet logic with no buffer between;
+- clocks: 16 clock pins of the release FIFO at up to 73.4 ps against 60 ps at TT;
+- drc (340 of 1,700 windows): 472 markers of M4.W.3 in the top's own shapes at y = 192.95 um over slice 1, and 6
+  of M6.W.3 and M7.W.3 beside the clock pin, where the trunk's double-width rule begins; neither cause is traced;
+- ir: static drop 4.46% on VDD at slice 7 and 13.25% on VSS in the spine band at the east end of pair 3, against
+  the top's 2.5% share; not traced;
+- record: the run was not made with ``--record``, so the recorded figures have no row for the top;
+- levels (open): the slice's run is OPEN.
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
-| Setup and hold closed flat at SS and FF, parasitics extracted at both levels | not measured on extracted top parasitics; before routing: setup -140.5 ps at SS (scan inputs, now untimed in the functional mode), hold -66.2 ps at SS and -37.7 ps at FF; slice alone: setup +0.26 ps at SS, hold +4.6 ps at FF | F1, S3 |
-| Core clock insertion at most 595 ps | 543.2 to 642.8 ps at SS before routing; the end regions are late | F1 |
-| Register clock insertion at most 714 ps | 637.2 ps at SS before routing | F1 |
-| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 99.5 ps at SS, 70.5 ps at FF before routing | F1 |
-| One partition clock-latency budget, each instance within 15 ps | budget 192.8 ps at SS, 113.7 ps at FF; instances -9.0 to -9.4 ps at SS, -3.0 to -3.2 ps at FF before routing | S3, F1 |
-| Hold buffers under 10% of cell area | 3.00% of the chip (slice 2.98%, top 3.09%) before the top is routed | F1 |
-| SLVT at most 35% of cells | 16.93% of the chip (slice 17.45%, top 14.21%) before the top is routed | F1 |
-| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 1.24% on VDD, over its share; top not run | S3 |
+| Setup and hold closed flat at SS and FF, parasitics extracted at both levels | functional setup -17.1 ps at SS on 32 top endpoints; functional hold +3.6 ps at SS, -4.2 ps at FF on 6 top endpoints; shift hold -104.1 ps at SS on 62 paths from the register interface's inputs; every slice instance passes | F2 |
+| Core clock insertion at most 595 ps | 515.0 to 590.4 ps at SS | F2 |
+| Register clock insertion at most 714 ps | 643.5 ps at SS | F2 |
+| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 75.5 ps at SS, 66.3 ps at FF | F2 |
+| One partition clock-latency budget, each instance within 15 ps | budget 197.0 ps at SS, 116.4 ps at FF; instances -7.7 to -11.8 ps at SS, -1.6 to -4.5 ps at FF | S4, F2 |
+| Hold buffers under 10% of cell area | 6.55% of the chip (slice 7.10%, top 4.52%) | F2 |
+| SLVT at most 35% of cells | 15.83% of the chip (slice 16.23%, top 13.67%) | F2 |
+| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.30% on VDD, 0.22% on VSS; top 4.46% on VDD, 13.25% on VSS; sum 4.76% and 13.47%, over the limit | S4, T6 |
 | Grant to first beat at most 8 cycles, uncontended | 7 cycles on every slice (RTL) | `check_latency` |
 | Workload release rate at least 240 Gb/s | 248.7 Gb/s | bench `workload` |
 | Peak release 100% of cycles | 100% | bench `peak` |
+| Scan shift through every chain | 8 slice chains and 69 chains of the flat top pass on the final netlists | `check-scan-shift` |
+
+| Level | Die (um) | Utilization | Setup WNS / TNS, SS | Setup WNS, FF | Hold WNS, SS / FF | Insertion, SS | Skew, SS |
+|---|---|---|---|---|---|---|---|
+| rob_slice (S4; FF setup and SS hold from the flow) | 181.9 x 62.1 | 60.7% | +9.9 ps / 0 | +149.2 ps | +35.2 / +11.2 ps | 197.0 ps mean, pin to sinks | 43.6 ps |
+| rob_top (T6; sign-off, FF setup and insertion from the flow) | 849.1 x 197.1 | 61.9% with the slices | -17.1 ps / -205.9 ps | +189.4 ps | +3.6 / -4.2 ps (sign-off at FF) | 518.2 to 590.4 ps | 72.2 ps |
 
 RTL freeze is declared. The RTL is that of commit 957a890, unchanged since, and from now on an RTL change needs a
 reason from a report, a review or a failing test. Coverage has joined the continuous integration.
 
 Closed: the specification, interface and integration documents, the design review table, the Python reference
 model and the Murphi models of the tag and release protocol, the RTL of both levels (frozen), the self-checking
-testbench (mutants and coverage pass at both levels), constraints by mode, the flow of the slice to GDS and views
-with its sign-off run, the top's flow through scan, repair and clock tree, and the project's own flat checks
-(timing, clock, cell shares, IR sum), each seen to fail on a bad input. Open: the slice's IR drop and slews, the
-top's clock insertion in its end regions, its global route, detailed route, GDS and sign-off, flat timing on
-extracted parasitics, the IR sum, and the scan shift simulation of the final top netlist (every chain of the
-slice and of the flat top after its clock tree passes). signoff/pending lists each open item with its best figure.
+testbench (mutants and coverage pass at both levels), constraints by mode, the flow of both levels to GDS with a
+whole sign-off run each, the clock tree's insertion, skew and latency budget (they pass flat), the project's own flat
+checks, each seen to fail on a bad input, and the scan shift simulation of the final netlists. Open, by class:
+
+- Timing: the top's setup on 32 endpoints inside the west region (-17.1 ps at SS), hold at FF on 6 top endpoints
+  (-4.2 ps), and shift-mode hold from the register interface's inputs (-104.1 ps). A routed ECO of the top has not
+  been written.
+- Electrical: the slice's slews (217 data pins, 2 clock pins) on detoured nets; the top's 19 slews, 16 clock pin
+  slews in the release FIFO, and 144 ports without a buffer, which the top's flow never inserted.
+- Layout: the top's M4.W.3, M6.W.3 and M7.W.3 markers.
+- Power: the top's static IR drop (VDD 4.46%, VSS 13.25%) and so the sum of the levels.
+- Sign-off: the top's run with ``--record``, and the slice's PASS, which the top's levels check needs.
+
+signoff/pending lists each open item with its figure.
 
 ## Layout of the repository
 
@@ -73,7 +108,8 @@ a C compiler. The ASAP7 views are read from `$FLOW_HOME/platforms/asap7` at run 
 |---|---|
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants) at both levels, the slice through detailed placement with sign-off's early checks and the floorplan check, and the top's synthesis with its early checks |
 | `make LEVEL=rob_slice all-stages` | the slice from synthesis to GDS, views and picture |
-| `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair grt route fill final gds`), reading the slice's views |
+| `make LEVEL=rob_slice eco` | the ECO stage on the routed slice, outside the chain until `FINAL_INPUT` names it (see runs/slice_grid.rst) |
+| `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill final gds`), reading the slice's views |
 | `make signoff` | the whole sign-off run of each level, then the project's own checks |
 | `make -j2 signoff-own` | the project's flat checks: timing, clock, cell shares and IR sum (see the flat checks guide in doc/) |
 | `make model` | the Murphi models (outside CI) |
