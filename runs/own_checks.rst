@@ -18,10 +18,11 @@ func        -17.1        +3.6         +195.7       -4.2         setup: 32 top en
 shift       +1890.5      -104.1       +2229.6      -88.8        hold: ``s_axil_*`` inputs into ``u_regs``
 =========== ============ ============ ============ ============ =====================================================
 
-Every slice instance passes in both modes (setup +9.9 ps at SS, hold +11.2 ps at FF). The functional setup misses
-are launched late and captured early inside the top's own regions: ``u_ar_arb/read_ptr[22]`` launches at 593.2 ps
-and ``block_q[18]`` captures at 518.7 ps, so 74.5 ps of skew between two branches of the west region outweighs the
-60.7 ps of common path that the analysis credits back. The functional hold misses at FF are five paths from
+Every slice instance passes in both modes (setup +9.9 ps at SS, hold +11.2 ps at FF). The worst functional setup miss
+is an 844 ps data path through ten cells of ``u_ar_arb``, from ``read_ptr[22]`` to ``block_q[18]``. Its launch
+(593.2 ps, late) and capture (518.7 ps, early) share the clock path to the west register root, whose derated
+difference is credited back (60.7 ps), so the legs below the root differ by about 14 ps: logic depth, not skew, sets
+the miss. The functional hold misses at FF are five paths from
 ``rel_tready`` into ``u_rel_fifo/out_keep_q`` (-3.6 to -0.6 ps) and one inside the release FIFO (-4.2 ps).
 
 The shift hold misses (62 endpoints at SS, 67 at FF) run from the register interface's inputs into the ``u_regs``

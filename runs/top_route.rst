@@ -139,10 +139,43 @@ levels          OPEN      the slice's run is OPEN
 Every other check passes: design, structure, equivalence, bench, coverage, mutants, gate simulation, placement,
 grid, macros, crossings, LVS (the mirrored slices at their places), power, exceptions, constraints, SDC and corners.
 
-The setup misses are the skew of the west region's two branches, not long logic: ``u_ar_arb/read_ptr[22]``
-launches at 593.2 ps and ``block_q[18]`` captures at 518.7 ps. The 973 ps slew is one net of the release FIFO; the
+The worst setup miss is an 844 ps data path through ten cells of ``u_ar_arb``. Its launch (593.2 ps, late) and
+capture (518.7 ps, early) share the clock path to the west register root, and the legs below it differ by about
+14 ps once the shared path's derate is credited back (60.7 ps), so logic depth, not skew, sets the miss. The 973 ps slew is one net of the release FIFO; the
 other 18 pins lie between 320 and 475 ps, where repair's 15% margin on the global route's estimate fell short of the
 extracted wires. The port buffer rule needs a buffer at every port, which the top's flow never inserts.
+
+
+Worst paths
+===========
+
+From the sign-off run's reports (ns). Functional setup at SS, launched on the west register branch and captured on
+another leaf of it::
+
+    0.5932 ^ u_ar_arb/read_ptr[22]$_SDFFE_PP0P_/CLK      clkbuf_leaf_13_clock_registers_west_net
+    0.7225 v u_ar_arb/read_ptr[22]$_SDFFE_PP0P_/QN       SDFHx1
+    1.0567 ^ u_ar_arb/_10679_/Y                          AND2x2, fanout 10
+    1.2825 ^ u_ar_arb/wire62/Y                           BUFx12f
+    1.4373 ^ u_ar_arb/block_q[18]$_DFFE_PP_/D            data arrival
+    slack -0.0171 (VIOLATED); capture clock 0.5187 after the period, 0.0607 of reconvergence credit
+
+Functional hold at FF, a scan input fed straight from the neighbouring flop of another gate's branch::
+
+    0.3723 ^ u_rel_fifo/error_event_q$_SDFF_PP0_/CLK    clkbuf_leaf_14_clock_registers_east_net
+    0.4144 v u_rel_fifo/g_entry[4].value[198]$_DFF_P_/SI
+    0.4368 ^ u_rel_fifo/g_entry[4].value[198]$_DFF_P_/CLK   behind clock_registers_east_gates and its gate
+    slack -0.0042 (VIOLATED)
+
+Shift hold at SS, an input of the register interface against the ``reg_clk`` branch::
+
+    0.5166   input external delay, from the arrival at u_ar_arb/g_queue[2].g_entry[6].value[25]/CLK
+    0.5919 v u_regs/aw_word[4]$_DFFE_PP_/D
+    0.6741 ^ u_regs/aw_word[4]$_DFFE_PP_/CLK             behind clock_pad_gated_13, _14 and u_clk_div.u_gate
+    slack -0.0996 (VIOLATED)
+
+The slice's worst paths in its own run pass: setup +0.0099 ns at SS from ``u_release_ptr/nxt_tag[42]`` to
+``nxt_flags[43]`` through a BUFx10 with 56 loads, and hold +0.0112 ns at FF on a scan input from
+``u_splitter/block[158]`` to ``u_frame_queue/entry[424]``.
 
 Next steps
 ==========

@@ -29,8 +29,8 @@ The top's sign-off ends SIGNOFF FAIL after 126 minutes: 23 checks pass, among th
 equivalence, bench, coverage, mutants, gate simulation, placement, grid, macros, crossings, LVS, routing, power,
 exceptions, constraints and corners. It fails on:
 
-- slack: functional setup -17.1 ps at SS on 31 endpoints in the west region (``u_ar_arb``, ``u_drr``), launched
-  late and captured early across 74.5 ps of skew between two branches; functional hold -4.2 ps at FF on one path
+- slack: functional setup -17.1 ps at SS on 31 endpoints in the west region (``u_ar_arb``, ``u_drr``), whose
+  worst is an 844 ps path through ten cells of ``u_ar_arb``; functional hold -4.2 ps at FF on one path
   in the release FIFO; shift hold -99.6 ps at SS on 62 paths from the register interface's inputs into the
   ``reg_clk`` registers;
 - electrical: 19 pins over the 320 ps slew limit at SS, worst 973 ps at ``u_rel_fifo/_11280_/C2``, and 144 ports
