@@ -10,7 +10,7 @@ THREADS := 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
-PYTHON ?= $(PYTHON_EXE)
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 include flow/$(LEVEL).mk
 include flow/kit.mk
@@ -25,7 +25,7 @@ OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 export SCAN_ENABLE SCAN_CHAINS SCAN_IN SCAN_OUT SCAN_BAND SCAN_SYNC_FIRST SCAN_PLAIN SCAN_FIRST_CHAIN DESIGN RTL_FILES FLOW_SDC MACROS KEEP_MODULES BLACKBOXES CLOCK_PERIOD_PS
 export SLOW_LIBS FAST_LIBS TYPICAL_LIBS FLOP_LIB MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS
 export PLATFORM_DIR PRIMARY_TAG DONT_USE REPAIR_DONT_USE TIE_HIGH TIE_LOW TAP_CELL SITE THREADS
-export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO SRAM_COLUMN TAP_DISTANCE
+export CORE_UTILIZATION CORE_ROWS CORE_MARGIN MACRO_HALO SRAM_COLUMN TAP_DISTANCE
 export PIN_HORIZONTAL_LAYERS PIN_VERTICAL_LAYERS PIN_CLOCK PIN_CLOCK_LAYER PIN_WEST PIN_MIDDLE PIN_EAST
 export SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export SRAM_CLOCK_BUFFERS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS
@@ -35,7 +35,7 @@ export OUT_DIR := $(OUT)
 
 # Settings that each stage reads
 SYNTH_SETTINGS = $(VT_LIST) $(MACROS) $(CLOCK_PERIOD_PS) $(KEEP_MODULES) $(BLACKBOXES) $(DONT_USE)
-FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(SRAM_COLUMN) \
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ROWS) $(CORE_MARGIN) $(MACRO_HALO) $(SRAM_COLUMN) \
   $(PIN_HORIZONTAL_LAYERS) $(PIN_VERTICAL_LAYERS) $(PIN_CLOCK) $(PIN_CLOCK_LAYER) \
   $(PIN_WEST) $(PIN_MIDDLE) $(PIN_EAST) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(TAP_DISTANCE)
 PDN_SETTINGS = $(SUPPLY_PIN_LAYER) $(STRAP_M5_PITCH) $(STRAP_M6_PITCH)
@@ -58,13 +58,13 @@ STAGE_COMMON := flow/scripts/load.tcl flow/kit.mk $(SDC_FILES)
 CLOCK_COMMON := flow/scripts/clock.tcl
 
 .PHONY: FORCE help synth floorplan scan pdn global stitch repair placed early check-floorplan
-.PHONY: cts cts-repair grt route fill eco final gds views picture all-stages ties
+.PHONY: cts cts-repair grt route fill eco final gds abstract views picture all-stages ties
 .PHONY: ci ci-design ci-flow validate openroad-script
 FORCE:
 
 help:
 	@echo "make [LEVEL=rob_slice|rob_top] synth floorplan scan pdn global stitch repair placed"
-	@echo "make [LEVEL=rob_slice] cts cts-repair grt route fill eco final gds views picture all-stages"
+	@echo "make [LEVEL=rob_slice] abstract cts cts-repair grt route fill eco final gds views picture all-stages"
 	@echo "make LEVEL=rob_top synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill final gds picture all-stages"
 	@echo "make [LEVEL=...] early check-floorplan validate"
 	@echo "make ci ci-design ci-flow"
@@ -98,18 +98,26 @@ $(OUT)/layout.png: $(OUT)/6_final.gds $(PICTURE_SCRIPT)
 early: $(OUT)/$(EARLY_INPUT)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $<
 
-# Floorplan and scan targets of the placed partition
-CHECK_STAGE ?= 3_4_placed
+# Floorplan and scan targets, of the partition once placed and of the top from
+# its floorplan on
+CHECK_SCRIPT.rob_slice := scripts/check_floorplan.tcl
+CHECK_SCRIPT.rob_top := scripts/check_top_floorplan.tcl
+CHECK_STAGE.rob_slice := 3_4_placed
+CHECK_STAGE.rob_top := 2_1_floorplan
+CHECK_STAGE ?= $(CHECK_STAGE.$(LEVEL))
+CHECK_LIMITS ?= signoff/$(LEVEL).limits.toml
 check-floorplan: $(OUT)/$(CHECK_STAGE).odb $(OUT)/1_synth.v
-	CHECK_DATABASE=$< CHECK_STAT=$(OUT)/1_synth.stat.txt $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	CHECK_DATABASE=$< CHECK_STAT=$(OUT)/1_synth.stat.txt CHECK_LIMITS=$(CHECK_LIMITS) CHECK_PYTHON=$(PYTHON) \
+	  $(OPENROAD_RUN) $(CHECK_SCRIPT.$(LEVEL))
 
 validate:
 	$(SIGNOFF) validate signoff/$(LEVEL).toml
 
 # Continuous integration: sign-off's source checks, coverage and mutants at
 # both levels, beside the slice through detailed placement with the early checks
-# on it and the top's synthesis with the early checks on its netlist. The two
-# halves run side by side, and either failure fails the whole.
+# and the floorplan check on it, the top's synthesis with the early checks on its
+# netlist, and the top's floorplan, from the slice's abstract, with its floorplan
+# check. The two halves run side by side, and either failure fails the whole.
 MUTANT_CORES ?= 6
 
 ci:
@@ -121,8 +129,9 @@ ci-design:
 
 ci-flow:
 	$(MAKE) LEVEL=rob_slice validate placed
-	$(MAKE) LEVEL=rob_slice check-floorplan early
+	$(MAKE) LEVEL=rob_slice check-floorplan early abstract
 	$(MAKE) LEVEL=rob_top validate synth early
+	$(MAKE) LEVEL=rob_top floorplan check-floorplan
 
 # Sign-off: the whole run of each level, the slice first, then the project's
 # own checks on the flat design

@@ -5,14 +5,16 @@ Design review
 The architecture plan was reviewed against the requirements before design work started, and reviewed again when
 the tag, credit, error and scan decisions changed. Each finding was shown with a concrete failing case. The table
 keeps the failing case, its severity, the fix that the specification now contains, and the test or run that
-covers it. The status column gives the result of the covering test on the current RTL, or what has not run yet.
+covers it. The status column gives the result of the covering test on the current RTL and layout, and says
+where a row is still open.
 
 Bench runs are named as in the testbench (for example ``tag_reuse``). Sign-off timing, flat timing and IR are runs
-of the sign-off command and of the project's own scripts on the layout.
+of the sign-off command and of the project's own scripts on the layout, named as in the table of runs. T6 is the
+routed top with the slices of run S4, and F2 is the flat chip built from both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 16 6
+   :widths: 5 27 7 23 14 24
 
    * - ID
      - Failing case
@@ -43,7 +45,9 @@ of the sign-off command and of the project's own scripts on the layout.
      - Grant and release registered once at mid-strip. The east pairs use a one-cycle pad register. Hops are at
        most about 400 um. Latency is 7 cycles for every slice.
      - ``peak``, the project's grant-to-beat script, sign-off timing of the hops
-     - passes (7 cycles on every slice); hop timing not yet run
+     - Latency passes (7 cycles on every slice). Hop timing is open: sign-off timing of T6 and flat timing of
+       F2 fail setup at SS by 17.1 ps, and no hop is among the worst paths that they report, which lie inside
+       the end regions. The hops have not been timed as a group of their own.
    * - DR-4
      - With 48 tags a tag held for 1 us plus about 15 ns, carrying about 62 useful bytes, gives about 190 Gb/s. A
        fabric latency of 0.9 to 1.0 us overstated the rate by up to 3%.
@@ -75,14 +79,19 @@ of the sign-off command and of the project's own scripts on the layout.
      - medium
      - The port is ``reg_clk_phase``, a ``core_clk`` output with the 45% budget.
      - sign-off timing at the top
-     - constrained; top timing not yet run
+     - Open. The port is constrained at 400.1 ps (45%), and no worst path that sign-off timing of T6 or flat
+       timing of F2 reports ends at ``reg_clk_phase``, but their slack checks fail on other paths (setup
+       -17.1 ps at SS).
    * - DR-8
      - With ``test_mode`` holding the register clock gate's SE at 1, the timer passes no clock edge, so the
        register-domain flops and their chain were neither timed nor repaired in the flow's shift analysis.
      - medium
      - The flow's constraints leave ``test_mode`` and ``scan_en`` free. Only the sign-off mode files set them.
      - the project's scan shift simulation, sign-off timing in shift mode
-     - constrained; shift timing and scan simulation not yet run
+     - Open. The scan shift simulation passes on the final netlists of T6 and S4 (69 and 8 chains, the
+       ``reg_clk`` chain 68 included). Shift-mode timing now reaches the register-clock flops and fails hold
+       on 62 paths from the ``s_axil`` inputs into ``u_regs``: -99.6 ps at SS in sign-off (T6), -104.1 ps
+       flat (F2).
    * - DR-9
      - At 1.3 to 2 W/mm2, bumps fed at one point each on a 50 um grid gave about 2.2 to 3.4% IR drop at the top
        alone, over its share.
@@ -90,7 +99,9 @@ of the sign-off command and of the project's own scripts on the layout.
      - Bumps fed over their 16 um pad footprint, wide M8 and M9 straps, 2.5% top and 0.5% slice, power taken from
        the workload run first.
      - sign-off IR at both levels, the project's sum of the two
-     - grid built; IR not yet run
+     - Fails. The slice has 0.30% on VDD and 0.22% on VSS within its 0.5% (S4), the top 4.46% on VDD and
+       13.25% on VSS against its 2.5% (T6), and the sum is 4.76% and 13.47% against 3%. The top's drop is
+       not traced.
    * - DR-10
      - The slice's minimum input delay assumed stations clocked at the slice's mean arrival. Stations on a short
        branch launch 30 to 53 ps early at FF and miss hold by up to 16 ps on about 400 inputs of each slice, in
@@ -99,7 +110,8 @@ of the sign-off command and of the project's own scripts on the layout.
      - Top registers on branches matched to the partition budget. Minimum input delay from the measured station
        arrival at each corner, less 15 ps, station skew and 6 ps.
      - flat timing, hold at FF over all eight instances
-     - first figures; flat hold not yet run
+     - Passes for the slices: every instance holds at FF with +11.2 ps in flat timing (F2). The top's own
+       hold at FF fails by 4.2 ps on 6 endpoints at the release FIFO, which this row does not cover.
    * - DR-11
      - M7 runs north-south, so the trunk must use M6. 750 um of repeated M6 plus branches gives about 400 ps with
        RVT buffers, not 330 ps, leaving about 45 ps to the 595 ps limit.
@@ -107,7 +119,9 @@ of the sign-off command and of the project's own scripts on the layout.
      - Trunk on double-width M6, M7 for short legs only, LVT or SLVT trunk buffers, top budget 350 ps, slice
        figure from its measured tree.
      - the project's insertion, skew and latency-budget script on the flat layout
-     - trunk placed; insertion not yet measured
+     - Passes in F2. Core insertion is 515.0 to 590.4 ps at SS, skew 75.5 ps and register clock insertion
+       643.5 ps, and every instance lies 7.7 to 11.8 ps under the 197.0 ps budget at SS and 1.6 to 4.5 ps under
+       116.4 ps at FF.
    * - DR-12
      - Frame of 32 bytes at offset 0 on tag 5, whose beat 1 is unneeded. Beat 0 was released and tag 5 freed and
        reused while beat 1 of the old read was still outstanding. The late beat then wrote slot 11 of the new read
@@ -131,7 +145,9 @@ of the sign-off command and of the project's own scripts on the layout.
      - Shift sign-off sets only ``scan_en`` = 1 and leaves ``test_mode`` free. The shift constraints define no
        ``reg_clk``.
      - sign-off timing in shift mode, the project's scan shift simulation
-     - constrained; top shift timing not yet run
+     - Open. The ``reg_clk`` chain shifts in the scan simulation of T6, and shift-mode sign-off times the
+       register-clock flops and fails hold on 62 paths into them from the ``s_axil`` inputs (-99.6 ps at SS,
+       T6).
    * - DR-15
      - A read that returned RRESP = SLVERR had its data released as a good frame, with nothing at the stream to
        mark it.
@@ -152,10 +168,14 @@ of the sign-off command and of the project's own scripts on the layout.
 Two slips of the plan were corrected without an entry: the die width sum (786 um) and the SRAM orientation (pairs
 of R0 and MY instances).
 
-Not yet run
-===========
+Open rows
+=========
 
 The bench runs, the Murphi models and the latency check cover DR-1 to DR-6, DR-12, DR-13, DR-15 and DR-16, and
-all pass. The covers that need the finished layout have not run: sign-off timing of the top in both modes
-(DR-7, DR-8, DR-14), static IR (DR-9), flat hold across the eight instances (DR-10), the measured insertion delay
-(DR-11), placed timing of the unregistered hops (DR-3) and the scan shift simulation (DR-8).
+all pass. The covers that need the layout ran on run T6 and its sign-off, and on the flat chip of run F2. DR-10
+and DR-11 pass there. Five rows are still open:
+
+* DR-3 and DR-7: the top's setup misses (-17.1 ps at SS) fail the slack check that covers both rows, though
+  neither the hops nor ``reg_clk_phase`` is among the paths reported.
+* DR-8 and DR-14: shift-mode hold from the ``s_axil`` inputs into the register-clock flops (-99.6 ps at SS).
+* DR-9: the top's static IR drop (4.46% on VDD, 13.25% on VSS) and so the sum of both levels.

@@ -14,9 +14,14 @@ CLOCK_PERIOD_PS := 888.9
 KEEP_MODULES := rob_frame_queue rob_splitter rob_tag_pool rob_slot_table rob_release_ptr rob_aligner
 BLACKBOXES :=
 
-# Floorplan
+# Floorplan. The slice's rows set the top's aspect: the top is two slices and
+# the spine band (about 71 um from its wiring) high, and four slices, three
+# 12 um channels and the end regions (about 90 um) wide. At the slice's 53%
+# area of about 11,300 um2, 200 rows (54.0 um of core) give a strip of about
+# 933 x 185 um, 5.04:1, and the top's floorplan widens the band to make it 5:1.
+# 202 rows would give 4.96:1, inside the limits but with no room left.
 CORE_UTILIZATION := 53
-ASPECT_RATIO := 3.0
+CORE_ROWS := 200
 CORE_MARGIN := 1.08
 MACRO_HALO := 2.0
 SRAM_COLUMN := 18.0
@@ -63,23 +68,25 @@ PLACE_ROUTABILITY := 0
 # route and extraction, and sign-off wants 10 ps left at SS.
 SETUP_MARGIN_PS := 25
 
-# Clock tree in the first flavour. Clock wires are estimated on M5, where the
-# tree runs, rather than at the platform's average of the layers.
+# Clock tree in SLVT buffers, which take about a fifth off the slice's own
+# latency (197 ps at SS in LVT) so that the longer trunk of the 5:1 strip still
+# leaves the core insertion within 595 ps. Clock wires are estimated on M5,
+# where the tree runs, rather than at the platform's average of the layers.
 CLOCK_WIRE_LAYER := M5
-CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_$(PRIMARY_TAG)
-CTS_BUFFERS = $(foreach drive,4 6f 8 12,BUFx$(drive)_ASAP7_75t_$(PRIMARY_TAG))
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_SL
+CTS_BUFFERS := $(foreach drive,4 6f 8 12,BUFx$(drive)_ASAP7_75t_SL)
 CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 20
-SRAM_CLOCK_BUFFERS = $(foreach drive,2 3 4 6f 8 12,BUFx$(drive)_ASAP7_75t_$(PRIMARY_TAG))
+SRAM_CLOCK_BUFFERS := $(foreach drive,2 3 4 6f 8 12,BUFx$(drive)_ASAP7_75t_SL)
 
-# Hold repair. Extraction takes about 3.5 ps of hold at FF from the global
-# route's estimate, and 12 ps must be left at sign-off to cover the 4 to 6 ps
-# by which flat timing reads hold inside a partition worse than alone. The
-# shift paths from one scan flop to the next lie between 8 and 20 ps before
-# repair, so they take a smaller margin: at 18 ps they alone needed about
-# 4,000 hold buffers, 6% of the cell area.
-HOLD_MARGIN_PS := 18
-export SHIFT_HOLD_MARGIN_PS := 15
+# Hold repair. Extraction took 3.8 ps of hold at FF from the global route's
+# estimate (S4: 15.0 ps at global route, 11.2 ps at sign-off), and flat timing
+# read every slice instance's hold exactly as the slice alone did (F2: 11.2 ps
+# in both). A margin of 10 ps on capture and shift paths alike so leaves about
+# 6 ps at sign-off. The 18 and 15 ps of S4 took the hold buffers from 2.98% to
+# 7.08% of the cell area.
+HOLD_MARGIN_PS := 10
+export SHIFT_HOLD_MARGIN_PS := 10
 HOLD_BUFFER_PERCENT := 20
 
 # Routing

@@ -29,18 +29,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization at the chosen aspect ratio, in
-# whole sites across and an even number of rows so that both rails end alike
+# Size the core for the target utilization at the set number of rows, which
+# must be even so that both rails end alike, in whole sites across
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(SITE)]
   if {$site ne "NULL"} break
 }
 set site_width [expr {[$site getWidth] / double($units)}]
 set row_height [expr {[$site getHeight] / double($units)}]
+if {$::env(CORE_ROWS) % 2} {
+  utl::error FLW 24 "CORE_ROWS must be even, not $::env(CORE_ROWS)"
+}
 set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set width [expr {sqrt($core_area * $::env(ASPECT_RATIO))}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($core_area / $width / (2 * $row_height)) * 2 * $row_height}]
+set height [expr {$::env(CORE_ROWS) * $row_height}]
+set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
 set margin $::env(CORE_MARGIN)
 puts [format "flow: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f%% utilization)" \
   $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]

@@ -15,9 +15,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set halo $::env(MACRO_HALO)
 set edges_east {}
 set edges_west {}
+set sram_spans {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  lappend sram_spans [list [expr {[$box xMin] / double($units) - $halo}] [expr {[$box xMax] / double($units) + $halo}]]
   set sram_width [expr {[[$inst getMaster] getWidth] / double($units)}]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} break
@@ -47,7 +49,9 @@ set pitch $::env(STRAP_M5_PITCH)
 if {$span > 0} {
   set pitch [expr {round($span / max(1, round($span / $pitch)) * $units) / double($units)}]
 }
-set core_left [expr {[[$block getCoreArea] xMin] / double($units)}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($units)}]
+set core_right [expr {[$core xMax] / double($units)}]
 set offset [expr {fmod($first + $clearance + $width / 2 - $core_left, $pitch)}]
 puts [format "flow: M5 straps at a pitch of %.3f um from an offset of %.3f um" $pitch $offset]
 
@@ -70,12 +74,100 @@ foreach side {east west} {
   }
 }
 
+# Keep every pair of that pitch over the SRAMs' rows and the logic columns
+# between them, to a pitch beyond each halo, where the SRAM clock buffers,
+# the SRAM drivers and the rows that end at a halo draw their current, and
+# every second pair over the rest of the logic, so that its routes keep the
+# M3 and M4 tracks that the straps' via stacks take. The first and last pairs
+# stay, so that no row end lies more than a pitch from a strap. The dense
+# pitch everywhere (run S4) gave 0.30% of drop and 217 slews on nets that the
+# router took round the via stacks.
+set dense_spans $sram_spans
+foreach east $edges_east {
+  foreach west [lsort -real $edges_west] {
+    if {$west > $east} {
+      lappend dense_spans [list $east $west]
+      break
+    }
+  }
+}
+set last [expr {int(floor(($core_right - $pair - $core_left - $offset) / $pitch))}]
+set straps {}
+for {set index 0} {$index <= $last} {incr index} {
+  set centre [expr {$core_left + $offset + $index * $pitch}]
+  set dense [expr {$index == 0 || $index == $last}]
+  foreach span $dense_spans {
+    lassign $span low high
+    if {$centre > $low - $pitch && $centre < $high + $pitch} {
+      set dense 1
+    }
+  }
+  if {$dense || $index % 2 == 0} {
+    lappend straps [expr {$centre - $core_left}]
+  }
+}
+
+# Drop a pair that crosses an SRAM's halo edge, since the macro grid would cut
+# one of its straps there, and add a pair just outside the outer halo edge of
+# each SRAM instead, unless one of the pitch lies there already. The rows
+# that end at that edge hold the long nets' buffers beside the SRAMs, and with
+# a crossing pair's VDD strap cut, the nearest VDD strap lay 6 um from their
+# ends, which gave the placed slice its worst drop.
+set kept {}
+foreach strap $straps {
+  set left [expr {$strap + $core_left - $width / 2}]
+  set right [expr {$left + $pair}]
+  set crossing 0
+  foreach span $sram_spans {
+    lassign $span low high
+    if {($left < $low && $right > $low) || ($left < $high && $right > $high)} {
+      set crossing 1
+    }
+  }
+  if {!$crossing} {
+    lappend kept $strap
+  }
+}
+puts [format "flow: %d M5 strap pairs dropped at SRAM halo edges" [expr {[llength $straps] - [llength $kept]}]]
+set straps $kept
+foreach span $sram_spans {
+  lassign $span low high
+  foreach centre [list [expr {$low - $clearance - $pair + $width / 2}] [expr {$high + $clearance + $width / 2}]] {
+    if {$centre - $width / 2 < $core_left || $centre + $pair > $core_right} continue
+    set near 0
+    foreach strap $straps {
+      if {abs($strap + $core_left - $centre) < $pair + 0.2} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      lappend straps [expr {$centre - $core_left}]
+    }
+  }
+}
+set straps [lsort -real $straps]
+puts [format "flow: %d M5 strap pairs, dense over %d spans" [llength $straps] [llength $dense_spans]]
+
+# Phase the M6 straps so that the rows at both core edges lie at most half a
+# pitch from a pair. With pairs from the core's edge, the pin rows at the
+# spine-facing edge had 5 um of M5 between them and the last pair, and the
+# worst drop of run S4.
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch $::env(STRAP_M6_PITCH)
+set core_height [expr {([$core yMax] - [$core yMin]) / double($units)}]
+set m6_pairs [expr {int(floor($core_height / $m6_pitch))}]
+set m6_offset [expr {($core_height - $m6_pairs * $m6_pitch) / 2 + ($m6_pitch - $m6_spacing - $m6_width) / 2}]
+puts [format "flow: %d M6 strap pairs at a pitch of %.3f um from an offset of %.3f um" $m6_pairs $m6_pitch $m6_offset]
+
 # Build the core grid: M1 and M2 rails on the rows, M5 and M6 straps, pins on M6
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(STRAP_M6_PITCH) -offset 0.513
+foreach strap $straps {
+  add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $strap -number_of_straps 1
+}
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

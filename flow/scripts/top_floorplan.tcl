@@ -1,15 +1,14 @@
 # Top floorplan
 source flow/scripts/load.tcl
 
-# Read the kit, the slice view and the netlist
+# Read the kit, the slice's abstract and the netlist. The floorplan needs no
+# timing view, so it can run from the slice's grid stage alone.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(SLICE_LEF)] {
   read_lef $lef
 }
-read_libraries
 read_verilog $out/1_synth.v
 link_design $design
-read_constraints
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -307,7 +306,9 @@ proc bterm_side {name} {
 
 # Size the strip. The end regions span its full height, so their widths
 # depend on the band, and the band on where the ends put their cells. Three
-# rounds settle both to the grid.
+# rounds settle both to the grid. The aspect is fixed by the SoC, so the band
+# is the one that gives it, and it must hold the band's wiring: a band that
+# needs more is paid for with a lower, wider slice, never with the aspect.
 set tracks_per_um 0.0
 foreach {name share} $::env(TOP_SPINE_TRACK_USE) {
   set tracks_per_um [expr {$tracks_per_um + $share / [um [[$tech findLayer $name] getPitch]]}]
@@ -325,7 +326,11 @@ for {set round 0} {$round < 3} {incr round} {
   set wiring_band [snap_up [dbu [expr {$signals / $tracks_per_um}]] [expr {2 * $row_height}]]
   set aspect_band [expr {($width + 2 * $core_x) / $::env(TOP_ASPECT_RATIO) - 2 * ($slice_height + $core_y)}]
   set aspect_band [snap_up $aspect_band [expr {2 * $row_height}]]
-  set band [expr {max($wiring_band, $aspect_band)}]
+  set band $aspect_band
+}
+if {$wiring_band > $aspect_band} {
+  utl::error FLW 108 [format "the spine band needs %.3f um for its wiring, but %.1f:1 leaves %.3f um: make the slice lower and wider" \
+    [um $wiring_band] $::env(TOP_ASPECT_RATIO) [um $aspect_band]]
 }
 set height [expr {2 * $slice_height + $band}]
 set die_width [expr {$width + 2 * $core_x}]
@@ -334,13 +339,17 @@ puts [format "flow: west region %.3f um for %.1f um2 at %d%%, east region %.3f u
   [um $west_width] $area(west) $::env(TOP_END_UTILIZATION) [um $east_width] $area(east)]
 puts [format "flow: %d signals cross the band at x = %.1f um, on %.2f usable tracks per um: %.3f um" \
   $signals [um $line] $tracks_per_um [um $wiring_band]]
-puts [format "flow: band %.3f um (%.3f um for %.1f:1), channels %.3f um" \
-  [um $band] [um $aspect_band] $::env(TOP_ASPECT_RATIO) [um $channel]]
+puts [format "flow: band %.3f um for %.1f:1, of which the wiring needs %.3f um, channels %.3f um" \
+  [um $band] $::env(TOP_ASPECT_RATIO) [um $wiring_band] [um $channel]]
 puts [format "flow: core %.3f x %.3f um = %.3f + 4 x %.3f + 3 x %.3f + %.3f by 2 x %.3f + %.3f" \
   [um $width] [um $height] [um $west_width] [um $slice_width] [um $channel] [um $east_width] \
   [um $slice_height] [um $band]]
-puts [format "flow: die %.3f x %.3f um with margins of %.3f and %.3f um, %.2f:1" \
-  [um $die_width] [um $die_height] [um $core_x] [um $core_y] [expr {double($die_width) / $die_height}]]
+set aspect [expr {double($die_width) / $die_height}]
+puts [format "flow: die %.3f x %.3f um with margins of %.3f and %.3f um, %.3f:1" \
+  [um $die_width] [um $die_height] [um $core_x] [um $core_y] $aspect]
+if {abs($aspect - $::env(TOP_ASPECT_RATIO)) > $::env(TOP_ASPECT_TOLERANCE)} {
+  utl::error FLW 109 [format "the die is %.3f:1, not %.1f:1 within %.2f" $aspect $::env(TOP_ASPECT_RATIO) $::env(TOP_ASPECT_TOLERANCE)]
+}
 
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 [um $die_width] [um $die_height]] \

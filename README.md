@@ -106,7 +106,7 @@ a C compiler. The ASAP7 views are read from `$FLOW_HOME/platforms/asap7` at run 
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants) at both levels, the slice through detailed placement with sign-off's early checks and the floorplan check, and the top's synthesis with its early checks |
+| `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants) at both levels, the slice through detailed placement with sign-off's early checks and the floorplan check, its abstract, the top's synthesis with its early checks, and the top's floorplan with its floorplan check (aspect, outline, pin sides, channels, slice orientation, layers) |
 | `make LEVEL=rob_slice all-stages` | the slice from synthesis to GDS, views and picture |
 | `make LEVEL=rob_slice eco` | the ECO stage on the routed slice, outside the chain until `FINAL_INPUT` names it (see runs/slice_grid.rst) |
 | `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill final gds`), reading the slice's views |
