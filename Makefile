@@ -16,6 +16,7 @@ include flow/$(LEVEL).mk
 include flow/kit.mk
 include scripts/checks.mk
 include tb/tb.mk
+include flow/handoff.mk
 
 OUT := build/flow/$(LEVEL)
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))

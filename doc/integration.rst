@@ -137,16 +137,95 @@ from the stitched netlist delivered with the block.
 Hand-off views
 ==============
 
-============== ==========================================================================
-View           Content
-============== ==========================================================================
-GDS            full layout of the block with both partition levels
-LEF            abstract with pins on the short edges, M1 to M9 obstructions
-Liberty        timing model at the SS (0.63 V, 100 C) and FF corners
-Netlist        Verilog netlist of the block, with the slice instances
-SPEF           parasitics of the top level and of the slice, at both corners
-SDC            constraints of the functional and shift modes
-============== ==========================================================================
+The block is handed over as the views of both levels, written from each level's final database. You place and
+time the block with the views of ``rob_top``. The views of ``rob_slice`` are those that the top was built and
+timed with, and you need them only for flat timing or to look inside a slice.
 
-The repository's Makefile builds these views from its own checkout. None of them has been built yet. Timing figures
-that rest on the SRAM model, which has a typical view only, are estimates.
+``make handoff`` writes them to ``build/handoff/rob_top/`` and ``build/handoff/rob_slice/``, and lists them in
+``build/handoff/manifest.txt``. It reads the final files in ``build/flow/rob_slice`` and ``build/flow/rob_top`` and
+never writes there: each view is either a copy of a final file or written in a session of its own that opens the
+final database and never saves it. It runs no layout stage. When a final file is missing, it stops and names the
+file, and you build that level first (``make LEVEL=rob_slice all-stages``, then ``make LEVEL=rob_top
+all-stages``). A view is rebuilt only when its final file, script or constraints are newer than it. After a change
+to a layout, rebuild the level's stage that the table names (``make LEVEL=rob_top gds``, for example) and then run
+``make handoff`` again.
+
+======== ======================= ==================================================== =====================
+View     File                    Written by                                           Stage to rebuild
+======== ======================= ==================================================== =====================
+GDS      ``LEVEL.gds``           the level's gds stage, with the kit's cell layouts   ``gds``
+                                 merged, copied
+LEF      ``rob_slice.lef``       the slice's abstract stage, from its power grid      ``abstract``
+                                 database, copied; the views stage checks that the
+                                 final database gives the same abstract
+LEF      ``rob_top.lef``         ``write_abstract_lef`` on the top's final database,  none
+                                 with every layer in use blocked, in the hand-off
+Liberty  ``LEVEL_CORNER.lib``    ``write_timing_model`` in the hand-off, one session  none
+                                 for each corner, on the final database and its
+                                 parasitics
+Netlist  ``LEVEL.v``             the level's final stage, without physical-only       ``final``
+                                 cells, copied
+SPEF     ``LEVEL_CORNER.spef``   the final stage's extraction, one copy for each      ``final``
+                                 corner
+SDC      ``LEVEL.MODE.sdc``      the sign-off mode file (``func``, ``shift``), with   none
+                                 its reference registers named on the final database
+======== ======================= ==================================================== =====================
+
+CORNER is ``slow``, ``typical`` or ``fast``, the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+With both levels built, ``make -j2 handoff HANDOFF_THREADS=1`` takes about 20 minutes, most of it in the sessions
+that write and check the constraints of the top.
+
+Abstracts
+---------
+
+The top's abstract blocks M1 to M9 over the whole block. Its 963 signal pins are on M4 and M6 of the short
+edges, and VDD and VSS are on the M9 straps, where the bumps land. The slice's abstract is the one that the top
+was built from, and you need it only with the slice's other views.
+
+Parasitics
+----------
+
+The kit has one set of extraction rules and no RC corners, so the three SPEF files of a level hold the same
+parasitics, and only the cell libraries differ between corners. The sign-off run's own extractions at SS, TT and
+FF give the same parasitics as the final stage.
+
+Timing models
+-------------
+
+Each model is written with only its own corner loaded, because with several corners loaded every model takes the
+slow corner's clock to output. The constraints of the models (``flow/sdc/LEVEL.views.sdc``) only define the clocks,
+propagated through the built tree. They set no driving cell, uncertainty or derate, so that you apply your own, and
+so that a driving cell on the clock port is not counted into every arc. The scan enable and the test mode are left
+free, so the models contain both the capture and the shift arcs. Every arc of the top's model is related to
+``core_clk``, the AXI4-Lite port's too, because ``reg_clk`` is generated inside the block, and the model gives the
+block's clock insertion delay as its ``max_clock_tree_path`` and ``min_clock_tree_path``. The top's model of each
+corner reads the slice's model of that corner, written in the same way as the slice view that the top is built
+with. The SRAMs have a typical view only, so figures that rest on them are estimates.
+
+Constraints
+-----------
+
+The sign-off mode files source a file of procedures of the sign-off command, which choose as the reference of each
+port budget the register nearest the clock's mean arrival. Each hand-off file names that register instead, and
+propagates the clocks as those procedures do, so that it stands alone in any SDC reader. The register is chosen
+with the slow and fast corners loaded together, whereas the sign-off command chooses it one corner at a time, so at
+one corner the two choices can differ. Each file is read back on its own, and ``make handoff`` fails unless it
+gives the same worst and total negative slack of setup and hold at both corners, and the same worst slack through
+every port, as the mode file (to 0.01 ps).
+
+Manifest
+--------
+
+The manifest lists each file with its size in bytes, the final database and the commit that it came from, its
+SHA-256 and how it was made. The database does not record its commit, so you give it as ``HANDOFF_SLICE_COMMIT``
+and ``HANDOFF_TOP_COMMIT``. Without them the manifest takes the checkout's own commit, with a ``+`` when the
+checkout has local changes, which is right only when you built both layouts from this checkout unchanged.
+
+To hand off other builds of the levels, name their folders, for example::
+
+    make -j2 handoff HANDOFF_SLICE_DIR=build/flow/rob_slice_s4 HANDOFF_TOP_DIR=build/flow/rob_top_t6 \
+      HANDOFF_OUT=build/handoff_s4_t6 HANDOFF_SLICE_COMMIT=1cc3a65 HANDOFF_TOP_COMMIT=bc2259f
+
+``HANDOFF_OUT`` must lie under ``build/`` or outside the checkout, so that no view is ever committed.
+``HANDOFF_THREADS`` (2 by default) sets the threads of each session. The layouts are not signed off yet, and the
+README lists what is open.
