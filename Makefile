@@ -66,7 +66,7 @@ FORCE:
 help:
 	@echo "make [LEVEL=rob_slice|rob_top] synth floorplan scan pdn global stitch repair placed"
 	@echo "make [LEVEL=rob_slice] abstract cts cts-repair grt route fill eco final gds views picture all-stages"
-	@echo "make LEVEL=rob_top synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill final gds picture all-stages"
+	@echo "make LEVEL=rob_top synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill eco final gds picture all-stages"
 	@echo "make [LEVEL=...] early check-floorplan validate"
 	@echo "make ci ci-design ci-flow"
 
@@ -134,13 +134,18 @@ ci-flow:
 	$(MAKE) LEVEL=rob_top validate synth early
 	$(MAKE) LEVEL=rob_top floorplan check-floorplan
 
-# Sign-off: the whole run of each level, the slice first, then the project's
-# own checks on the flat design
+# Sign-off: each level built to GDS, the slice first and its ECO included,
+# the whole recorded run of each level, then the project's own checks on the
+# flat design
 .PHONY: signoff
 signoff:
-	$(SIGNOFF) run signoff/rob_slice.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/rob_top.toml -j $(THREADS)
-	$(MAKE) -k signoff-own check-latency check-fourstate check-scan-shift
+	$(MAKE) LEVEL=rob_slice all-stages
+	$(MAKE) LEVEL=rob_top all-stages
+	status=0; \
+	  $(SIGNOFF) run signoff/rob_slice.toml -j $(THREADS) --record || status=1; \
+	  $(SIGNOFF) run signoff/rob_top.toml -j $(THREADS) --record || status=1; \
+	  $(MAKE) -k signoff-own check-latency check-fourstate check-scan-shift || status=1; \
+	  exit $$status
 
 # Protocol models, outside CI
 .PHONY: model check-latency check-fourstate

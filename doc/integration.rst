@@ -41,10 +41,12 @@ outstanding at it are dropped. The register reset resets the registers only, and
 reset values.
 
 ``reg_clk`` is stopped while both resets are asserted. If you assert both, keep ``reg_rst_n`` asserted for at
-least 8 ``core_clk`` cycles after you release ``core_rst_n``.
+least 11 ``core_clk`` cycles after you release ``core_rst_n``, so that it covers the first four ``reg_clk`` edges
+after the restart.
 
-The core ports open exactly 9 core cycles after ``core_rst_n`` is deasserted: the readies are 1 from the 9th
+The core ports open 9 edges after ``core_rst_n`` is deasserted: the readies are 1 from the cycle after the 9th
 rising edge of ``core_clk`` at which the pin is sampled high, and the 10th is the first that can transfer. The
+first such edge comes within one cycle of the release, or two if the release misses the synchronizers' setup. The
 AXI4-Lite port opens from the 2nd ``reg_clk`` edge at which ``reg_rst_n`` is sampled high and first transfers at
 the 3rd. Until then every ready and every valid of that domain is 0.
 

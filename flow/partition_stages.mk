@@ -103,14 +103,15 @@ $(OUT)/6_final.sum: $(OUT)/$(FINAL_INPUT).odb flow/scripts/final.tcl $(CLOCK_COM
 $(OUT)/6_final.odb: $(OUT)/6_final.sum
 	$(OPENROAD_RUN) -log $(OUT)/6_final.log flow/scripts/final.tcl
 
-# Abstract view for the top, written from the grid stage, which fixes the
-# outline, the pins and the supply pins
+# Abstract view for the top, written from the placed partition, since the
+# grid stage fixes the outline and the supply pins, and global placement the
+# signal pins
 abstract: $(OUT)/views/$(DESIGN).lef
-$(OUT)/views/$(DESIGN).lef: $(OUT)/2_3_pdn.odb flow/scripts/abstract.tcl
-	ABSTRACT_INPUT=2_3_pdn ABSTRACT_OUTPUT=$@ $(OPENROAD_RUN) -log $(OUT)/2_4_abstract.log flow/scripts/abstract.tcl
+$(OUT)/views/$(DESIGN).lef: $(OUT)/3_4_placed.odb flow/scripts/abstract.tcl
+	ABSTRACT_INPUT=3_4_placed ABSTRACT_OUTPUT=$@ $(OPENROAD_RUN) -log $(OUT)/3_5_abstract.log flow/scripts/abstract.tcl
 
 # Netlist and one Liberty a corner for the top, each corner in a session of
-# its own. The final database's abstract must equal the grid stage's, which
+# its own. The final database's abstract must equal the placed one, which
 # the top may have been built from.
 VIEWS := $(OUT)/views/$(DESIGN).v $(foreach corner,slow typical fast,$(OUT)/views/$(DESIGN)_$(corner).lib)
 views: $(VIEWS)
@@ -118,7 +119,7 @@ $(OUT)/views/$(DESIGN).v: $(OUT)/6_final.odb $(OUT)/views/$(DESIGN).lef flow/scr
 	ABSTRACT_INPUT=6_final ABSTRACT_OUTPUT=$(OUT)/views/$(DESIGN).final.lef \
 	  $(OPENROAD_RUN) -log $(OUT)/6_views_abstract.log flow/scripts/abstract.tcl
 	@cmp -s $(OUT)/views/$(DESIGN).final.lef $(OUT)/views/$(DESIGN).lef || \
-	  { echo "flow: the final abstract differs from the grid stage's"; exit 1; }
+	  { echo "flow: the final abstract differs from the placed one"; exit 1; }
 	cp $(OUT)/6_final.v $@
 $(OUT)/views/$(DESIGN)_%.lib: $(OUT)/6_final.odb flow/scripts/views.tcl $(VIEW_SDC)
 	VIEW_CORNER=$* $(OPENROAD_RUN) -log $(OUT)/6_views_$*.log flow/scripts/views.tcl

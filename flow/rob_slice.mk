@@ -99,7 +99,8 @@ VIEW_SDC := flow/sdc/rob_slice.views.sdc
 # 320 ps and repaired with a further margin. Clock pins are held 10 ps under
 # the 60 ps that sign-off allows at TT. The buffer that drives a clock pin over
 # that target, and the one ahead of the slowest wire above each register later
-# than the global route's latest sink, are resized rather than split, and the
+# than the tree's latest sink before routing (178.8 ps at SS in S5), are
+# resized rather than split, in their own flavour, and the
 # latter is moved halfway towards its loads. Timing repair still sees the
 # extracted wires of those nets. They are stale once the nets are rerouted,
 # and the registers below them then launch up to about 7 ps earlier at FF
@@ -109,14 +110,16 @@ VIEW_SDC := flow/sdc/rob_slice.views.sdc
 export ECO_DATA_SLEW_PS := 300
 export ECO_SLEW_MARGIN := 20
 export ECO_CLOCK_SLEW_PS := 50
-export ECO_CLOCK_ARRIVAL_PS := 212
+export ECO_CLOCK_ARRIVAL_PS := 185
 export ECO_CLOCK_BUFFER := BUFx16f
 export ECO_SETUP_MARGIN_PS := 14
 export ECO_HOLD_MARGIN_PS := 17
 ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_ARRIVAL_PS) \
   $(ECO_CLOCK_BUFFER) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)
 
-# The final stage reads the filled route. The ECO stage is not in the chain:
-# its last trial (E2) left hold at +6.5 ps at FF and six pins over 300 ps, and
-# moved the abstract's obstruction, which the top is built from.
-export FINAL_INPUT := 5_3_fill
+# The final stage reads the ECO's database. The routed S5 slice missed setup
+# by 23.1 ps at SS and hold by 8.8 ps at FF on registers below clock leaves
+# that detailed routing took round (latest sink 221.8 ps against 178.8 ps
+# before routing). The abstract no longer follows the wires, so the ECO
+# cannot change the view that the top is built from.
+export FINAL_INPUT := 5_4_eco

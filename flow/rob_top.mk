@@ -1,6 +1,8 @@
 # Top level settings
 
 DESIGN := rob_top
+# The top's detailed route took 78 minutes on 8 threads (T6), so it runs on 12
+THREADS := 12
 DESIGN_JSON := designs/rob_top.json
 EARLY_INPUT := 1_synth.v
 FLOW_SDC := flow/sdc/rob_top.flow.sdc
@@ -32,6 +34,7 @@ SLICE_VIEWS := $(SLICE_DIR)/views
 export SLICE_LEF := $(SLICE_VIEWS)/rob_slice.lef
 export BLOCK_LIBS_SLOW := $(SLICE_VIEWS)/rob_slice_slow.lib
 export BLOCK_LIBS_FAST := $(SLICE_VIEWS)/rob_slice_fast.lib
+export BLOCK_LIBS_TYPICAL := $(SLICE_VIEWS)/rob_slice_typical.lib
 export BLOCK_LEFS := $(SLICE_LEF)
 export BLOCK_GDS := $(SLICE_DIR)/6_final.gds
 export SLICE_MASTER := rob_slice
@@ -93,9 +96,15 @@ export TRUNK_NDR_LAYERS := M6 M7
 
 # Placement
 export TOP_PLACE_DENSITY := 0.55
+# The end regions' units are spread at this density over a box at the middle
+# of their fences
+export TOP_END_DENSITY := 0.60
 
-# Repair
-export SETUP_MARGIN_PS := 10
+# Repair. The placement and global-route estimates read the end regions'
+# north-south wires, which extract on M3 at about twice the resistance of the
+# M4 estimate, 26 to 60 ps short on T6's failing paths: global route showed
+# +10.1 ps of setup and extraction -17.1 ps. Repair keeps 30 ps.
+export SETUP_MARGIN_PS := 30
 # Slew and load are repaired with a margin, because extracted wires come out
 # slower than the estimate that the repair reads
 export SLEW_MARGIN_PERCENT := 15
@@ -104,8 +113,14 @@ export SLEW_MARGIN_PERCENT := 15
 export FANOUT_TREE_NETS := scan_en
 export FANOUT_TREE_SIZE := 32
 export FANOUT_TREE_BUFFERS := BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# Buffer of every switching port, at its pin
+export TOP_PORT_BUFFER := BUFx4_ASAP7_75t_L
 export HOLD_MARGIN_PS := 8
 export HOLD_BUFFER_PERCENT := 20
+# Hold sessions after each repair stage: the functional mode at each corner
+# alone for the register clock's paths, then the shift mode at both
+TOP_HOLD_SESSIONS := fast slow shift
+export TOP_SHIFT_SDC := flow/sdc/rob_top.shift.sdc
 
 # Clock tree below the taps. The registers of each tap are delayed to the
 # slices' arrival, the slice pin arrival plus the partition's own latency.
@@ -131,6 +146,19 @@ export ROUTE_ITERATIONS := 64
 export TOP_CONGESTION_ROUNDS := 15
 # Fillers of every flavour, since a gap takes the implant of its neighbours
 export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+
+# Routed ECO. Data pins are held 20 ps under the library's 320 ps and
+# repaired with a further 20% margin, since rerouted nets can detour again.
+# Clock pins are held 10 ps under the 60 ps that sign-off allows at TT, and
+# the buffer that drives one over that is resized.
+export ECO_DATA_SLEW_PS := 300
+export ECO_SLEW_MARGIN := 20
+export ECO_CLOCK_SLEW_PS := 50
+export ECO_CLOCK_BUFFER := BUFx16f
+export ECO_SETUP_MARGIN_PS := 10
+export ECO_HOLD_MARGIN_PS := 10
+ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_BUFFER) \
+  $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)
 
 # The final stage reads the filled route
 export FINAL_INPUT := 5_3_fill

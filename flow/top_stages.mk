@@ -56,14 +56,15 @@ $(OUT)/3_2_stitch.odb: $(OUT)/3_2_stitch.sum
 # Legal placement inside the fences
 legal: $(OUT)/3_3_legal.odb
 $(OUT)/3_3_legal.sum: $(OUT)/3_2_stitch.odb flow/scripts/top_legalize.tcl $(TOP_FENCES) $(STAGE_COMMON) FORCE
-	$(call checksum,$(TOP_PLACE_DENSITY))
+	$(call checksum,$(TOP_PLACE_DENSITY) $(TOP_END_DENSITY))
 $(OUT)/3_3_legal.odb: $(OUT)/3_3_legal.sum
 	$(OPENROAD_RUN) -log $(OUT)/3_3_legal.log flow/scripts/top_legalize.tcl
 
-# Repair with ideal clocks
+# Port buffers, then repair with ideal clocks
 repair: $(OUT)/3_4_repair.odb
 $(OUT)/3_4_repair.sum: $(OUT)/3_3_legal.odb flow/scripts/top_repair.tcl $(TOP_FENCES) $(STAGE_COMMON) FORCE
-	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(FANOUT_TREE_NETS) $(FANOUT_TREE_SIZE) $(FANOUT_TREE_BUFFERS) $(REPAIR_DONT_USE))
+	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(FANOUT_TREE_NETS) $(FANOUT_TREE_SIZE) $(FANOUT_TREE_BUFFERS) \
+	  $(TOP_PORT_BUFFER) $(REPAIR_DONT_USE))
 $(OUT)/3_4_repair.odb: $(OUT)/3_4_repair.sum
 	$(OPENROAD_RUN) -log $(OUT)/3_4_repair.log flow/scripts/top_repair.tcl
 
@@ -74,12 +75,23 @@ $(OUT)/4_1_cts.sum: $(OUT)/3_4_repair.odb flow/scripts/top_cts.tcl $(SLICE_CLOCK
 $(OUT)/4_1_cts.odb: $(OUT)/4_1_cts.sum
 	$(OPENROAD_RUN) -log $(OUT)/4_1_cts.log flow/scripts/top_cts.tcl
 
-# Repair against the built tree
+# Hold sessions after a repair stage, on its database: $(1) is the stage,
+# $(2) its parasitics, $(3) further settings
+TOP_HOLD := flow/scripts/top_hold.tcl
+define hold_sessions
+	for session in $(TOP_HOLD_SESSIONS); do \
+	  HOLD_STAGE=$(1) HOLD_PARASITICS=$(2) HOLD_SESSION=$$session $(3) \
+	    $(OPENROAD_RUN) -log $(OUT)/$(1).$$session.log $(TOP_HOLD); \
+	done
+endef
+
+# Repair against the built tree, then hold in each mode and corner
 cts-repair: $(OUT)/4_2_cts_repair.odb
-$(OUT)/4_2_cts_repair.sum: $(OUT)/4_1_cts.odb flow/scripts/top_cts_repair.tcl $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
-	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(HOLD_SETTINGS))
+$(OUT)/4_2_cts_repair.sum: $(OUT)/4_1_cts.odb flow/scripts/top_cts_repair.tcl $(TOP_HOLD) $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(HOLD_SETTINGS) $(TOP_HOLD_SESSIONS))
 $(OUT)/4_2_cts_repair.odb: $(OUT)/4_2_cts_repair.sum
 	$(OPENROAD_RUN) -log $(OUT)/4_2_cts_repair.log flow/scripts/top_cts_repair.tcl
+	$(call hold_sessions,4_2_cts_repair,placement)
 
 # Tie cells by their loads, and the pair taps at single width
 ties: $(OUT)/5_0_ties.odb
@@ -88,12 +100,15 @@ $(OUT)/5_0_ties.sum: $(OUT)/4_2_cts_repair.odb flow/scripts/top_ties.tcl $(TOP_F
 $(OUT)/5_0_ties.odb: $(OUT)/5_0_ties.sum
 	$(OPENROAD_RUN) -log $(OUT)/5_0_ties.log flow/scripts/top_ties.tcl
 
-# Global route, with repair on the routes' parasitics
+# Global route, with repair on the routes' parasitics, then hold in each mode
+# and corner
 grt: $(OUT)/5_1_grt.odb
-$(OUT)/5_1_grt.sum: $(OUT)/5_0_ties.odb flow/scripts/top_grt.tcl $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
-	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(HOLD_SETTINGS) $(ROUTE_SETTINGS) $(TOP_CONGESTION_ROUNDS))
+$(OUT)/5_1_grt.sum: $(OUT)/5_0_ties.odb flow/scripts/top_grt.tcl $(TOP_HOLD) $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(HOLD_SETTINGS) $(TOP_HOLD_SESSIONS) $(ROUTE_SETTINGS) \
+	  $(TOP_CONGESTION_ROUNDS))
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.sum
 	$(OPENROAD_RUN) -log $(OUT)/5_1_grt.log flow/scripts/top_grt.tcl
+	$(call hold_sessions,5_1_grt,global_routing)
 
 # Detailed route
 route: $(OUT)/5_2_route.odb
@@ -109,9 +124,29 @@ $(OUT)/5_3_fill.sum: $(OUT)/5_2_route.odb flow/scripts/fill.tcl $(STAGE_COMMON) 
 $(OUT)/5_3_fill.odb: $(OUT)/5_3_fill.sum
 	$(OPENROAD_RUN) -log $(OUT)/5_3_fill.log flow/scripts/fill.tcl
 
+# ECO on the routed top against its extracted parasitics: slew, clock-pin
+# slew, setup and hold, then hold in each mode and corner. The input is
+# extracted and recorded in a session of its own, since extraction drops the
+# router's patches, and the changed cells are legalized and routed once the
+# hold sessions are done. The routed result is then reported at each corner
+# alone and in the shift mode. The final stage reads the ECO's database only
+# where FINAL_INPUT names it.
+TOP_ECO := flow/scripts/top_eco.tcl
+ECO_HOLD_SETTINGS = HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
+eco: $(OUT)/5_4_eco.odb
+$(OUT)/5_4_eco.sum: $(OUT)/5_3_fill.odb $(TOP_ECO) $(TOP_HOLD) $(TOP_FENCES) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) \
+  $(BLOCK_LIBS_TYPICAL) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+	$(call checksum,$(ECO_SETTINGS) $(HOLD_BUFFER_PERCENT) $(TOP_HOLD_SESSIONS) $(ROUTE_SETTINGS) $(FILL_CELLS))
+$(OUT)/5_4_eco.odb: $(OUT)/5_4_eco.sum
+	ECO_STEP=extract $(OPENROAD_RUN) -log $(OUT)/5_4_eco_extract.log $(TOP_ECO)
+	ECO_STEP=repair $(OPENROAD_RUN) -log $(OUT)/5_4_eco_repair.log $(TOP_ECO)
+	$(call hold_sessions,5_4_eco_edit,extracted,HOLD_SPEF=$(OUT)/5_4_eco.input.spef $(ECO_HOLD_SETTINGS))
+	ECO_STEP=route $(OPENROAD_RUN) -log $(OUT)/5_4_eco.log $(TOP_ECO)
+	$(call hold_sessions,5_4_eco,extracted,HOLD_SPEF=$(OUT)/5_4_eco.spef HOLD_REPORT_ONLY=1)
+
 # Final database, DEF, netlist and parasitics, with the routed timing
 final: $(OUT)/6_final.odb
-$(OUT)/6_final.sum: $(OUT)/5_3_fill.odb flow/scripts/final.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+$(OUT)/6_final.sum: $(OUT)/$(FINAL_INPUT).odb flow/scripts/final.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
 	$(call checksum,)
 $(OUT)/6_final.odb: $(OUT)/6_final.sum
 	$(OPENROAD_RUN) -log $(OUT)/6_final.log flow/scripts/final.tcl

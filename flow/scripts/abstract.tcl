@@ -12,8 +12,8 @@ write_abstract_lef -bloat_occupied_layers $raw
 # layer up to the slice's top layer. The writer's own box follows the
 # outermost shape, so a wire moved by routing or an ECO would change the view
 # that the top is built from. With the whole outline the view depends only on
-# the outline, the pins and the supply pins, which the grid stage has fixed,
-# and the top can start from it before the slice is routed.
+# the outline, the pins and the supply pins, which are fixed once the slice
+# is placed, and the top can start from it before the slice is routed.
 set tech [ord::get_db_tech]
 set top_layer [$tech findLayer [lindex [split $::env(SIGNAL_LAYERS) -] end]]
 set outline [format "RECT  0 0 %s %s ;" [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]

@@ -117,57 +117,6 @@ report_slack 5_4_eco_before
 report_slews 5_4_eco_before
 report_clock_slews 5_4_eco_before
 
-# Write the abstract of the input, which the top was built from
-write_abstract_lef -bloat_occupied_layers $out/5_4_eco.input.lef
-
-# Obstruction box of each layer in the abstract, in database units
-proc abstract_obstructions {file units} {
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  set boxes {}
-  set layer {}
-  foreach line [split [string range $text [string first "\n  OBS" $text] end] \n] {
-    if {[regexp {LAYER\s+(\S+)\s*;} $line -> layer]} continue
-    if {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
-      dict set boxes $layer [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
-    }
-  }
-  return $boxes
-}
-
-# Block routing outside the abstract's obstruction box on every routing
-# layer. Each blockage stops one track pitch short of the box and counts as a
-# wire of minimum width. At one minimum spacing the router moved untouched
-# nets on the box edge inward, which shrank the box. A routing layer with no
-# shapes in the abstract is blocked whole.
-set obstructions [abstract_obstructions $out/5_4_eco.input.lef $units]
-set die [$block getDieArea]
-set blockages {}
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  set name [$layer getName]
-  if {![dict exists $obstructions $name]} {
-    lappend blockages [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-    continue
-  }
-  lassign [dict get $obstructions $name] x1 y1 x2 y2
-  set gap [expr {max([$layer getPitch], 2 * [$layer getSpacing])}]
-  foreach strip [list \
-    [list [$die xMin] [$die yMin] [$die xMax] [expr {$y1 - $gap}]] \
-    [list [$die xMin] [expr {$y2 + $gap}] [$die xMax] [$die yMax]] \
-    [list [$die xMin] [$die yMin] [expr {$x1 - $gap}] [$die yMax]] \
-    [list [expr {$x2 + $gap}] [$die yMin] [$die xMax] [$die yMax]]] {
-    lassign $strip left bottom right top
-    if {$right > $left && $top > $bottom} {
-      set blockage [odb::dbObstruction_create $block $layer $left $bottom $right $top]
-      $blockage setEffectiveWidth [$layer getWidth]
-      lappend blockages $blockage
-    }
-  }
-}
-puts "flow: [llength $blockages] routing blockages outside the abstract's obstruction box"
-
 # Pins of a net, in a form that compares
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
@@ -434,30 +383,11 @@ if {[file exists $drc_report]} {
 }
 puts "flow: $violations routing violations"
 
-# Remove the blockages, fill again and write the database
-foreach blockage $blockages {
-  odb::dbObstruction_destroy $blockage
-}
+# Fill again and write the database
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 connect_supplies
 write_stage 5_4_eco
-
-# Compare the abstract with the input's
-write_abstract_lef -bloat_occupied_layers $out/5_4_eco.lef
-set abstracts {}
-foreach file [list $out/5_4_eco.input.lef $out/5_4_eco.lef] {
-  set stream [open $file]
-  lappend abstracts [read $stream]
-  close $stream
-}
-set abstract_changed [expr {[lindex $abstracts 0] ne [lindex $abstracts 1]}]
-if {$abstract_changed} {
-  puts "flow: abstract changed: [dict get [abstract_obstructions $out/5_4_eco.lef $units] M2] against\
-    [dict get $obstructions M2] in database units"
-} else {
-  puts "flow: abstract unchanged"
-}
 
 # Report the result on its own extracted parasitics. The database is
 # already written, so the patches that extraction drops are kept.
@@ -476,14 +406,10 @@ report_hold_buffers
 write_clock_latency $out/5_4_eco.clock_latency.txt
 progress "5_4_eco reported"
 
-# Fail on routing violations or a changed abstract, keeping a copy of the
-# database, since make deletes the stage's database when the stage fails
-if {$violations || $abstract_changed} {
-  file copy -force $out/5_4_eco.odb $out/5_4_eco.failed.odb
-}
+# Fail on routing violations, keeping a copy of the database, since make
+# deletes the stage's database when the stage fails. The views stage checks
+# that the abstract is still the one that the top was built from.
 if {$violations} {
+  file copy -force $out/5_4_eco.odb $out/5_4_eco.failed.odb
   utl::error FLW 82 "$violations routing violations, see $drc_report"
-}
-if {$abstract_changed} {
-  utl::error FLW 83 "the abstract differs from the input's, see $out/5_4_eco.lef"
 }

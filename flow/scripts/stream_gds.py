@@ -55,6 +55,33 @@ for path in block_gds:
     layout.read(path, block_options)
     print(f"stream: merged block {path}")
 
+# Draw the cells that have no layout of their own (the SRAMs) as their LEF
+# pins, at a level with hardened blocks. Its sign-off reads the SRAMs inside
+# the blocks as empty cells, so the blocks' vias onto the SRAMs' M4 supply
+# bars would stand alone and break the width rule, while the block's own
+# sign-off draws each SRAM as its LEF pins.
+drawn = set()
+if block_gds:
+    macro_options = options.dup()
+    config = macro_options.lefdef_config
+    config.lef_files = []
+    macro_options.lefdef_config = config
+    macros = db.Layout()
+    macros.read(os.environ["TECH_LEF"], macro_options)
+    for path in os.environ["MACRO_LEFS"].split():
+        macros.read(os.path.abspath(path), macro_options)
+    for cell in layout.each_cell():
+        source = macros.cell(cell.name)
+        if not allow_empty.match(cell.name) or not cell.is_empty() or source is None:
+            continue
+        for index in macros.layer_indexes():
+            info = macros.get_info(index)
+            if info.datatype == 251 and not source.shapes(index).is_empty():
+                pins = db.Region(source.shapes(index)).transformed(db.ICplxTrans(macros.dbu / layout.dbu))
+                cell.shapes(layout.layer(info.layer, 0)).insert(pins)
+        drawn.add(cell.name)
+        print(f"stream: {cell.name} drawn as its LEF pins")
+
 # Copy the design's tree alone into the output
 final = db.Layout()
 final.dbu = layout.dbu
@@ -65,7 +92,7 @@ final_top.copy_tree(top)
 # without GDS content
 errors = 0
 for cell in final.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() or cell.name in drawn:
         if allow_empty.match(cell.name):
             print(f"stream: {cell.name} has no layout, as allowed")
         else:

@@ -161,18 +161,22 @@ if {$gate eq "NULL"} {
 place_free $gate [expr {$tap_x(east) + [dbu 2.0]}] $spine_y
 set gated_net [[$gate findITerm GCLK] getNet]
 
-# Give the trunk double width and spacing, and join the buffers' supplies
-set doubled {}
+# Give the trunk five times the minimum width and double spacing, and join
+# the buffers' supplies. Double width is not drawable: the kit's width table
+# on M6 and M7 holds 1, 5, 9, 13 and 17 times the minimum, and the deck flags
+# every even multiple (M6.W.3, M7.W.3) wherever a piece is short.
+set width_factor 5
+set widened {}
 foreach layer $::env(TRUNK_NDR_LAYERS) {
   set wire [[[ord::get_db] getTech] findLayer $layer]
-  lappend doubled $layer [expr {2 * [um [$wire getWidth]]}]
+  lappend widened $layer [expr {$width_factor * [um [$wire getWidth]]}]
 }
 set spaced {}
 foreach layer $::env(TRUNK_NDR_LAYERS) {
   set wire [[[ord::get_db] getTech] findLayer $layer]
   lappend spaced $layer [expr {2 * [um [$wire getSpacing]]}]
 }
-create_ndr -name clock_trunk -width $doubled -spacing $spaced
+create_ndr -name clock_trunk -width $widened -spacing $spaced
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }

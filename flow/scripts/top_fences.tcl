@@ -126,6 +126,22 @@ proc fit_zones_to_fences {{join 1}} {
     set high_x [expr {$x2 - 2 * $site_width}]
     set low_y [expr {$y1 + $row_height}]
     set high_y [expr {$y2 - $row_height}]
+
+    # Spread an end region's units over a box at the middle of its fence, on
+    # the band's rows where their buses leave, sized for the end density,
+    # rather than over the strip's full height. Over the full height the
+    # read queue and the DRR grew from 49,820 and 34,316 um of half-perimeter
+    # wire to 116,854 and 82,206 um, and held 31 setup misses (T6).
+    if {[$group getName] in {fence_west fence_east}} {
+      set area 0.0
+      foreach cell $cells($group) {
+        set area [expr {$area + double([lindex $cell 4]) * [lindex $cell 5]}]
+      }
+      set height [expr {min($high_y - $low_y, $area / (($high_x - $low_x) * $::env(TOP_END_DENSITY)))}]
+      set middle [expr {($low_y + $high_y) / 2}]
+      set low_y [expr {round($middle - $height / 2)}]
+      set high_y [expr {round($middle + $height / 2)}]
+    }
     if {$outside($group) > 0.2 * $count} {
       spread_cells [stretch_cells $cells($group) $low_x $low_y $high_x $high_y] $low_x $low_y $high_x $high_y
       set how spread

@@ -484,8 +484,11 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $pin_names(west) -region left:*
 set_io_pin_constraint -pin_names $pin_names(east) -region right:*
+# The clock pin takes the trunk's width, five times the minimum: the kit's
+# width table holds only odd multiples on M6, and a short pin of twice the
+# minimum broke M6.W.3 in T6
 place_pin -pin_name $::env(PIN_CLOCK) -layer $::env(PIN_CLOCK_LAYER) -location [list 0 [um [expr {$die_height / 2}]]] \
-  -pin_size {0.240 0.064} -force_to_die_boundary
+  -pin_size {0.240 0.160} -force_to_die_boundary
 set vertical {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "VERTICAL" && [$layer getRoutingLevel] <= 7} {

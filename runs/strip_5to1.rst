@@ -1,0 +1,86 @@
+======================================
+The 5:1 strip and the slice grid (S5)
+======================================
+
+The first full pass left the top at 849.1 x 197.1 um, 4.31:1, because its floorplan script took the larger of the
+band that its wiring needs and the band that the 5:1 aspect gives. The aspect is fixed by the SoC, so the band's
+wiring is now paid for with a lower, wider slice. Run S5 rebuilds the slice at that outline, with a grid that keeps
+dense straps only where the SRAMs and their columns draw current.
+
+Outline
+=======
+
+The slice keeps 53% utilization of its synthesized cells and SRAMs, so its area is fixed at about 11,300 um2 and
+only its height is free. Its core is set in rows, and 200 rows (54.0 um) make the strip 5:1. The top's floorplan
+script then gives the band the height that the aspect leaves, and stops with an error if the band's wiring needs
+more::
+
+    flow: cells 4580.7 um2, macros 1123.6 um2, core 199.314 x 54.000 um (53.0% utilization)
+    flow: west region 30.672 um for 1688.2 um2 at 30%, east region 58.158 um for 3219.4 um2
+    flow: 1778 signals cross the band at x = 365.0 um, on 25.17 usable tracks per um: 70.740 um
+    flow: band 72.360 um for 5.0:1, of which the wiring needs 70.740 um, channels 11.934 um
+    flow: die 933.120 x 186.840 um with margins of 1.296 and 1.080 um, 4.994:1
+
+With the S4 slice the script now stops, as it should::
+
+    [ERROR FLW-0108] the spine band needs 70.740 um for its wiring, but 5.0:1 leaves 46.440 um: make the slice lower and wider
+
+================================ ===================== =====================
+Figure                           S4 / T6               S5 / T7 floorplan
+================================ ===================== =====================
+Slice die                        181.9 x 62.1 um       201.5 x 56.2 um
+Slice area                       11,294 um2            11,315 um2
+Top die                          849.1 x 197.1 um      933.1 x 186.8 um
+Aspect                           4.31:1                4.994:1
+Top area                         167,357 um2           174,344 um2
+Band (wiring need)               70.7 um (70.7 um)     72.4 um (70.7 um)
+Channels                         11.7 um               11.9 um
+================================ ===================== =====================
+
+The CI floorplan check of the top reads the limits' goals for aspect and area and checks pin sides and layers,
+channels, slice rows, orientations and pin edges, halos, scan ports and layer settings. On the S4 floorplan it
+fails on the aspect only::
+
+    check_top_floorplan: FAIL die aspect 4.308:1 (849.096 x 197.100 um), goal at least 4.95 and at most 5.05
+
+and on a copy with slice 3 turned and one pin on the north edge it fails on both (4 failures). The slice's abstract
+is now written from its grid stage with the whole outline obstructed, so the top's floorplan needs only the slice's
+grid stage, and CI builds and checks it.
+
+Grid
+====
+
+S4 ran the M5 straps at 3.209 um across the whole slice. Its drop passed (0.30%), but 217 pins broke the slew limit
+on 15 nets that the router took round the straps' via stacks on M3 and M4. S5 keeps the 3.2 um pitch over the
+SRAMs and their logic columns, to a pitch beyond each halo, and every second pair over the rest of the logic. Each
+trial was judged on the placed slice with the flow's own static analysis (vectorless activity at TT, each SRAM at
+4 mW, sign-off's layer resistances, fed from the M6 supply pins). It reads about three times sign-off's figure
+for the same layout (S4: 6.22 mV here against 2.1 mV in sign-off), so it compares grids, not limits.
+
+=============================================================== ========= ===============================
+Grid on the placed slice                                        VDD drop  Worst place
+=============================================================== ========= ===============================
+S4: 3.2 um everywhere, M6 pairs from the core edge              6.22 mV   output buffers at the pin edge
+Dense only in the logic columns, M6 pairs centred               10.76 mV  row ends west of SRAM 2
+Dense over the SRAMs and columns, first and last pairs kept     10.51 mV  row ends west of SRAM 2
+No pair across a halo edge, a pair outside each outer edge      6.85 mV   output buffers at the pin edge
+=============================================================== ========= ===============================
+
+The second and third rows traced to one pair whose VDD strap crossed SRAM 2's halo edge by 0.06 um, where the SRAM's
+macro grid cut it, so the rows that end at that edge, which hold the long nets' buffers, were fed 6 um from a VDD
+strap::
+
+    VSS M5 130.954 131.074 1.057 55.103
+    VDD M5 131.146 131.266 34.807 54.833
+
+The grid script now drops a pair that crosses a halo edge and puts one just outside each SRAM's outer halo edge.
+The M6 pairs are centred, so that neither core edge lies more than half a pitch (2.7 um) from a pair: S4's worst
+drop lay in the pin rows, 5 um from its last pair. S5 has 48 M5 pairs against 62 at the dense pitch.
+
+Clock tree and hold margin
+==========================
+
+The slice's tree is built of SLVT buffers. After the tree its mean sink arrival at SS is 168.2 ps, against 202.2 ps
+for S4's LVT tree, which leaves room for the longer trunk of the wider strip. The hold margin is 10 ps on capture
+and shift paths alike, derived from S4 and F2 (see the settings): hold buffers after the tree fell from 6.99% to
+2.80% of the cell area.
