@@ -44,8 +44,11 @@ fails on the aspect only::
     check_top_floorplan: FAIL die aspect 4.308:1 (849.096 x 197.100 um), goal at least 4.95 and at most 5.05
 
 and on a copy with slice 3 turned and one pin on the north edge it fails on both (4 failures). The slice's abstract
-is now written from its grid stage with the whole outline obstructed, so the top's floorplan needs only the slice's
-grid stage, and CI builds and checks it.
+is now written from its placed database with the whole outline obstructed, so the top's floorplan needs only the
+placed slice, and CI builds and checks it. A first version wrote it from the grid stage, before global placement
+places the pins, and the final stage's check caught it::
+
+    flow: the final abstract differs from the grid stage's
 
 Grid
 ====
