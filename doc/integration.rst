@@ -2,18 +2,20 @@
 Enschede-ROB integration
 ========================
 
-Enschede-ROB is delivered as one hard block, a strip of 786 x 157 um that contains eight slice partitions and 32
-SRAM macros. It reads frames for the USB4 transmit path from memory through a 256-bit AXI4 read master, and hands
-them in order to the frame builder on a 256-bit AXI4-Stream. These notes give what you need to place it and
-connect it in the SoC. The ports and registers are specified in the interface document, and all sizes below are
-planning figures until the first layout is measured.
+Enschede-ROB is delivered as one hard block, a strip of 933.1 x 186.8 um (4.994:1) that contains eight slice
+partitions of 201.5 x 56.2 um and 32 SRAM macros. It reads frames for the USB4 transmit path from memory through a
+256-bit AXI4 read master, and hands them in order to the frame builder on a 256-bit AXI4-Stream. These notes give
+what you need to place it and connect it in the SoC. The ports and registers are specified in the interface
+document. The outlines are measured on the floorplans of run T7 (top) and run S5 (slice), and each measured figure
+below names the run and the stage that it comes from.
 
 Clocks
 ======
 
 Drive ``core_clk`` at 1.125 GHz into the pin at the middle of the west edge. The block builds its own trunk and
 tree from that pin. Its insertion delay is at most 595 ps at the slow corner, and you should balance the SoC's
-clock to the block's neighbours against the figure in the delivered Liberty model.
+clock to the block's neighbours against the figure in the delivered Liberty model. The measured figures are given
+under Clock structure below.
 
 The AXI4-Lite port runs on ``reg_clk``, which is ``core_clk`` divided by two inside the block. Clock your AXI4-Lite
 master from ``core_clk`` with ``reg_clk_phase`` as its clock enable, or from a divided clock that you align to
@@ -109,15 +111,40 @@ Put the fabric stop that serves the block next to the west edge, since the AXI4 
 ps) that assumes an adjacent stop. Put the descriptor engine, the frame builder and the register master near the
 east edge. The block routes signals on M1 to M7 and uses M8 and M9 for power, so no SoC signal can route over it.
 
+The floorplan of run T7 gives the die as 933.1 x 186.8 um, with a core of 930.5 x 184.7 um inside margins of 1.3 um
+at the short edges and 1.1 um at the long ones. From west to east the core holds the west region, the four slice
+pairs with a channel of 11.9 um between pairs, and the east region. From south to north it holds a row of south
+slices, the spine band of 72.4 um and a row of north slices. The slices face the band with their pin edges, so the
+north slices are mirrored (MX).
+
+============== ============================ ===============================================================
+Region         From the west edge (um)      Contents
+============== ============================ ===============================================================
+West region    1.3 to 30.9                  completion router, AR arbiter, reset synchronizers, clock entry
+Pair 0         32.0 to 233.4                slices 0 (south, R0) and 1 (north, MX), stations of pair 0
+Pair 1         245.4 to 446.9               slices 2 and 3, stations of pair 1
+Pair 2         458.8 to 660.3               slices 4 and 5, stations and pad registers of pair 2,
+                                            mid-strip registers
+Pair 3         672.2 to 873.7               slices 6 and 7, stations and pad registers of pair 3
+East region    874.7 to 931.8               frame requests, DRR, release FIFO and output, registers,
+                                            register clock gate
+============== ============================ ===============================================================
+
+The slice of run S5 is 201.5 x 56.2 um (core 199.3 x 54.0 um, 200 rows) at 53% utilization of its synthesized cells
+and SRAMs. Its four SRAMs stand against its outer edge in two mirrored pairs, and all its pins are on the
+spine-facing edge, with the clock pin at the middle. The previous pass (runs S4 and T6) had a slice of 181.9 x 62.1
+um and a die of 849.1 x 197.1 um (4.31:1). Its spine band took the height that its wiring needed, and the strip was
+therefore not 5:1.
+
 Power
 =====
 
 The block expects its supply from the SoC bumps, VDD and VSS each on a 50 um grid, with each bump over a pad
 footprint of about 16 um on the block's M9 straps. The static IR drop limit of 3% per rail is met against that
 feed, 2.5% at the top level and 0.5% in each slice. If the SoC feeds the block in another way, the IR analysis of
-the block must be repeated with that feed. The planning figure for power density is 1.3 to 2 W/mm2, about 160 to
-250 mW for the block, of which the SRAMs take 4 mW each (128 mW) at full rate. A figure from the workload activity
-will replace it.
+the block must be repeated with that feed. The planning figure for power density is 1.3 to 2 W/mm2, about 230 to
+350 mW over the die of 0.174 mm2, of which the SRAMs take 4 mW each (128 mW) at full rate. A figure from the
+workload activity will replace it.
 
 Test
 ====
@@ -135,6 +162,210 @@ top register domain     1     ``reg_clk``   68
 Hold ``test_mode`` at 1 for the whole scan test, so that the register clock gate stays open and the register
 domain shifts with the core clock, and at 0 in functional operation. ``scan_en`` selects shift. Chain lengths come
 from the stitched netlist delivered with the block.
+
+Clock structure
+===============
+
+Both levels build their own trees, and the top balances its registers to the slices. Each figure in this section
+is marked with its run and stage. A placement estimate takes its wire parasitics from the placement, and the tables
+mark it as an estimate. A routed figure is extracted from the routed layout. SS is the kit's slow corner
+(0.63 V, 100 C) and FF its fast corner (0.77 V, 0 C). The SRAMs have a typical view only, so every figure at their
+clock pins is an estimate.
+
+Trunk
+-----
+
+``core_clk`` enters on M6 at the middle of the west edge. A trunk of BUFx16f SLVT buffers, no more than 110 um
+apart, runs east along the spine to the centre of the strip (x = 466.6 um). From there a tree runs to the middle
+of each half (x = 239.4 and 666.2 um), and from each middle to the taps of its two pairs and to the tap of its end
+region. In run T7 the trunk has 20 buffers: 5 up to the centre, 3 and 2 to the west and east middles, 1 to each
+pair tap and 3 to each end tap.
+
+======== ============ ========================= ======================== ========================
+Tap      x (um)       Clock pins below the tap  Arrival, T7 (ps)         Arrival, T6 (ps)
+======== ============ ========================= ======================== ========================
+West     16.1         470                       436.9                    376.1
+Pair 0   132.7        766                       368.9                    333.7
+Pair 1   346.1        692                       366.8                    330.4
+Pair 2   559.5        1,226                     345.3                    323.3
+Pair 3   772.9        845                       346.8                    327.0
+East     903.3        1,740                     416.5                    371.1
+======== ============ ========================= ======================== ========================
+
+The arrivals are at the input of each tap's last buffer, from the trunk stage's own report. They are placement
+estimates with the trunk's wires taken on M6, the later of the two corners (SS), before the loads below the taps
+are buffered. T6 had the same structure on its 849.1 um strip. The wider strip adds 20 to 36 ps at the pair taps
+and 45 to 61 ps at the end taps.
+
+The trunk was planned on M6 at five times the minimum width and twice the spacing (the rule ``clock_trunk``), with
+M7 for short legs only. That rule defines its width on M6 and M7 alone, so the trunk takes the minimum width on
+every other layer, and the router may use M4 to M7 for clock nets. In the routed DEF of run T6, whose rule was
+twice the minimum width, the 13 nets of the rule ran 1,318 um on M4 and 34 um on M3 and M5, all at the minimum
+width. Only the 106 um from the clock pin to the first buffer ran on M6 at the rule's width. ``clock_trunk_2_net``,
+for one, has 105.3 um of M4, 1.1 um of M3 and 0.2 um of M5. Run T7 uses the same layers with a rule of five times
+the minimum width, so it can route the trunk the same way. Its routed layers are not measured yet. The four pair
+tap nets are routed without the rule in both runs, because they cross the spine band where the release buses meet
+and held global routing in overflow at double width.
+
+Branches of the top
+-------------------
+
+Each pair tap drives both slices' clock pins, which face each other across the band, and a branch for the pair's
+spine stations. The mid-strip registers hang on the tap of pair 2, the pair nearer the centre. The registers of
+every tap go on a branch of their own, rooted at a BUFx12f LVT buffer next to the tap. The tree below each root is
+built by the tree builder from LVT buffers (BUFx4 to BUFx12f) over clusters of up to 20 registers within 20 um.
+Each branch is then delayed by BUFx4 pads ahead of its root until its mean arrival at SS meets the slices' arrival
+(the mean slice pin arrival plus the partition budget, 579.0 ps in T7). Pads can only add delay, so a branch that
+starts later than that target stays late.
+
+In the end regions the clock gates leave the register branch. The 64 gates of the AR arbiter in the west region and
+the 7 of the release FIFO in the east region are sorted along their fence in clusters of 8. Each cluster is driven
+by a BUFx16f LVT at its centre, and the cluster buffers hang on one BUFx16f root that is fed from the net ahead of
+the tap's last buffer, one trunk buffer earlier than the registers. The east region's seven gates are one cluster
+on the root alone.
+
+The register clock is made at the east end. The gate of ``rob_clk_div`` (``u_clk_div.u_gate.u_icg``) is placed
+beside the east tap, 2 um east of it on the spine's centre line. It is fed from that tap through two pads and is
+enabled on every second cycle. Its 561 registers (``rob_regs``) are on a tree below the gate. The same target
+applies to them.
+
+Slice
+-----
+
+The slice's tree of run S5 is built from SLVT buffers, which brought its mean latency at SS from 202.2 ps (S4, LVT
+buffers) to 168.2 ps at the clock tree stage. The tree builder builds an H-tree from the clock pin over the 4,970
+register clock pins (root BUFx12, then BUFx4 to BUFx12) in clusters of up to 20 registers within 20 um, with 292
+buffers and five on every path.
+
+The eight SRAM clock pins are taken off the clock net before the tree is built, because a macro tree of their own
+would arrive apart from the registers and turn into hold misses on the SRAM address and data paths. The two clock
+pins of each SRAM are then hung on a buffer of their own, placed beside the pins in the logic column. The buffer is
+fed from one or two levels above the nearest leaf buffer, with the size that brings the pins closest to the
+registers' mean arrival at SS. In S5 all four are BUFx6f fed two levels up, 6.4 to 10.7 ps ahead of the mean (clock
+tree stage, placement estimate).
+
+Detailed routing took some leaf nets round, so the registers below them arrive late (221.8 ps at SS against 179.5
+ps at the clock tree stage). The routed ECO of the slice resizes the drivers of those nets and of the SRAM clock
+pins to BUFx16f and moves the former towards their loads.
+
+Insertion and skew
+------------------
+
+======================================== ================ ================ ===== ==========================
+Figure (ps)                              SS               FF               Limit Run and stage
+======================================== ================ ================ ===== ==========================
+Slice, pin to registers, mean            168.2            107.6                  S5 clock tree, estimate
+Slice, pin to registers, range           155.8 to 179.5   97.2 to 116.0          S5 clock tree, estimate
+Slice, pin to registers, mean            169.8            111.5                  S5 routed, before ECO
+Slice, pin to registers, range           149.6 to 221.8   94.6 to 159.3          S5 routed, before ECO
+Slice, pin to SRAM clock pins            151.8 to 159.6   91.0 to 97.3           S5 routed, before ECO
+Top, slice clock pins                    398.2 to 421.0   291.0 to 307.1         T7 clock tree, estimate
+Top, slices flat (pin plus budget)       568.0 to 590.8   402.5 to 418.6         T7 clock tree, estimate
+Top, pair branches (stations)            559.4 to 592.6   384.4 to 410.1         T7 clock tree, estimate
+Top, end regions, registers and gates    590.1 to 626.6   416.6 to 441.6         T7 clock tree, estimate
+Top, ``reg_clk`` registers               572.0 to 589.5   not valid        714   T7 clock tree, estimate
+Core insertion, flat, every sink         547.8 to 642.8   382.0 to 466.4   595   T7 estimate, S5 routed
+Core skew, flat                          95.0             84.4             100   T7 estimate, S5 routed
+Core insertion and skew, flat            not measured     not measured           T7 routed, not yet run
+======================================== ================ ================ ===== ==========================
+
+Routed figures are extracted. "Before ECO" is the routed slice ahead of its ECO stage.
+
+The flat rows of T7 add the slice's routed range before its ECO to each slice's pin arrival, as the top's clock tree
+stage reports them. The FF skew leaves out the ``reg_clk`` registers. With both corners in one session their
+generated clock takes the slow corner's latency up to its gate, so the stage reads them at 535.0 to 545.4 ps at FF,
+which is not a real arrival. At the placement estimate, T7 is over the 595 ps limit in two places: the latest sinks
+of the slices (642.8 ps), which the slice's ECO is to bring in, and the end regions (up to 626.6 ps in the east
+gates). The end taps arrive about 70 ps after their neighbouring pair taps (436.9 and 416.5 ps), and no pad can make
+a branch earlier. The routed and extracted figures of T7 decide, and they are not measured yet. In the previous pass
+the end regions also read late at the placement estimate (east gates up to 603.2 ps in T6), and the flat check on
+extracted parasitics (run F2, top T6 with slice S4) gave:
+
+======================================== ================ ================ =====
+Figure (ps), run F2                      SS               FF               Limit
+======================================== ================ ================ =====
+Core insertion, 50,431 sinks             515.0 to 590.4   355.1 to 421.4   595
+Core skew                                75.5             66.3             100
+``reg_clk`` insertion, latest            643.5            447.8            714
+Slice instances against the budget       -7.7 to -11.8    -1.6 to -4.5     15
+======================================== ================ ================ =====
+
+Partition budget
+================
+
+The partition clock-latency budget is the slice's mean clock arrival over its registers, counted from its clock
+pin. The top delays each of its register branches to the slices' pin arrival plus this figure, and each slice
+instance's own flat figure must lie within 15 ps of it, the specification's tolerance.
+
+====== ========== =================== =================== ==========================
+Corner Budget     Registers (4,970)   SRAM clock pins (8) Run and stage
+====== ========== =================== =================== ==========================
+SS     169.8 ps   149.6 to 221.8 ps   151.8 to 159.6 ps   S5 routed, before ECO
+FF     111.5 ps   94.6 to 159.3 ps    91.0 to 97.3 ps     S5 routed, before ECO
+====== ========== =================== =================== ==========================
+
+Tolerance of each instance's flat figure: 15 ps at both corners.
+
+The figures come from the final stage of S5, which reads its own extraction before it measures. The top of run T7
+was balanced against them (its clock tree stage reads 169.8 ps and 111.5 ps). The ECO of S5 rewrites the slice's
+final database and this figure. The flat figure of each instance in T7 is not measured yet. In the previous pass
+(budget 197.0 ps at SS and 116.4 ps at FF from S4) the instances lay 7.7 to 11.8 ps under the budget at SS and 1.6
+to 4.5 ps under it at FF. Expect them under the budget by about that much, because the budget includes the delay
+of the driving cell that the slice's constraints put on its clock port (11.7 ps at SS, 6.2 ps at FF in run F1),
+while the flat figure starts at the pin.
+
+Port budgets
+------------
+
+Every slice input is registered at the port and every slice output comes from a register. The port budgets count
+from the slice's mean register clock arrival, and the sign-off configuration of the slice holds its constraints to
+them. One budget applies to every port of a mode, at both corners, with a BUFx4 (RVT) driving every input and
+10 fF on every output. The inputs are ``cpl_*``, ``frq_*``, ``gnt_*``, ``rdq_credit``, ``ring_enable``, ``rst``,
+``test_mode`` and ``scan_*``, and the outputs are ``rdq_*``, ``frq_credit``, ``crd_*``, ``rls_*`` and ``scan_out``.
+
+===== ========= ============ ================ ============== ================ ==============
+Mode  Corner    Ports        Input max        Input min      Output max       Output min
+===== ========= ============ ================ ============== ================ ==============
+func  SS, FF    all but clk  533 ps (60%)     -15 ps (-1.7%) 578 ps (65%)     -40 ps (-4.5%)
+shift SS, FF    all but clk  2,000 ps (40%)   -15 ps (-0.3%) 2,000 ps (40%)   -40 ps (-0.8%)
+===== ========= ============ ================ ============== ================ ==============
+
+The percentages are of the mode's clock period, 888.9 ps in the functional mode and 5.0 ns in shift.
+
+Between a slice port and its spine station the top has one unregistered hop of up to about 400 um, about 300 ps at
+SS with repeaters, so the outside of the slice takes the larger share. The maximum delays are derived as follows:
+
+=========================================== ============ ==========================================
+Path outside the slice, functional, SS      Time         Note
+=========================================== ============ ==========================================
+Station clock arrival against the budget    15 ps        latency tolerance
+Station clock to output                     about 90 ps  DFFHQNx1 into a few fF
+Hop of up to 400 um                         about 300 ps
+Input, needed outside                       about 405 ps
+Input max delay                             533 ps       60%, leaves 356 ps inside the slice
+Output, needed outside                      about 345 ps hop, station setup (about 30 ps), tolerance
+Output max delay                            578 ps       65%, leaves 311 ps inside the slice
+=========================================== ============ ==========================================
+
+Inside the slice the share covers the pin-to-register wire and buffer, setup or clock to output, 27 ps of
+uncertainty and the 5% derate. In the shift mode the maximum delays are 40% of the 5.0 ns period.
+
+Hold across the partition edge is fixed inside the slice. The minimum input delay is the earliest launch from a
+spine station: the station's clock arrival against the slice's clock pin plus the budget, plus the station's
+shortest clock to output and wire, less the 15 ps latency tolerance, less the top's own station skew, and less 6 ps
+for the difference between flat and partition-alone hold. A clock to output of 27 ps at FF less 41 ps of allowances
+(15 ps, about 20 ps of station skew and 6 ps) gives -14 ps, which is set as -15 ps. The minimum output delay is
+taken the same way from the latest station arrival and the station's hold requirement: the slice holds its outputs
+40 ps past the edge for a station clocked up to 41 ps after the slice's registers, less the shortest hop, which
+gives -40 ps. The shift mode keeps the functional minimum delays, because the stations and their clock arrivals do
+not change.
+
+The minimum delays were set from these allowances before the top was laid out, and were last checked against
+measured stations in the flat timing of run F2 (top T6 with slice S4), where every slice instance meets hold
+(+11.2 ps at FF). They have not been derived again for T7. At T7's clock tree stage (placement estimate) the
+registers of each pair's branch arrive at most 31.9 ps ahead of that pair's slices (pin plus budget, pair 0 at FF)
+and at most 24.6 ps after them (pair 2 at SS), inside the 41 ps that the allowances cover. Flat hold on the routed
+T7 has not been run.
 
 Hand-off views
 ==============

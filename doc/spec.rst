@@ -488,46 +488,62 @@ the band rows where their buses leave, rather than spread over the whole height.
 Clock structure
 ===============
 
-The top builds its own trunk from the west pin along the spine to the middle of the strip on double-width,
-double-spaced M6, with LVT or SLVT trunk buffers. M7 runs north-south and carries only the short legs. From the
-middle, a balanced H-tree feeds the four pair taps and the two end regions. Each pair tap feeds the clock pins of
-both slices, which sit at the middle of their spine-facing edges, and the pair's spine stations. Every top-level
-register hangs on a branch whose delay below its tap matches the partition clock-latency budget, so that top and
-slice registers share one target arrival at each corner.
+The top builds its own trunk from the west pin along the spine to the middle of the strip, with SLVT trunk
+buffers. Its rule is five times the minimum width on M6 and M7, since the kit allows only odd multiples there, and
+double spacing. M7 runs north-south and carries only the short legs. From the middle, a balanced H-tree feeds the
+four pair taps and the two end regions. Each pair tap feeds the clock pins of both slices, which sit at the middle
+of their spine-facing edges, and the pair's spine stations. Every top-level register hangs on a branch whose delay
+below its tap matches the partition clock-latency budget, so that top and slice registers share one target arrival
+at each corner. The end regions' clock gates have a branch of their own, clusters of eight gates on strong buffers
+fed one trunk buffer ahead of the registers, because on the register branch their registers arrived up to 87 ps
+late.
 
 Inside the slice the SRAM clock pins are taken off the macro tree and hung on the register tree, so that they
 share the arrival of the port and datapath flops. The partition clock-latency budget is one figure per corner
-(pin to sinks), and each instance's figure in flat timing must be within 15 ps of it.
+(pin to the mean of the sinks), and each instance's figure in flat timing must be within 15 ps of it.
 
-.. list-table:: Clock planning figures (slow corner)
+The core insertion delay is the arrival at the pair taps, the way from a tap to the slices' pins, and the slice's
+own latency. The 5:1 strip is 84 um wider than the first layout's, which lengthens the trunk to the outer pairs
+and the end regions. The margin for it comes from the slice's tree, whose buffers are SLVT, as are the trunk's.
+
+.. list-table:: Clock budget at the slow corner
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 40 15 22 23
 
    * - Item
      - Plan
-     - Limit
-   * - Top trunk, pin to slice clock pins
-     - about 350 ps (measured 345 to 369 ps)
+     - First layout (S4, T6)
+     - 5:1 strip (S5, T7)
+   * - Trunk, pin to pair tap buffers
+     - about 330 ps
+     - 323 to 334 ps
+     - 345 to 369 ps
+   * - Pair tap to the slices' clock pins
+     - about 20 ps
+     - 22 to 35 ps (pins at 345 to 369 ps)
+     - 52 ps (pins at 398 to 421 ps)
+   * - Partition clock-latency budget, slice pin to the mean of its sinks
+     - about 150 ps
+     - 197.0 ps (116.4 ps at FF)
+     - 169.8 ps (111.5 ps at FF), routed before its ECO
+   * - Core insertion delay (limit 595 ps)
+     - about 500 ps
+     - 515 to 590 ps, flat
+     - 548 to 643 ps, tree stage estimate
+   * - ``reg_clk`` insertion delay (limit 714 ps)
+     - about 580 ps
+     - 584 to 644 ps, flat
+     - not measured yet
+   * - Skew over every core flop and SRAM clock pin (limit 100 ps)
      -
-   * - Partition clock-latency budget, slice pin to sinks
-     - about 150 ps (measured 197.0 ps, 116.4 ps at FF)
-     - one figure, each instance within 15 ps
-   * - Core insertion delay
-     - about 500 ps (measured 515 to 590 ps)
-     - 595 ps
-   * - ``reg_clk`` insertion delay
-     - about 580 ps (measured 584 to 644 ps)
-     - 714 ps
-   * - Skew over every core flop and SRAM clock pin, flat
-     - (measured 75.5 ps)
-     - 100 ps
+     - 75.5 ps, flat
+     - 95.0 ps, tree stage estimate
 
-The routed slice measures 197.0 ps at SS and 116.4 ps at FF from its clock pin to the mean of its flops and SRAM
-clock pins, so these are the partition clock-latency budget, and the top's branches are matched to them. The
-measured figures in the table come from flat timing of the routed chip, both levels extracted (run F2). The end
-regions' clock gates have a branch of their own, clusters of eight gates on strong buffers fed one trunk buffer
-ahead of the registers, because on the register branch their registers arrived up to 87 ps late. The plan's 500 ps
-of insertion assumed a 150 ps slice; the slice's deeper tree takes the difference, and the core still meets 595 ps.
+On the 5:1 strip the end taps arrive at 417 and 437 ps, 50 to 90 ps after the pair taps, because the H-tree
+reaches them over the full half-width of the strip, and their registers land 15 to 40 ps after the 579 ps target,
+which takes the latest sinks to 643 ps at the tree stage. The first layout's trunk was also routed on M4 at the
+minimum width, not on M6, since its rule names only M6 and M7, so its delay is that of a narrow wire. Both are open
+(see the README); the end taps need a shorter way from the pin, and the trunk's nets must be held to M6.
 
 Partition port budgets
 ======================

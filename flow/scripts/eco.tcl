@@ -366,8 +366,40 @@ puts "flow: [dict size $touched] nets to route again"
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $out/5_4_eco.congestion.rpt
 progress "globally routed"
+
+# Route them in detail. The router can stop on a pin of an untouched net that
+# has lost its access point beside the changed cells (DRT-1231). The nets of
+# that pin's instance then lose their wires too and the route runs again.
 set drc_report $out/5_4_eco.drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    utl::error FLW 84 "detailed route stopped: $message"
+  }
+  set split [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 85 "no instance for the pin $pin without access"
+  }
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/5_4_eco.congestion.rpt
+  puts "flow: $pin had no access point; the nets of [$inst getName] route again"
+}
 progress "routed"
 
 # Count the violations that the router left
