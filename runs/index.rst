@@ -154,7 +154,25 @@ changed the design or the flow are linked below the table.
      - 0
      - 0
      - 54,384 (chip)
+   * - S5
+     - rob_slice
+     - routed, extracted (flow), before its ECO; 201.5 x 56.2 um
+     - -23.1
+     - -79.1
+     - -8.8
+     - 0
+     - 0 (router)
+     - 5,214
+   * - T7
+     - rob_top
+     - routed, extracted (flow), slices of S5 before their ECO; 933.1 x 186.8 um
+     - -7.1
+     - -122.3
+     - -25.2 (SS; FF not read in a two-corner session)
+     - 0
+     - 0 (router)
+     - 11,834
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
-:doc:`drr_share` (bench).
+:doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7).

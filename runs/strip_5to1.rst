@@ -87,3 +87,24 @@ The slice's tree is built of SLVT buffers. After the tree its mean sink arrival 
 for S4's LVT tree, which leaves room for the longer trunk of the wider strip. The hold margin is 10 ps on capture
 and shift paths alike, derived from S4 and F2 (see the settings): hold buffers after the tree fell from 6.99% to
 2.80% of the cell area.
+
+Route and ECO
+=============
+
+The slice routed without violations in 83 minutes from synthesis to its views. Its final report, before the ECO::
+
+    flow: 6_final slow setup WNS -23.1 ps TNS -79.1 ps, hold WNS 23.1 ps
+    flow: 6_final fast setup WNS 136.5 ps TNS 0.0 ps, hold WNS -8.8 ps
+    flow: clock arrival slow   flop    4970    169.8    149.6    221.8     72.3     13.2
+    flow: 2320 hold buffers of 169.1 um2, 3.28% of 5157.1 um2 of cells
+
+The misses lie on registers below clock leaves that detailed routing took round: the latest sink is 221.8 ps
+against 178.8 ps before routing. The ECO's input read 214 data pins over 300 ps at SS, worst 488.2 ps at
+``u_slot_table/_11342_/A1``, and 11 clock pins over 50 ps at TT, worst 130.7 ps, in the slot table beside SRAM 1,
+inside the SRAM logic column where the strap pitch stayed dense. The sparser pitch over the rest of the logic did
+not remove these detours (S4 had 286 pins over 300 ps at SS). The ECO stage is now in the slice's chain; its first
+run stopped in detailed route on an untouched SE pin without access (DRT-1231), and the stage now routes the nets
+of such a pin's instance again. Before its route, on the extracted wires::
+
+    flow: 5_4_eco_repaired slow setup WNS 14.2 ps TNS 0.0 ps, hold WNS 38.7 ps
+    flow: 5_4_eco_repaired fast setup WNS 133.1 ps TNS 0.0 ps, hold WNS 17.0 ps

@@ -187,3 +187,11 @@ Next steps
 - A trace of the VSS drop at the east end of pair 3 (13.25%), which may be a missing path in the grid there.
 - The trunk's rule at 1.5 or 3 times the minimum width, if the W.3 markers come from it, and a trace of the M4.W.3
   markers over slice 1.
+
+Correction
+==========
+
+The cause given above for the setup misses does not hold. A trace of the 31 endpoints on the final database
+(runs/top_t7.rst) found 28 of them in ``u_drr`` in the east region and 3 in ``u_ar_arb``, all on long wires: the fit
+of the band placement onto the full height of the end fences had stretched both units to 2.4 times their wire,
+and repair's estimate read those north-south wires 26 to 60 ps short of the extraction.

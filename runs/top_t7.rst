@@ -112,3 +112,33 @@ after global route                   6,699 (4.24%)  6,474 (4.09%)
 
 The false ``reg_clk`` misses had cost few buffers: T6's repair could not close them anyway. Most of the top's hold
 buffers serve its own 8 ps margin on capture and shift paths; the shift-mode session added about 290.
+
+Detailed route and final
+========================
+
+The detailed router took 86 minutes on 12 threads and left no violation::
+
+    violations   30,682   5,759   4,681   184   32   1   0
+    flow: 0 routing violations
+
+The final stage, both corners in one session, on its own extraction::
+
+    flow: 6_final slow setup WNS -7.1 ps TNS -122.3 ps, hold WNS -25.2 ps
+    flow: 6_final fast setup WNS 188.4 ps TNS 0.0 ps, hold WNS -185.6 ps
+    flow: 6474 hold buffers of 472.0 um2, 4.09% of 11535.5 um2 of cells
+    flow: clock arrival slow   flop   11168    585.1    531.1    622.4     91.3     23.6
+    flow: 77206 cells of 11834.3 um2 and macros of 90518.2 um2 in a core of 171849.9 um2: 59.6% utilization
+
+=========================== ============================== ==============================
+Figure (flow, extracted)     T6                             T7
+=========================== ============================== ==============================
+Setup WNS / TNS at SS        -17.1 / -205.9 ps              -7.1 / -122.3 ps
+Hold WNS at SS               +3.6 ps                        -25.2 ps
+Top flops' arrival at SS     518.2 to 590.4 ps              531.1 to 622.4 ps
+Hold buffers                 6,699 (4.24%)                  6,474 (4.09%)
+Utilization                  61.9%                          59.6%
+=========================== ============================== ==============================
+
+The FF hold of the two-corner report includes the false ``reg_clk`` figures and is not read. The SS hold miss and
+the remaining setup paths have not been read yet, and T7 has had no sign-off run. The insertion miss is the clock
+tree stage's, above.

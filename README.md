@@ -8,78 +8,71 @@ eight instances of one hardened slice partition (`rob_slice`, 64 tags and four 1
 
 ![Top level, routed](runs/rob_top_routed.png)
 
-The routed top level of run T6 (849.1 x 197.1 um): eight slices in four mirrored pairs (white, with the M6 straps),
-the spine band between them with the station fences, and the west and east regions at the ends. The routed slice
-(181.9 x 62.1 um) is in runs/rob_slice_routed.png.
+The routed top level of the first layout (run T6, 849.1 x 197.1 um): eight slices in four mirrored pairs, the spine
+band between them with the station fences, and the west and east regions at the ends. The design is now laid out as
+the specification's 5:1 strip (run T7, 933.1 x 186.8 um), whose picture follows from its GDS.
 
 ## Status
 
-This is not signed off. Both levels are routed and have a GDS and a whole sign-off run. Slice figures come from the
-layout built at commit 1cc3a65 (run S4) and its sign-off run, top figures from the layout built from commit e3e9d84
-on, its last stages at bc2259f (run T6), and its sign-off run, and flat figures from the project's checks on both
-(run F2).
+This is not signed off. The design is being rebuilt as a 5:1 strip, and neither level of the new layout has had a
+sign-off run yet. Figures of the new layout come from the flow's own reports at the commits named below: slice run
+S5 (commit 6de9c35 to 9556505, routed; its routed ECO stage was still running when these figures were taken) and
+top run T7 (commit ffbed73, routed without violations, final stage reported). The last sign-off runs are those of
+the first layout (S4, T6, F2, at commits 1cc3a65 to bc2259f); their failures and causes are in runs/top_route.rst
+and runs/top_t7.rst.
 
-The slice's sign-off ends SIGNOFF OPEN: 25 checks pass, among them setup (+9.9 ps at SS), hold (+11.2 ps at FF),
-static IR drop (0.30%), DRC, LVS, equivalence, gate simulation, mutants and coverage. Slews open it: 217 data pins
-over 320 ps and 2 clock pins over 60 ps, all on 15 nets that detailed routing took round on M3 and M4. Two trials of
-a routed ECO mended most of them but cost hold or changed the slice's abstract, so they are not in the flow (see
-runs/slice_grid.rst).
+Closed since the first layout:
 
-The top's sign-off ends SIGNOFF FAIL after 126 minutes: 23 checks pass, among them design, structure,
-equivalence, bench, coverage, mutants, gate simulation, placement, grid, macros, crossings, LVS, routing, power,
-exceptions, constraints and corners. It fails on:
+- Floorplan: the slice is 201.5 x 56.2 um (11,315 um2, 53%), so that the top is 933.1 x 186.8 um, 4.994:1 and
+  174,344 um2, inside the specification's outline goals. The top's floorplan stops when the aspect cannot be met,
+  and CI checks the top's floorplan (aspect, area, pin sides, channels, orientations, layers), seen to fail on the
+  first layout and on a bad copy.
+- The causes of T6's failures, traced and fixed in the flow (runs/top_t7.rst): the end regions' placement (28 of
+  31 setup misses), the VSS grid connection beside the slices (13.25%), the M7 joins of the slices' supply pins
+  (4.46%), the even-multiple widths at the clock pin (M6.W.3, M7.W.3), the SRAMs drawn empty in the top's stream
+  (M4.W.3), port buffers, and hold repair under the shift mode and with one corner for ``reg_clk``.
+- The hand-off views (`make handoff`), the interface document's gaps, the specification's stale statements.
 
-- slack: functional setup -17.1 ps at SS on 31 endpoints in the west region (``u_ar_arb``, ``u_drr``), whose
-  worst is an 844 ps path through ten cells of ``u_ar_arb``; functional hold -4.2 ps at FF on one path
-  in the release FIFO; shift hold -99.6 ps at SS on 62 paths from the register interface's inputs into the
-  ``reg_clk`` registers;
-- electrical: 19 pins over the 320 ps slew limit at SS, worst 973 ps at ``u_rel_fifo/_11280_/C2``, and 144 ports
-  that meet logic with no buffer between;
-- clocks: 16 clock pins of the release FIFO at up to 73.4 ps against 60 ps at TT;
-- drc (340 of 1,700 windows): 472 markers of M4.W.3 in the top's own shapes at y = 192.95 um over slice 1, and 6
-  of M6.W.3 and M7.W.3 beside the clock pin, where the trunk's double-width rule begins; neither cause is traced;
-- ir: static drop 4.46% on VDD at slice 7 and 13.25% on VSS in the spine band at the east end of pair 3, against
-  the top's 2.5% share; not traced;
-- record: the run was not made with ``--record``, so the recorded figures have no row for the top;
-- levels (open): the slice's run is OPEN.
+Open:
+
+- Top clock: the core insertion of T7 reaches 622.4 ps at SS on extracted wires (limit 595 ps), in the end regions,
+  whose taps arrive 50 to 90 ps after the pair taps; the trunk is routed on M4 at minimum width, not on M6 as planned
+  (runs/top_t7.rst). This needs a shorter way to the end taps and the trunk held to M6; neither is tried.
+- Top timing in the flow's final report: setup -7.1 ps at SS (TNS -122.3 ps), hold -25.2 ps at SS (path not yet read); the FF hold
+  figure of that two-corner report (-185.6 ps) includes the false ``reg_clk`` figures and is not a measurement. The
+  top's routed ECO stage is written but has not run on a routed top.
+- Slice S5 before its ECO: setup -23.1 ps at SS and hold -8.8 ps at FF on registers below clock leaves that detailed
+  routing took round (latest sink 221.8 ps against 178.8 ps before routing), and 214 data pins over 300 ps. The
+  sparser strap pitch over the logic did not remove the detours, which lie in the SRAM logic column of pair 0, where
+  the pitch stayed dense. The ECO stage is in the chain and mends these on the extracted wires.
+- Sign-off of both levels on the new layout, with ``--record``, and the flat checks; the release.
+- The bench tests both resets with ``reg_rst_n`` released 8 core cycles after ``core_rst_n``, below the 11 cycles
+  that the specification now states. At 11, the ``disabled_ring`` test's progress check (5 frames for each
+  slice-mate ring in 3,000 cycles) failed for ring 16 (4 frames released, 12 outstanding); it is not resolved.
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
-| Setup and hold closed flat at SS and FF, parasitics extracted at both levels | functional setup -17.1 ps at SS on 32 top endpoints; functional hold +3.6 ps at SS, -4.2 ps at FF on 6 top endpoints; shift hold -104.1 ps at SS on 62 paths from the register interface's inputs; every slice instance passes | F2 |
-| Core clock insertion at most 595 ps | 515.0 to 590.4 ps at SS | F2 |
-| Register clock insertion at most 714 ps | 643.5 ps at SS | F2 |
-| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 75.5 ps at SS, 66.3 ps at FF | F2 |
-| One partition clock-latency budget, each instance within 15 ps | budget 197.0 ps at SS, 116.4 ps at FF; instances -7.7 to -11.8 ps at SS, -1.6 to -4.5 ps at FF | S4, F2 |
-| Hold buffers under 10% of cell area | 6.55% of the chip (slice 7.10%, top 4.52%) | F2 |
-| SLVT at most 35% of cells | 15.83% of the chip (slice 16.23%, top 13.67%) | F2 |
-| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.30% on VDD, 0.22% on VSS; top 4.46% on VDD, 13.25% on VSS; sum 4.76% and 13.47%, over the limit | S4, T6 |
+| 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T7 floorplan |
+| Slice outline 10,750 to 11,850 um2 | 11,315 um2 (201.5 x 56.2 um) | S5 floorplan |
+| Setup and hold closed flat at SS and FF, parasitics extracted at both levels | not measured on the new layout; first layout: setup -17.1 ps at SS, hold -4.2 ps at FF, shift hold -104.1 ps | F2 |
+| Core clock insertion at most 595 ps | 531.1 to 622.4 ps at SS, top flops, extracted (flow) | T7 final |
+| Register clock insertion at most 714 ps | not measured on the new layout; 643.5 ps in the first layout | F2 |
+| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 91.3 ps over the top's flops at SS (flow); flat not measured | T7 final |
+| One partition clock-latency budget, each instance within 15 ps | budget 169.8 ps at SS, 111.5 ps at FF before the slice's ECO; instances not measured | S5 |
+| Hold buffers under 10% of cell area | slice 3.28%, top 4.09% (flow) | S5, T7 |
+| SLVT at most 35% of cells | not measured on the new layout; 15.83% in the first layout | F2 |
+| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | top grid fix read on T6's database: VDD 1.36%, VSS 1.21%; slice estimate only | runs/top_t7.rst, runs/strip_5to1.rst |
 | Grant to first beat at most 8 cycles, uncontended | 7 cycles on every slice (RTL) | `check_latency` |
-| Workload release rate at least 240 Gb/s | 248.7 Gb/s | bench `workload` |
+| Workload release rate at least 240 Gb/s | 248.7 Gb/s | bench `workload` (recorded with S4) |
 | Peak release 100% of cycles | 100% | bench `peak` |
-| Scan shift through every chain | 8 slice chains and 69 chains of the flat top pass on the final netlists | `check-scan-shift` |
+| Scan shift through every chain | passes on the first layout's final netlists | `check-scan-shift` |
 
-| Level | Die (um) | Utilization | Setup WNS / TNS, SS | Setup WNS, FF | Hold WNS, SS / FF | Insertion, SS | Skew, SS |
-|---|---|---|---|---|---|---|---|
-| rob_slice (S4; FF setup and SS hold from the flow) | 181.9 x 62.1 | 60.7% | +9.9 ps / 0 | +149.2 ps | +35.2 / +11.2 ps | 197.0 ps mean, pin to sinks | 43.6 ps |
-| rob_top (T6; sign-off, FF setup and insertion from the flow) | 849.1 x 197.1 | 61.9% with the slices | -17.1 ps / -205.9 ps | +189.4 ps | +3.6 / -4.2 ps (sign-off at FF) | 518.2 to 590.4 ps | 72.2 ps |
+| Level | Die (um) | Utilization | Setup WNS / TNS, SS | Hold WNS, SS / FF | Insertion, SS | Run |
+|---|---|---|---|---|---|---|
+| rob_slice | 201.5 x 56.2 | 58.9% | -23.1 / -79.1 ps | +23.1 / -8.8 ps | 169.8 ps mean (149.6 to 221.8) | S5 before ECO, flow, extracted |
+| rob_top | 933.1 x 186.8 | 59.6% with the slices | -7.1 / -122.3 ps | -25.2 ps / not measured | 531.1 to 622.4 ps | T7, flow, extracted |
 
-RTL freeze is declared. The RTL is that of commit 957a890, unchanged since, and from now on an RTL change needs a
-reason from a report, a review or a failing test. Coverage has joined the continuous integration.
-
-Closed: the specification, interface and integration documents, the design review table, the Python reference
-model and the Murphi models of the tag and release protocol, the RTL of both levels (frozen), the self-checking
-testbench (mutants and coverage pass at both levels), constraints by mode, the flow of both levels to GDS with a
-whole sign-off run each, the clock tree's insertion, skew and latency budget (they pass flat), the project's own flat
-checks, each seen to fail on a bad input, and the scan shift simulation of the final netlists. Open, by class:
-
-- Timing: the top's setup on 32 endpoints inside the west region (-17.1 ps at SS), hold at FF on 6 top endpoints
-  (-4.2 ps), and shift-mode hold from the register interface's inputs (-104.1 ps). A routed ECO of the top has not
-  been written.
-- Electrical: the slice's slews (217 data pins, 2 clock pins) on detoured nets; the top's 19 slews, 16 clock pin
-  slews in the release FIFO, and 144 ports without a buffer, which the top's flow never inserted.
-- Layout: the top's M4.W.3, M6.W.3 and M7.W.3 markers.
-- Power: the top's static IR drop (VDD 4.46%, VSS 13.25%) and so the sum of the levels.
-- Sign-off: the top's run with ``--record``, and the slice's PASS, which the top's levels check needs.
+RTL freeze stands: the RTL is that of commit 957a890, unchanged since.
 
 signoff/pending lists each open item with its figure.
 
@@ -107,11 +100,12 @@ a C compiler. The ASAP7 views are read from `$FLOW_HOME/platforms/asap7` at run 
 | Command | Does |
 |---|---|
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants) at both levels, the slice through detailed placement with sign-off's early checks and the floorplan check, its abstract, the top's synthesis with its early checks, and the top's floorplan with its floorplan check (aspect, outline, pin sides, channels, slice orientation, layers) |
-| `make LEVEL=rob_slice all-stages` | the slice from synthesis to GDS, views and picture |
-| `make LEVEL=rob_slice eco` | the ECO stage on the routed slice, outside the chain until `FINAL_INPUT` names it (see runs/slice_grid.rst) |
+| `make LEVEL=rob_slice all-stages` | the slice from synthesis to GDS, views and picture (`make LEVEL=rob_slice abstract` writes the top's view of it once it is placed) |
+| `make LEVEL=rob_slice eco` | the ECO stage on the routed slice (in the chain: `FINAL_INPUT` names it) |
+| `make LEVEL=rob_top eco` | the ECO stage on the routed top, outside the chain until the top's `FINAL_INPUT` names it |
 | `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill final gds`), reading the slice's views |
 | `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) in build/handoff, with a manifest; see the integration notes |
-| `make signoff` | the whole sign-off run of each level, then the project's own checks |
+| `make signoff` | both levels built to GDS (the slice first), the whole recorded sign-off run of each level, then the project's own checks |
 | `make -j2 signoff-own` | the project's flat checks: timing, clock, cell shares and IR sum (see the flat checks guide in doc/) |
 | `make model` | the Murphi models (outside CI) |
 | `scripts/check_latency.sh`, `scripts/check_fourstate.sh` | grant-to-beat latency and four-state control checks |
