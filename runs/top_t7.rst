@@ -139,6 +139,14 @@ Hold buffers                 6,699 (4.24%)                  6,474 (4.09%)
 Utilization                  61.9%                          59.6%
 =========================== ============================== ==============================
 
-The FF hold of the two-corner report includes the false ``reg_clk`` figures and is not read. The SS hold miss and
-the remaining setup paths have not been read yet, and T7 has had no sign-off run. The insertion miss is the clock
+The FF hold of the two-corner report includes the false ``reg_clk`` figures, and its SS hold is read under the
+flow's constraints with the test inputs free, so neither is a figure of a mode. Read with one corner loaded and the
+functional mode's constraints on the same database and parasitics, hold is +26.6 ps at SS and -1.1 ps at FF, on 2
+endpoints from ``u_rel_pad_3`` into the release FIFO::
+
+    Startpoint: u_rel_pad_3/out_data[178]$_DFF_P_
+    Endpoint: u_rel_fifo/g_entry[4].value[46]$_DFF_P_
+             -1.1   slack (VIOLATED)
+
+The remaining setup paths have not been read yet, and T7 has had no sign-off run. The insertion miss is the clock
 tree stage's, above.

@@ -8,9 +8,9 @@ eight instances of one hardened slice partition (`rob_slice`, 64 tags and four 1
 
 ![Top level, routed](runs/rob_top_routed.png)
 
-The routed top level of the first layout (run T6, 849.1 x 197.1 um): eight slices in four mirrored pairs, the spine
-band between them with the station fences, and the west and east regions at the ends. The design is now laid out as
-the specification's 5:1 strip (run T7, 933.1 x 186.8 um), whose picture follows from its GDS.
+The routed top level of run T7, the specification's 5:1 strip of 933.1 x 186.8 um: eight slices in four mirrored
+pairs (white, with their M6 straps), the spine band between them with the station fences, and the west and east
+regions at the ends. The first layout's picture (run T6, 849.1 x 197.1 um) is runs/rob_top_t6_routed.png.
 
 ## Status
 
@@ -38,9 +38,11 @@ Open:
 - Top clock: the core insertion of T7 reaches 622.4 ps at SS on extracted wires (limit 595 ps), in the end regions,
   whose taps arrive 50 to 90 ps after the pair taps; the trunk is routed on M4 at minimum width, not on M6 as planned
   (runs/top_t7.rst). This needs a shorter way to the end taps and the trunk held to M6; neither is tried.
-- Top timing in the flow's final report: setup -7.1 ps at SS (TNS -122.3 ps), hold -25.2 ps at SS (path not yet read); the FF hold
-  figure of that two-corner report (-185.6 ps) includes the false ``reg_clk`` figures and is not a measurement. The
-  top's routed ECO stage is written but has not run on a routed top.
+- Top timing: the flow's final report reads setup -7.1 ps at SS (TNS -122.3 ps). Read with one corner loaded and
+  the functional mode's constraints, hold is +26.6 ps at SS and -1.1 ps at FF on 2 endpoints (``u_rel_pad_3`` into
+  the release FIFO). The flow's own two-corner figures (hold -25.2 ps at SS under its constraints with the test
+  inputs free, -185.6 ps at FF with the false ``reg_clk`` latency) are not measurements of a mode. The top's routed
+  ECO stage is written but has not run on a routed top.
 - Slice S5 before its ECO: setup -23.1 ps at SS and hold -8.8 ps at FF on registers below clock leaves that detailed
   routing took round (latest sink 221.8 ps against 178.8 ps before routing), and 214 data pins over 300 ps. The
   sparser strap pitch over the logic did not remove the detours, which lie in the SRAM logic column of pair 0, where
@@ -70,7 +72,7 @@ Open:
 | Level | Die (um) | Utilization | Setup WNS / TNS, SS | Hold WNS, SS / FF | Insertion, SS | Run |
 |---|---|---|---|---|---|---|
 | rob_slice | 201.5 x 56.2 | 58.9% | -23.1 / -79.1 ps | +23.1 / -8.8 ps | 169.8 ps mean (149.6 to 221.8) | S5 before ECO, flow, extracted |
-| rob_top | 933.1 x 186.8 | 59.6% with the slices | -7.1 / -122.3 ps | -25.2 ps / not measured | 531.1 to 622.4 ps | T7, flow, extracted |
+| rob_top | 933.1 x 186.8 | 59.6% with the slices | -7.1 / -122.3 ps | +26.6 / -1.1 ps (one corner, functional) | 531.1 to 622.4 ps | T7, flow, extracted |
 
 RTL freeze stands: the RTL is that of commit 957a890, unchanged since.
 
