@@ -91,7 +91,8 @@ routed top with the slices of run S4, and F2 is the flat chip built from both.
      - Open. The scan shift simulation passes on the final netlists of T6 and S4 (69 and 8 chains, the
        ``reg_clk`` chain 68 included). Shift-mode timing now reaches the register-clock flops and fails hold
        on 62 paths from the ``s_axil`` inputs into ``u_regs``: -99.6 ps at SS in sign-off (T6), -104.1 ps
-       flat (F2).
+       flat (F2). The flow now repairs hold under the shift mode's constraints; T7 reads +29.7 ps at SS and
+       +8.0 ps at FF at global route, with no sign-off run yet.
    * - DR-9
      - At 1.3 to 2 W/mm2, bumps fed at one point each on a 50 um grid gave about 2.2 to 3.4% IR drop at the top
        alone, over its share.
@@ -100,8 +101,10 @@ routed top with the slices of run S4, and F2 is the flat chip built from both.
        the workload run first.
      - sign-off IR at both levels, the project's sum of the two
      - Fails. The slice has 0.30% on VDD and 0.22% on VSS within its 0.5% (S4), the top 4.46% on VDD and
-       13.25% on VSS against its 2.5% (T6), and the sum is 4.76% and 13.47% against 3%. The top's drop is
-       not traced.
+       13.25% on VSS against its 2.5% (T6), and the sum is 4.76% and 13.47% against 3%. Both top figures
+       are traced to the grid (a ground rail left without vias beside the slices, M7 joins far from the
+       slices' pin centre lines). The fixed grid reads 1.36% and 1.21% on T6's database; T7 is built with it
+       and has no sign-off run yet.
    * - DR-10
      - The slice's minimum input delay assumed stations clocked at the slice's mean arrival. Stations on a short
        branch launch 30 to 53 ps early at FF and miss hold by up to 16 ps on about 400 inputs of each slice, in
@@ -119,9 +122,10 @@ routed top with the slices of run S4, and F2 is the flat chip built from both.
      - Trunk on double-width M6, M7 for short legs only, LVT or SLVT trunk buffers, top budget 350 ps, slice
        figure from its measured tree.
      - the project's insertion, skew and latency-budget script on the flat layout
-     - Passes in F2. Core insertion is 515.0 to 590.4 ps at SS, skew 75.5 ps and register clock insertion
-       643.5 ps, and every instance lies 7.7 to 11.8 ps under the 197.0 ps budget at SS and 1.6 to 4.5 ps under
-       116.4 ps at FF.
+     - Passed in F2 on the first layout: core insertion 515.0 to 590.4 ps at SS, skew 75.5 ps, register clock
+       insertion 643.5 ps, every instance 7.7 to 11.8 ps under the 197.0 ps budget at SS. Fails on the 5:1
+       strip: T7's top flops arrive at up to 622.4 ps at SS (flow, extracted), in the end regions, and T6's
+       trunk turned out to be routed on M4 at minimum width, not on M6.
    * - DR-12
      - Frame of 32 bytes at offset 0 on tag 5, whose beat 1 is unneeded. Beat 0 was released and tag 5 freed and
        reused while beat 1 of the old read was still outstanding. The late beat then wrote slot 11 of the new read
@@ -147,7 +151,7 @@ routed top with the slices of run S4, and F2 is the flat chip built from both.
      - sign-off timing in shift mode, the project's scan shift simulation
      - Open. The ``reg_clk`` chain shifts in the scan simulation of T6, and shift-mode sign-off times the
        register-clock flops and fails hold on 62 paths into them from the ``s_axil`` inputs (-99.6 ps at SS,
-       T6).
+       T6). T7 repairs them in the flow (+29.7 ps at SS at global route) and has no sign-off run yet.
    * - DR-15
      - A read that returned RRESP = SLVERR had its data released as a good frame, with nothing at the stream to
        mark it.
@@ -173,9 +177,12 @@ Open rows
 
 The bench runs, the Murphi models and the latency check cover DR-1 to DR-6, DR-12, DR-13, DR-15 and DR-16, and
 all pass. The covers that need the layout ran on run T6 and its sign-off, and on the flat chip of run F2. DR-10
-and DR-11 pass there. Five rows are still open:
+passes there, and DR-11 passed there but fails on the 5:1 strip (T7). The 5:1 layout (S5, T7) has had no sign-off
+run yet. Six rows are still open:
 
 * DR-3 and DR-7: the top's setup misses (-17.1 ps at SS) fail the slack check that covers both rows, though
   neither the hops nor ``reg_clk_phase`` is among the paths reported.
 * DR-8 and DR-14: shift-mode hold from the ``s_axil`` inputs into the register-clock flops (-99.6 ps at SS).
-* DR-9: the top's static IR drop (4.46% on VDD, 13.25% on VSS) and so the sum of both levels.
+* DR-9: the top's static IR drop (4.46% on VDD, 13.25% on VSS in T6), traced and fixed in the grid, not yet
+  signed off on T7.
+* DR-11: the core insertion on the 5:1 strip (622.4 ps at SS in T7 against 595 ps).
