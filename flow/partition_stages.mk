@@ -94,7 +94,12 @@ $(OUT)/5_4_eco.sum: $(OUT)/5_3_fill.odb flow/scripts/eco.tcl $(CLOCK_COMMON) $(S
 	$(call checksum,$(ECO_SETTINGS) $(HOLD_BUFFER_PERCENT) $(ROUTE_SETTINGS) $(FILL_CELLS))
 $(OUT)/5_4_eco.odb: $(OUT)/5_4_eco.sum
 	ECO_EXTRACT=1 $(OPENROAD_RUN) -log $(OUT)/5_4_eco_extract.log flow/scripts/eco.tcl
-	$(OPENROAD_RUN) -log $(OUT)/5_4_eco.log flow/scripts/eco.tcl
+	rm -f $(OUT)/5_4_eco.reroute
+	for attempt in 1 2 3 4; do \
+	  if $(OPENROAD_RUN) -log $(OUT)/5_4_eco.log flow/scripts/eco.tcl; then exit 0; fi; \
+	  test -s $(OUT)/5_4_eco.reroute || exit 1; \
+	  echo "flow: ECO run $$attempt stopped on a pin without access; running it again"; \
+	done; exit 1
 
 # Final database, DEF, netlist and parasitics, with the routed timing
 final: $(OUT)/6_final.odb

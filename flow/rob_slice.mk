@@ -114,8 +114,11 @@ export ECO_CLOCK_ARRIVAL_PS := 185
 export ECO_CLOCK_BUFFER := BUFx16f
 export ECO_SETUP_MARGIN_PS := 14
 export ECO_HOLD_MARGIN_PS := 17
+# Instances whose nets route again with the changed ones: the router found no
+# access to the SE pin of this flop beside the ECO's cells (DRT-1231, S5)
+export ECO_REROUTE_INSTANCES := u_frame_queue/entry[414]$$_DFFE_PP_
 ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_ARRIVAL_PS) \
-  $(ECO_CLOCK_BUFFER) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)
+  $(ECO_CLOCK_BUFFER) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_REROUTE_INSTANCES)
 
 # The final stage reads the ECO's database. The routed S5 slice missed setup
 # by 23.1 ps at SS and hold by 8.8 ps at FF on registers below clock leaves

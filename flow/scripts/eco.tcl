@@ -355,6 +355,31 @@ foreach inst $changed {
     dict set touched [$net getName] $net
   }
 }
+# Add the nets of the instances whose pins lost their access points: those
+# of the settings, and those that an earlier run of the stage named
+set reroute $::env(ECO_REROUTE_INSTANCES)
+if {[file exists $out/5_4_eco.reroute]} {
+  set stream [open $out/5_4_eco.reroute]
+  lappend reroute {*}[split [string trim [read $stream]] \n]
+  close $stream
+}
+foreach name $reroute {
+  set inst "NULL"
+  foreach form [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $form]
+    }
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 86 "no instance $name to route again"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+  puts "flow: the nets of [$inst getName] route again, since one of its pins lost its access"
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -368,37 +393,22 @@ global_route -end_incremental -congestion_report_file $out/5_4_eco.congestion.rp
 progress "globally routed"
 
 # Route them in detail. The router can stop on a pin of an untouched net that
-# has lost its access point beside the changed cells (DRT-1231). The nets of
-# that pin's instance then lose their wires too and the route runs again.
+# has lost its access point beside the changed cells (DRT-1231), and a second
+# route in the same session left its violations standing. The stage then
+# names that pin's instance in a file and stops, and make runs it again with
+# the nets of every named instance routed again too.
 set drc_report $out/5_4_eco.drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-    utl::error FLW 84 "detailed route stopped: $message"
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    set stream [open $out/5_4_eco.reroute a]
+    puts $stream [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    close $stream
+    utl::error FLW 85 "$pin has no access point; its instance is named in $out/5_4_eco.reroute for the next run"
   }
-  set split [string last / $pin]
-  set inst_name [string range $pin 0 [expr {$split - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    utl::error FLW 85 "no instance for the pin $pin without access"
-  }
-  global_route -start_incremental
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -congestion_report_file $out/5_4_eco.congestion.rpt
-  puts "flow: $pin had no access point; the nets of [$inst getName] route again"
+  utl::error FLW 84 "detailed route stopped: $message"
 }
 progress "routed"
 

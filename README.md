@@ -16,8 +16,10 @@ regions at the ends. The first layout's picture (run T6, 849.1 x 197.1 um) is ru
 
 This is not signed off. The design is being rebuilt as a 5:1 strip, and neither level of the new layout has had a
 sign-off run yet. Figures of the new layout come from the flow's own reports at the commits named below: slice run
-S5 (commit 6de9c35 to 9556505, routed; its routed ECO stage was still running when these figures were taken) and
-top run T7 (commit ffbed73, routed without violations, final stage reported). The last sign-off runs are those of
+S5 (commit 6de9c35 to 9556505, routed; the figures are those before its routed ECO stage, whose run from the
+settings of this commit was still routing when they were taken) and top run T7 (commit ffbed73, routed without
+violations, final stage reported). T7 was built against S5's views before the ECO; a rebuild from this commit
+balances the top's tree to the slice's latency after it. The last sign-off runs are those of
 the first layout (S4, T6, F2, at commits 1cc3a65 to bc2259f); their failures and causes are in runs/top_route.rst
 and runs/top_t7.rst.
 
@@ -46,7 +48,8 @@ Open:
 - Slice S5 before its ECO: setup -23.1 ps at SS and hold -8.8 ps at FF on registers below clock leaves that detailed
   routing took round (latest sink 221.8 ps against 178.8 ps before routing), and 214 data pins over 300 ps. The
   sparser strap pitch over the logic did not remove the detours, which lie in the SRAM logic column of pair 0, where
-  the pitch stayed dense. The ECO stage is in the chain and mends these on the extracted wires.
+  the pitch stayed dense. The ECO stage is in the chain; on the extracted wires its repair reads setup +14.2 ps at
+  SS and hold +17.0 ps at FF before its route, and its routed result is not measured yet.
 - Sign-off of both levels on the new layout, with ``--record``, and the flat checks; the release.
 - The bench tests both resets with ``reg_rst_n`` released 8 core cycles after ``core_rst_n``, below the 11 cycles
   that the specification now states. At 11, the ``disabled_ring`` test's progress check (5 frames for each
