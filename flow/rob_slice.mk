@@ -120,9 +120,9 @@ export ECO_REROUTE_INSTANCES := u_frame_queue/entry[414]$$_DFFE_PP_
 ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_ARRIVAL_PS) \
   $(ECO_CLOCK_BUFFER) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_REROUTE_INSTANCES)
 
-# The final stage reads the ECO's database. The routed S5 slice missed setup
-# by 23.1 ps at SS and hold by 8.8 ps at FF on registers below clock leaves
-# that detailed routing took round (latest sink 221.8 ps against 178.8 ps
-# before routing). The abstract no longer follows the wires, so the ECO
-# cannot change the view that the top is built from.
-export FINAL_INPUT := 5_4_eco
+# The final stage reads the filled route. The ECO stage is not in the chain:
+# on S5 it mended the clock pins (worst 38.6 ps at TT) and hold (+2.3 ps at
+# FF), but its routed result missed setup by 128.9 ps at SS, against 23.1 ps
+# before it, with 76 pins over 300 ps. The abstract no longer follows the
+# wires, so the ECO cannot change the view that the top is built from.
+export FINAL_INPUT := 5_3_fill

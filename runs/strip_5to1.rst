@@ -108,3 +108,26 @@ of such a pin's instance again. Before its route, on the extracted wires::
 
     flow: 5_4_eco_repaired slow setup WNS 14.2 ps TNS 0.0 ps, hold WNS 38.7 ps
     flow: 5_4_eco_repaired fast setup WNS 133.1 ps TNS 0.0 ps, hold WNS 17.0 ps
+
+The ECO's second run named the flop whose SE pin had lost its access in the settings, so that its nets routed
+again from the start, and routed without violations in 43 minutes. Its result, on its own extraction::
+
+    flow: 0 routing violations
+    flow: 5_4_eco slow setup WNS -128.9 ps TNS -4046.1 ps, hold WNS 23.2 ps
+    flow: 5_4_eco fast setup WNS 140.1 ps TNS 0.0 ps, hold WNS 2.3 ps
+    flow: 5_4_eco slow 76 pins over 300.0 ps, worst 618.9 ps at place3603_eco/A
+    flow: 5_4_eco typical 0 clock pins over 50 ps, worst 38.6 ps at g_sram[2].u_sram.u_macro/wclk
+    flow: clock arrival slow   flop    4970    166.7    147.3    179.9     32.6      6.7
+    flow: 5502 hold buffers of 401.1 um2, 7.42% of 5404.4 um2 of cells
+
+The clock leaves are mended (latest sink 179.9 ps against 221.8 ps, clock pins under 50 ps), but setup fails by
+128.9 ps on one path: the ECO split ``net3597``, which repair could not mend, by a copy of its driver ``place3603``
+fed from the same flop, so the flop's QN now drives both copies (38.3 fF, 504.5 ps of slew, 209 ps)::
+
+    u_release_ptr/geometry_tag[1]$_DFFE_PP_/QN   fanout 3   38.3 fF   slew 504.5   209.0 ps
+    place3603/Y (BUFx6f)                                                          72.4 ps
+    ...
+    u_release_ptr/frame_keep[1]$_DFFE_PP_/D                                       slack -128.9 ps
+
+The ECO is therefore not in the chain (``FINAL_INPUT`` reads the filled route), and the slice's final database is
+S5's route before the ECO. The split should take its copy's input from the driver's own input, which it does not.

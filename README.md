@@ -16,10 +16,8 @@ regions at the ends. The first layout's picture (run T6, 849.1 x 197.1 um) is ru
 
 This is not signed off. The design is being rebuilt as a 5:1 strip, and neither level of the new layout has had a
 sign-off run yet. Figures of the new layout come from the flow's own reports at the commits named below: slice run
-S5 (commit 6de9c35 to 9556505, routed; the figures are those before its routed ECO stage, whose run from the
-settings of this commit was still routing when they were taken) and top run T7 (commit ffbed73, routed without
-violations, final stage reported). T7 was built against S5's views before the ECO; a rebuild from this commit
-balances the top's tree to the slice's latency after it. The last sign-off runs are those of
+S5 (commit 6de9c35 to 9556505, routed; its routed ECO ran at 739b942 and is not in the chain) and top run T7
+(commit ffbed73, routed without violations, final stage reported), built against S5's views. The last sign-off runs are those of
 the first layout (S4, T6, F2, at commits 1cc3a65 to bc2259f); their failures and causes are in runs/top_route.rst
 and runs/top_t7.rst.
 
@@ -45,11 +43,12 @@ Open:
   the release FIFO). The flow's own two-corner figures (hold -25.2 ps at SS under its constraints with the test
   inputs free, -185.6 ps at FF with the false ``reg_clk`` latency) are not measurements of a mode. The top's routed
   ECO stage is written but has not run on a routed top.
-- Slice S5 before its ECO: setup -23.1 ps at SS and hold -8.8 ps at FF on registers below clock leaves that detailed
+- Slice S5: setup -23.1 ps at SS and hold -8.8 ps at FF on registers below clock leaves that detailed
   routing took round (latest sink 221.8 ps against 178.8 ps before routing), and 214 data pins over 300 ps. The
   sparser strap pitch over the logic did not remove the detours, which lie in the SRAM logic column of pair 0, where
-  the pitch stayed dense. The ECO stage is in the chain; on the extracted wires its repair reads setup +14.2 ps at
-  SS and hold +17.0 ps at FF before its route, and its routed result is not measured yet.
+  the pitch stayed dense. The slice's routed ECO mended the clock leaves (latest sink 179.9 ps, clock pins under
+  50 ps) and hold (+2.3 ps at FF), but split one data net by a copy of its driver fed from the same flop, which
+  took setup to -128.9 ps, so it is not in the chain (runs/strip_5to1.rst).
 - Sign-off of both levels on the new layout, with ``--record``, and the flat checks; the release.
 - The bench tests both resets with ``reg_rst_n`` released 8 core cycles after ``core_rst_n``, below the 11 cycles
   that the specification now states. At 11, the ``disabled_ring`` test's progress check (5 frames for each
@@ -63,7 +62,7 @@ Open:
 | Core clock insertion at most 595 ps | 531.1 to 622.4 ps at SS, top flops, extracted (flow) | T7 final |
 | Register clock insertion at most 714 ps | not measured on the new layout; 643.5 ps in the first layout | F2 |
 | Skew at most 100 ps over every core flop and SRAM clock pin, flat | 91.3 ps over the top's flops at SS (flow); flat not measured | T7 final |
-| One partition clock-latency budget, each instance within 15 ps | budget 169.8 ps at SS, 111.5 ps at FF before the slice's ECO; instances not measured | S5 |
+| One partition clock-latency budget, each instance within 15 ps | budget 169.8 ps at SS, 111.5 ps at FF; instances not measured | S5 |
 | Hold buffers under 10% of cell area | slice 3.28%, top 4.09% (flow) | S5, T7 |
 | SLVT at most 35% of cells | not measured on the new layout; 15.83% in the first layout | F2 |
 | Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | top grid fix read on T6's database: VDD 1.36%, VSS 1.21%; slice estimate only | runs/top_t7.rst, runs/strip_5to1.rst |
@@ -74,7 +73,7 @@ Open:
 
 | Level | Die (um) | Utilization | Setup WNS / TNS, SS | Hold WNS, SS / FF | Insertion, SS | Run |
 |---|---|---|---|---|---|---|
-| rob_slice | 201.5 x 56.2 | 58.9% | -23.1 / -79.1 ps | +23.1 / -8.8 ps | 169.8 ps mean (149.6 to 221.8) | S5 before ECO, flow, extracted |
+| rob_slice | 201.5 x 56.2 | 58.9% | -23.1 / -79.1 ps | +23.1 / -8.8 ps | 169.8 ps mean (149.6 to 221.8) | S5, flow, extracted |
 | rob_top | 933.1 x 186.8 | 59.6% with the slices | -7.1 / -122.3 ps | +26.6 / -1.1 ps (one corner, functional) | 531.1 to 622.4 ps | T7, flow, extracted |
 
 RTL freeze stands: the RTL is that of commit 957a890, unchanged since.
@@ -106,7 +105,7 @@ a C compiler. The ASAP7 views are read from `$FLOW_HOME/platforms/asap7` at run 
 |---|---|
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants) at both levels, the slice through detailed placement with sign-off's early checks and the floorplan check, its abstract, the top's synthesis with its early checks, and the top's floorplan with its floorplan check (aspect, outline, pin sides, channels, slice orientation, layers) |
 | `make LEVEL=rob_slice all-stages` | the slice from synthesis to GDS, views and picture (`make LEVEL=rob_slice abstract` writes the top's view of it once it is placed) |
-| `make LEVEL=rob_slice eco` | the ECO stage on the routed slice (in the chain: `FINAL_INPUT` names it) |
+| `make LEVEL=rob_slice eco` | the ECO stage on the routed slice, outside the chain until `FINAL_INPUT` names it (see runs/strip_5to1.rst) |
 | `make LEVEL=rob_top eco` | the ECO stage on the routed top, outside the chain until the top's `FINAL_INPUT` names it |
 | `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill final gds`), reading the slice's views |
 | `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) in build/handoff, with a manifest; see the integration notes |
