@@ -14,8 +14,9 @@ regions at the ends. The first layout's picture (run T6, 849.1 x 197.1 um) is ru
 
 ## Status
 
-This is not signed off. The design is being rebuilt as a 5:1 strip, and neither level of the new layout has had a
-sign-off run yet. Figures of the new layout come from the flow's own reports at the commits named below: slice run
+This is not signed off. The design is rebuilt as a 5:1 strip. The slice of the new layout (S5) has a recorded
+sign-off run, which ends SIGNOFF FAIL; the top (T7) has none yet. Other figures of the new layout come from the
+flow's own reports at the commits named below: slice run
 S5 (commit 6de9c35 to 9556505, routed; its routed ECO ran at 739b942 and is not in the chain) and top run T7
 (commit ffbed73, routed without violations, final stage reported), built against S5's views. The last sign-off runs are those of
 the first layout (S4, T6, F2, at commits 1cc3a65 to bc2259f); their failures and causes are in runs/top_route.rst
@@ -43,13 +44,16 @@ Open:
   the release FIFO). The flow's own two-corner figures (hold -25.2 ps at SS under its constraints with the test
   inputs free, -185.6 ps at FF with the false ``reg_clk`` latency) are not measurements of a mode. The top's routed
   ECO stage is written but has not run on a routed top.
-- Slice S5: setup -23.1 ps at SS and hold -8.8 ps at FF on registers below clock leaves that detailed
-  routing took round (latest sink 221.8 ps against 178.8 ps before routing), and 214 data pins over 300 ps. The
+- Slice S5, sign-off at commit 3830f62 (recorded, SIGNOFF FAIL): 25 checks pass, among them DRC, LVS, static IR
+  (0.37%, within 0.5%), equivalence, gate simulation, mutants, coverage and the outline goal (11,315 um2). It fails
+  setup by 23.1 ps at SS (8 endpoints) and hold by 8.8 ps at FF (6 endpoints), on registers below clock leaves that
+  detailed routing took round (latest sink 221.8 ps against 178.8 ps before routing), and is open on 136 data pins
+  over 320 ps (217 in S4) and 3 clock pins at 130.7 ps at TT. The
   sparser strap pitch over the logic did not remove the detours, which lie in the SRAM logic column of pair 0, where
   the pitch stayed dense. The slice's routed ECO mended the clock leaves (latest sink 179.9 ps, clock pins under
   50 ps) and hold (+2.3 ps at FF), but split one data net by a copy of its driver fed from the same flop, which
   took setup to -128.9 ps, so it is not in the chain (runs/strip_5to1.rst).
-- Sign-off of both levels on the new layout, with ``--record``, and the flat checks; the release.
+- Sign-off of the top on the new layout, with ``--record``, the flat checks and the release.
 - The bench tests both resets with ``reg_rst_n`` released 8 core cycles after ``core_rst_n``, below the 11 cycles
   that the specification now states. At 11, the ``disabled_ring`` test's progress check (5 frames for each
   slice-mate ring in 3,000 cycles) failed for ring 16 (4 frames released, 12 outstanding); it is not resolved.
@@ -65,7 +69,7 @@ Open:
 | One partition clock-latency budget, each instance within 15 ps | budget 169.8 ps at SS, 111.5 ps at FF; instances not measured | S5 |
 | Hold buffers under 10% of cell area | slice 3.28%, top 4.09% (flow) | S5, T7 |
 | SLVT at most 35% of cells | not measured on the new layout; 15.83% in the first layout | F2 |
-| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | top grid fix read on T6's database: VDD 1.36%, VSS 1.21%; slice estimate only | runs/top_t7.rst, runs/strip_5to1.rst |
+| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.37% (sign-off); top grid fix read on T6's database: VDD 1.36%, VSS 1.21%; sum not measured on the new layout | S5 sign-off, runs/top_t7.rst |
 | Grant to first beat at most 8 cycles, uncontended | 7 cycles on every slice (RTL) | `check_latency` |
 | Workload release rate at least 240 Gb/s | 248.7 Gb/s | bench `workload` (recorded with S4) |
 | Peak release 100% of cycles | 100% | bench `peak` |
@@ -73,7 +77,7 @@ Open:
 
 | Level | Die (um) | Utilization | Setup WNS / TNS, SS | Hold WNS, SS / FF | Insertion, SS | Run |
 |---|---|---|---|---|---|---|
-| rob_slice | 201.5 x 56.2 | 58.9% | -23.1 / -79.1 ps | +23.1 / -8.8 ps | 169.8 ps mean (149.6 to 221.8) | S5, flow, extracted |
+| rob_slice | 201.5 x 56.2 | 58.9% | -23.1 / -79.1 ps | +23.1 / -8.8 ps | 169.8 ps mean (149.6 to 221.8) | S5 sign-off (insertion from the flow) |
 | rob_top | 933.1 x 186.8 | 59.6% with the slices | -7.1 / -122.3 ps | +26.6 / -1.1 ps (one corner, functional) | 531.1 to 622.4 ps | T7, flow, extracted |
 
 RTL freeze stands: the RTL is that of commit 957a890, unchanged since.
