@@ -3,6 +3,24 @@ source flow/scripts/load.tcl
 source flow/scripts/clock.tcl
 read_clocked_stage 4_2_cts_repair -placement
 
+# Count the pins over a slew target at SS, on the present parasitics. It
+# tightens the design's limit, so it runs once the stage is written.
+proc report_slew_target {name target} {
+  set_max_transition $target [current_design]
+  set file $::env(OUT_DIR)/$name.slew.rpt
+  report_check_types -max_slew -violators -scenes slow -digits 1 > $file
+  set stream [open $file]
+  set pins {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+      dict set pins $pin $slew
+    }
+  }
+  close $stream
+  set worst [tcl::mathfunc::max 0.0 {*}[dict values $pins]]
+  puts [format "flow: %s slow %d pins over %.1f ps, worst %.1f ps" $name [dict size $pins] $target $worst]
+}
+
 # Leave part of each layer's tracks to the detailed router
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
 
@@ -35,6 +53,12 @@ set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 unset_path_exceptions -hold -to $scan_inputs
+
+# Repair slew and load once more after timing repair. In S5 the routes'
+# estimate still found 33 nets over the margin at this point, among them
+# buffers of fanout 11 to 44 whose routed wires of 150 to 195 um reached
+# 488 ps against 320 ps; repair_design mended them when run again.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -46,3 +70,6 @@ estimate_parasitics -global_routing
 report_slack 5_1_grt
 report_hold_buffers
 write_stage 5_1_grt
+
+# Pins over the repair's target, 20% under the library's 320 ps
+report_slew_target 5_1_grt 256
