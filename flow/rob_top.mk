@@ -124,17 +124,22 @@ export TOP_SHIFT_SDC := flow/sdc/rob_top.shift.sdc
 
 # Clock tree below the taps. The registers of each tap are delayed to the
 # slices' arrival, the slice pin arrival plus the partition's own latency.
+# The tree and the gate branches are SLVT, as the slice's tree is: in LVT
+# (T7) the end regions' trees took 173 to 198 ps below taps that the trunk
+# reaches 50 to 90 ps after the pair taps, and their registers arrived at up
+# to 619.8 ps against the slices' 579 ps and the 595 ps insertion limit.
+# Delay pads stay LVT, for more delay a cell.
 export TOP_CTS_INPUT := 3_4_repair
 export SLICE_CLOCK_LATENCY := $(SLICE_DIR)/6_final.clock_latency.txt
 export SLICE_CLOCK_PIN := clk
 export CLOCK_WIRE_LAYER := M5
-export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
-export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE := 20
 export CTS_CLUSTER_DIAMETER := 20
 export CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
 # The buffers of the end regions' gate branches, and the gates a buffer drives
-export GATE_BRANCH_BUFFER := BUFx16f_ASAP7_75t_L
+export GATE_BRANCH_BUFFER := BUFx16f_ASAP7_75t_SL
 export GATE_CLUSTER_SIZE := 8
 
 # Routing and fill
@@ -155,10 +160,17 @@ export ECO_DATA_SLEW_PS := 300
 export ECO_SLEW_MARGIN := 20
 export ECO_CLOCK_SLEW_PS := 50
 export ECO_CLOCK_BUFFER := BUFx16f
+# Leaf drivers of registers later than this at SS are resized too: T8's top
+# registers reached 599.6 ps against the 595 ps insertion limit
+export ECO_CLOCK_ARRIVAL_PS := 590
 export ECO_SETUP_MARGIN_PS := 10
 export ECO_HOLD_MARGIN_PS := 10
-ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_BUFFER) \
-  $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)
+# The buffer that takes the far half of a data net still over the limit
+export ECO_SPLIT_BUFFER := BUFx6f_ASAP7_75t_L
+ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_ARRIVAL_PS) \
+  $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SPLIT_BUFFER)
 
-# The final stage reads the filled route
-export FINAL_INPUT := 5_3_fill
+# The final stage reads the ECO's database. A partial sign-off run of T7, built
+# without it, missed setup by 11.0 ps at SS and hold by 1.1 ps at FF, with 23
+# data pins over 320 ps beside the release FIFO.
+export FINAL_INPUT := 5_4_eco
