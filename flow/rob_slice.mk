@@ -114,15 +114,16 @@ export ECO_CLOCK_ARRIVAL_PS := 185
 export ECO_CLOCK_BUFFER := BUFx16f
 export ECO_SETUP_MARGIN_PS := 14
 export ECO_HOLD_MARGIN_PS := 17
+# The buffer that takes the far half of a data net still over the limit
+export ECO_SPLIT_BUFFER := BUFx6f_ASAP7_75t_L
 # Instances whose nets route again with the changed ones: the router found no
 # access to the SE pin of this flop beside the ECO's cells (DRT-1231, S5)
 export ECO_REROUTE_INSTANCES := u_frame_queue/entry[414]$$_DFFE_PP_
 ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_ARRIVAL_PS) \
-  $(ECO_CLOCK_BUFFER) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_REROUTE_INSTANCES)
+  $(ECO_CLOCK_BUFFER) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SPLIT_BUFFER) $(ECO_REROUTE_INSTANCES)
 
-# The final stage reads the filled route. The ECO stage is not in the chain:
-# on S5 it mended the clock pins (worst 38.6 ps at TT) and hold (+2.3 ps at
-# FF), but its routed result missed setup by 128.9 ps at SS, against 23.1 ps
-# before it, with 76 pins over 300 ps. The abstract no longer follows the
-# wires, so the ECO cannot change the view that the top is built from.
-export FINAL_INPUT := 5_3_fill
+# The final stage reads the ECO's database. In S6 the routed slice still had
+# clock leaves that detailed routing took round (latest sink 222.3 ps against
+# about 179 ps before routing), with setup -18.8 ps at SS and hold -9.3 ps at
+# FF; on S5 the ECO brought its clock pins under 50 ps and hold to +2.3 ps.
+export FINAL_INPUT := 5_4_eco

@@ -141,7 +141,13 @@ $(OUT)/5_4_eco.odb: $(OUT)/5_4_eco.sum
 	ECO_STEP=extract $(OPENROAD_RUN) -log $(OUT)/5_4_eco_extract.log $(TOP_ECO)
 	ECO_STEP=repair $(OPENROAD_RUN) -log $(OUT)/5_4_eco_repair.log $(TOP_ECO)
 	$(call hold_sessions,5_4_eco_edit,extracted,HOLD_SPEF=$(OUT)/5_4_eco.input.spef $(ECO_HOLD_SETTINGS))
-	ECO_STEP=route $(OPENROAD_RUN) -log $(OUT)/5_4_eco.log $(TOP_ECO)
+	rm -f $(OUT)/5_4_eco.reroute
+	for attempt in 1 2 3 4; do \
+	  if ECO_STEP=route $(OPENROAD_RUN) -log $(OUT)/5_4_eco.log $(TOP_ECO); then break; fi; \
+	  test -s $(OUT)/5_4_eco.reroute || exit 1; \
+	  test $$attempt -lt 4 || exit 1; \
+	  echo "flow: ECO route $$attempt stopped on a pin without access; running it again"; \
+	done
 	$(call hold_sessions,5_4_eco,extracted,HOLD_SPEF=$(OUT)/5_4_eco.spef HOLD_REPORT_ONLY=1)
 
 # Final database, DEF, netlist and parasitics, with the routed timing

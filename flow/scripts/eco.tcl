@@ -235,9 +235,13 @@ foreach corner {slow fast typical} {
 }
 puts "flow: [dict size $splits] data nets over the limit after repair: [dict keys $splits]"
 
-# Split each one: a copy of its driver, on the same input nets, takes the
-# half of the loads on the far side of the median along the longer side of
-# the net's box
+# Split each one: a buffer driven from the net takes the half of the loads
+# on the far side of the median along the longer side of the net's box
+set split_master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)]
+if {$split_master eq "NULL"} {
+  utl::error FLW 87 "no buffer $::env(ECO_SPLIT_BUFFER)"
+}
+set split_count 0
 dict for {name net} $splits {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -261,10 +265,6 @@ dict for {name net} $splits {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
-  if {[llength $sinks] < 2} {
-    puts "flow: $name has a single load, left alone"
-    continue
-  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
@@ -276,27 +276,38 @@ dict for {name net} $splits {
   set high [lrange $sinks $half end]
   set middle [lindex [lindex $high 0] $axis]
   set moved [expr {[lindex [list {} $cell_x $cell_y] $axis] < $middle ? $high : $low}]
-
-  set clone [odb::dbInst_create $block [$cell getMaster] [$cell getName]_eco]
-  set clone_net [odb::dbNet_create $block ${name}_eco]
-  foreach iterm [$cell getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
+  if {[llength $sinks] == 1} {
+    set moved $sinks
   }
-  [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+
+  # A buffer at the middle of the far half, driven from the net, takes
+  # that half. A copy of the driver on its own input nets (S5) loaded that
+  # input with the long wire as well: a register's output reached 504 ps
+  # and setup fell from -23.1 to -128.9 ps.
+  incr split_count
+  set split [odb::dbInst_create $block $split_master eco_split_$split_count]
+  set split_net [odb::dbNet_create $block eco_split_${split_count}_net]
+  [$split findITerm A] connect $net
+  [$split findITerm Y] connect $split_net
   set x 0
   set y 0
   foreach sink $moved {
     set iterm [lindex $sink 0]
     $iterm disconnect
-    $iterm connect $clone_net
+    $iterm connect $split_net
     incr x [lindex $sink 1]
     incr y [lindex $sink 2]
   }
-  $clone setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-  $clone setPlacementStatus PLACED
-  puts "flow: $name split, [llength $moved] of [llength $sinks] loads on [$clone getName]"
+  if {[llength $sinks] == 1} {
+    # A single load far from its driver gets a repeater halfway
+    set x [expr {$x + $cell_x}]
+    set y [expr {$y + $cell_y}]
+    $split setLocation [expr {$x / 2}] [expr {$y / 2}]
+  } else {
+    $split setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  }
+  $split setPlacementStatus PLACED
+  puts "flow: $name split, [llength $moved] of [llength $sinks] loads on [$split getName]"
 }
 progress "data nets split"
 

@@ -174,6 +174,16 @@ if {$step eq "repair"} {
       dict set resizes [[$driver getInst] getName] [$driver getInst]
     }
   }
+
+  # Add the leaf driver of each register clocked after the arrival target at
+  # SS, since those registers set the core insertion
+  foreach {name arrival} [dict get [clock_arrivals] flop slow] {
+    if {$arrival <= $::env(ECO_CLOCK_ARRIVAL_PS)} continue
+    set driver [[[sta::sta_to_db_pin [sta::find_pin $name]] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set resizes [[$driver getInst] getName] [$driver getInst]
+    }
+  }
   regexp {^BUFx(\d+)} $::env(ECO_CLOCK_BUFFER) -> target
   dict for {name inst} $resizes {
     set master [[$inst getMaster] getName]
@@ -196,9 +206,9 @@ if {$step eq "repair"} {
 
   # Split each data net still over the limit, which repair leaves alone where
   # the driver is already the largest and the net's Steiner estimate misses
-  # the router's detour: a copy of its driver, on the same input nets, takes
-  # the half of the loads on the far side of the median along the longer
-  # side of the net's box
+  # the router's detour: a buffer driven from the net takes the half of the
+  # loads on the far side of the median along the longer side of the net's
+  # box
   set block [ord::get_db_block]
   set splits {}
   foreach corner {slow fast typical} {
@@ -211,6 +221,11 @@ if {$step eq "repair"} {
     }
   }
   puts "flow: [dict size $splits] data nets over the limit after repair: [dict keys $splits]"
+  set split_master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)]
+  if {$split_master eq "NULL"} {
+    utl::error FLW 87 "no buffer $::env(ECO_SPLIT_BUFFER)"
+  }
+  set split_count 0
   dict for {name net} $splits {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -234,10 +249,6 @@ if {$step eq "repair"} {
       lassign [[$iterm getInst] getLocation] x y
       lappend sinks [list $iterm $x $y]
     }
-    if {[llength $sinks] < 2} {
-      puts "flow: $name has a single load, left alone"
-      continue
-    }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
@@ -249,30 +260,42 @@ if {$step eq "repair"} {
     set high [lrange $sinks $half end]
     set middle [lindex [lindex $high 0] $axis]
     set moved [expr {[lindex [list {} $cell_x $cell_y] $axis] < $middle ? $high : $low}]
-
-    set clone [odb::dbInst_create $block [$cell getMaster] [$cell getName]_eco]
-    set clone_net [odb::dbNet_create $block ${name}_eco]
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-      }
+    if {[llength $sinks] == 1} {
+      set moved $sinks
     }
-    [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+
+    # A buffer at the middle of the far half, driven from the net, takes
+    # that half. A copy of the driver on its own input nets (S5) loaded that
+    # input with the long wire as well: a register's output reached 504 ps
+    # and setup fell from -23.1 to -128.9 ps.
+    incr split_count
+    set split [odb::dbInst_create $block $split_master eco_split_$split_count]
+    set split_net [odb::dbNet_create $block eco_split_${split_count}_net]
+    [$split findITerm A] connect $net
+    [$split findITerm Y] connect $split_net
     set x 0
     set y 0
     foreach sink $moved {
       set iterm [lindex $sink 0]
       $iterm disconnect
-      $iterm connect $clone_net
+      $iterm connect $split_net
       incr x [lindex $sink 1]
       incr y [lindex $sink 2]
     }
-    $clone setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-    $clone setPlacementStatus PLACED
-    if {[$cell getGroup] ne "NULL"} {
-      [$cell getGroup] addInst $clone
+    if {[llength $sinks] == 1} {
+      # A single load far from its driver gets a repeater halfway
+      set x [expr {$x + $cell_x}]
+      set y [expr {$y + $cell_y}]
+      $split setLocation [expr {$x / 2}] [expr {$y / 2}]
+    } else {
+      $split setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
     }
-    puts "flow: $name split, [llength $moved] of [llength $sinks] loads on [$clone getName]"
+    $split setPlacementStatus PLACED
+    # A split joins its driver's fence; a repeater halfway joins none
+    if {[llength $sinks] > 1 && [$cell getGroup] ne "NULL"} {
+      [$cell getGroup] addInst $split
+    }
+    puts "flow: $name split, [llength $moved] of [llength $sinks] loads on [$split getName]"
   }
   progress "data nets split"
 
@@ -361,6 +384,32 @@ foreach inst $changed {
     dict set touched [$net getName] $net
   }
 }
+
+# Add the nets of the instances whose pins lost their access points in an
+# earlier run of this step
+set reroute {}
+if {[file exists $out/5_4_eco.reroute]} {
+  set stream [open $out/5_4_eco.reroute]
+  set reroute [split [string trim [read $stream]] \n]
+  close $stream
+}
+foreach name $reroute {
+  set inst "NULL"
+  foreach form [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $form]
+    }
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 86 "no instance $name to route again"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+  puts "flow: the nets of [$inst getName] route again, since one of its pins lost its access"
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -373,8 +422,24 @@ puts "flow: [dict size $touched] nets to route again"
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $out/5_4_eco.congestion.rpt
 progress "globally routed"
+
+# Route them in detail. The router can stop on a pin of an untouched net that
+# has lost its access point beside the changed cells (DRT-1231). The step then
+# names that pin's instance in a file and stops, and make runs it again with
+# the nets of every named instance routed again too.
 set drc_report $out/5_4_eco.drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    set stream [open $out/5_4_eco.reroute a]
+    puts $stream [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    close $stream
+    utl::error FLW 85 "$pin has no access point; its instance is named in $out/5_4_eco.reroute for the next run"
+  }
+  utl::error FLW 84 "detailed route stopped: $message"
+}
 progress "routed"
 
 # Count the violations that the router left
