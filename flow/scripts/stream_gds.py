@@ -55,32 +55,12 @@ for path in block_gds:
     layout.read(path, block_options)
     print(f"stream: merged block {path}")
 
-# Draw the cells that have no layout of their own (the SRAMs) as their LEF
-# pins, at a level with hardened blocks. Its sign-off reads the SRAMs inside
-# the blocks as empty cells, so the blocks' vias onto the SRAMs' M4 supply
-# bars would stand alone and break the width rule, while the block's own
-# sign-off draws each SRAM as its LEF pins.
+# The SRAMs keep the kit's empty cells at every level. Drawn as their LEF
+# pins in the top's stream (T7), the slice in the top's GDS no longer matched
+# its own GDS, which the top's LVS requires; drawn in the slice's stream too,
+# the kit's abstract put each SRAM's M4 supply bars 24 nm from its signal
+# pins, and the slice's drc found 60 M4.S.2 markers there.
 drawn = set()
-if block_gds:
-    macro_options = options.dup()
-    config = macro_options.lefdef_config
-    config.lef_files = []
-    macro_options.lefdef_config = config
-    macros = db.Layout()
-    macros.read(os.environ["TECH_LEF"], macro_options)
-    for path in os.environ["MACRO_LEFS"].split():
-        macros.read(os.path.abspath(path), macro_options)
-    for cell in layout.each_cell():
-        source = macros.cell(cell.name)
-        if not allow_empty.match(cell.name) or not cell.is_empty() or source is None:
-            continue
-        for index in macros.layer_indexes():
-            info = macros.get_info(index)
-            if info.datatype == 251 and not source.shapes(index).is_empty():
-                pins = db.Region(source.shapes(index)).transformed(db.ICplxTrans(macros.dbu / layout.dbu))
-                cell.shapes(layout.layer(info.layer, 0)).insert(pins)
-        drawn.add(cell.name)
-        print(f"stream: {cell.name} drawn as its LEF pins")
 
 # Copy the design's tree alone into the output
 final = db.Layout()
