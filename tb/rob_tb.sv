@@ -15,13 +15,16 @@ module rob_tb;
   // Specification numbers
   localparam int CORE_RESET_CYCLES = 12;
   localparam int REG_RESET_CYCLES = 8;
-  localparam int REG_AFTER_CORE = 8;
+  localparam int REG_AFTER_CORE = 11;
   localparam int CLOSE_EDGES = 1;
   localparam int OPEN_CYCLES = 9;
   localparam int REG_OPEN_EDGES = 2;
   localparam int MAX_LATENCY = 4000;
   localparam int QUANTUM_SHORT_A = 64;
   localparam int QUANTUM_SHORT_B = 96;
+  localparam int RELEASE_LATENCY = 7;
+  localparam int READAHEAD_GAP = 22;
+  localparam int OVERDRAW_BYTES = 11 * 32;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -169,6 +172,10 @@ module rob_tb;
     return low + int'(rand32() % unsigned'(high - low + 1));
   endfunction
 
+  function automatic longint max_cycle(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
   function automatic bit chance(int percent);
     return int'(rand32() % 100) < percent;
   endfunction
@@ -223,6 +230,7 @@ module rob_tb;
     int late_cycles;
     logic err;
     int beats_back;
+    longint resident;
     logic [131:0] failed;
   } frame_t;
 
@@ -259,6 +267,8 @@ module rob_tb;
   need_t need_q[32][$];
   int frames_done[32];
   longint first_beat_cycle[32];
+  longint head_since[32];
+  longint release_wait[32];
   longint bytes_done[32];
   int error_frames_seen;
   int beats_seen;
@@ -290,6 +300,7 @@ module rob_tb;
   int ar_ready_pct;
   int random_err_pct;
   int reads_issued;
+  int ring_reads[32];
   int reads_outstanding;
   longint last_ar_cycle;
   int error_beats_sent;
@@ -619,6 +630,7 @@ module rob_tb;
     f.done = 0;
     f.err = 1'b0;
     f.beats_back = 0;
+    f.resident = 0;
     f.failed = '0;
     reads = frame_reads(f.addr, f.len);
     for (int i = 0; i < reads; i++) begin
@@ -721,6 +733,7 @@ module rob_tb;
     rd_delay1[id] = 0;
     rd_needed[id] = 2'b00;
     reads_issued++;
+    ring_reads[ring]++;
     reads_outstanding++;
     last_ar_cycle = cycle;
     if (ar_watch) ar_log.push_back(id);
@@ -779,6 +792,7 @@ module rob_tb;
     if (slot >= 0) begin
       f = expect_q[ring][slot];
       f.beats_back++;
+      if (f.beats_back == 2 * frame_reads(f.addr, f.len)) f.resident = cycle;
       expect_q[ring][slot] = f;
     end else begin
       fail($sformatf("ring %0d frame %0d was released before beat %0d of its read %0d arrived", ring, rd_seq[id],
@@ -978,6 +992,8 @@ module rob_tb;
     if (f.done >= f.len) begin
       if (rel_tuser === 1'b1) error_frames_seen++;
       frames_done[ring]++;
+      release_wait[ring] = max_cycle(release_wait[ring], cycle - max_cycle(f.resident, head_since[ring]));
+      head_since[ring] = cycle;
       if (track_backlog) begin
         for (int i = 0; i < frame_reads(f.addr, f.len); i++) begin
           ret_time.delete(ret_key(ring, f.seq, i, 0));
@@ -1977,6 +1993,9 @@ module rob_tb;
   task automatic run_disabled_ring();
     frame_t f;
     int done_before[32];
+    int reads_before[32];
+    longint wait_limit;
+    longint head_wait;
     progress("disabled_ring: ring 0 takes the whole tag pool of slice 0");
     hold_ring[0] = 1'b1;
     send_q[0].push_back(make_frame(0, 48'h10_0010, 4096));
@@ -1989,7 +2008,11 @@ module rob_tb;
     lat_min = 2;
     lat_max = 60;
     wait_cycles(300);
-    for (int r = 0; r < 32; r++) done_before[r] = frames_done[r];
+    for (int r = 0; r < 32; r++) begin
+      done_before[r] = frames_done[r];
+      reads_before[r] = ring_reads[r];
+      release_wait[r] = 0;
+    end
     reg_write(ADDR_ENABLE, 32'hFFFF_FFFE);
     wait_cycles(100);
     progress("disabled_ring: ring 0 disabled, releasing its reads");
@@ -1997,12 +2020,33 @@ module rob_tb;
     release_held(0);
     wait_cycles(3000);
     progress("disabled_ring");
-    for (int r = 0; r < 32; r += 8)
-      $display("  ring %0d: %0d frames released while ring 0 was disabled, %0d outstanding, %0d credits, %0d reads not issued",
-               r, frames_done[r] - done_before[r], expect_q[r].size(), credits[r], need_q[r].size());
+
+    // The background rings keep the read data channel busy, so reads return hundreds of cycles late
+    // and in random order, and the count of frames that a slice-mate finishes here is a matter of
+    // chance. Check instead that each slice-mate frame (at most 400 bytes, below the quantum) is
+    // released within two DRR rounds once its reads have returned and the frame before it is out,
+    // in each of which every active ring may spend its quantum and the beats in flight, plus the
+    // read-ahead gap and the release latency.
+    wait_limit = longint'(READAHEAD_GAP + RELEASE_LATENCY);
+    for (int r = 0; r < 32; r++)
+      if (r == 0 || gen_left[r] != 0) wait_limit += 2 * longint'((model_quantum[r] + OVERDRAW_BYTES) / 32);
+    $display("  a slice-mate frame must be released within %0d cycles once its reads have returned", wait_limit);
+    for (int r = 0; r < 32; r += 8) begin
+      head_wait = 0;
+      if (expect_q[r].size() > 0 && expect_q[r][0].resident > 0)
+        head_wait = cycle - max_cycle(expect_q[r][0].resident, head_since[r]);
+      release_wait[r] = max_cycle(release_wait[r], head_wait);
+      $display("  ring %0d: %0d frames released while ring 0 was disabled, %0d reads issued, %0d frames outstanding, %0d credits, %0d reads not issued, longest wait of a resident frame %0d cycles",
+               r, frames_done[r] - done_before[r], ring_reads[r] - reads_before[r], expect_q[r].size(), credits[r],
+               need_q[r].size(), release_wait[r]);
+    end
     if (bytes_done[0] < 4000) fail($sformatf("disabled ring 0 released only %0d bytes of fetched data", bytes_done[0]));
-    for (int r = 8; r < 32; r += 8)
-      if (frames_done[r] - done_before[r] < 5) fail($sformatf("slice-mate ring %0d made no progress", r));
+    for (int r = 8; r < 32; r += 8) begin
+      if (ring_reads[r] == reads_before[r]) fail($sformatf("slice-mate ring %0d took no tag from the pool of ring 0", r));
+      if (release_wait[r] > wait_limit)
+        fail($sformatf("slice-mate ring %0d held a frame with all its reads returned for %0d cycles, limit %0d", r,
+                       release_wait[r], wait_limit));
+    end
     for (int r = 1; r < 8; r++)
       if (frames_done[r] - done_before[r] < 10) fail($sformatf("ring %0d made no progress", r));
     stop_generation();
@@ -2421,6 +2465,9 @@ module rob_tb;
     for (int r = 0; r < 32; r++) begin
       next_seq[r] = 0;
       frames_done[r] = 0;
+      ring_reads[r] = 0;
+      head_since[r] = 0;
+      release_wait[r] = 0;
       bytes_done[r] = 0;
       measure_ring_bytes[r] = 0;
       contended_bytes[r] = 0;
