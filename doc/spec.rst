@@ -579,10 +579,10 @@ side.
      - about 345 ps
      - hop, station setup (about 30 ps), tolerance
    * - Output max delay
-     - 533 ps
-     - 60% of 888.9 ps
+     - 578 ps
+     - 65% of 888.9 ps
 
-The slice is left 356 ps on each side, for a pin-to-flop wire and buffer, setup or clock to output, 27 ps of
+The slice is left 356 ps on its inputs and 311 ps on its outputs, for a pin-to-flop wire and buffer, setup or clock to output, 27 ps of
 uncertainty and the 5% derate. In the shift mode the input and output max delays are 40% of the 5.0 ns period.
 
 Hold across the partition edge is fixed inside the slice. The minimum input delay at each corner is the earliest
@@ -681,4 +681,4 @@ runs.
    * - Peak release (``release_beat_pct``)
      - 100% of cycles
    * - Partition port budgets
-     - input and output max delay 60% of the period; minimum delays as above
+     - input max delay 60% and output max delay 65% of the period; minimum delays as above
