@@ -117,13 +117,16 @@ export ECO_HOLD_MARGIN_PS := 17
 # The buffer that takes the far half of a data net still over the limit
 export ECO_SPLIT_BUFFER := BUFx6f_ASAP7_75t_L
 # Instances whose nets route again with the changed ones: the router found no
-# access to the SE pin of this flop beside the ECO's cells (DRT-1231, S5)
-export ECO_REROUTE_INSTANCES := u_frame_queue/entry[414]$$_DFFE_PP_
+# access to a scan pin of these flops beside the ECO's cells (DRT-1231, the
+# first in S5, the other two in S6)
+export ECO_REROUTE_INSTANCES := u_frame_queue/entry[414]$$_DFFE_PP_ u_slot_table/next_flags[318]$$_DFFE_PP_ \
+  u_slot_table/next_flags[181]$$_DFFE_PP_
 ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_ARRIVAL_PS) \
   $(ECO_CLOCK_BUFFER) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SPLIT_BUFFER) $(ECO_REROUTE_INSTANCES)
 
-# The final stage reads the ECO's database. In S6 the routed slice still had
-# clock leaves that detailed routing took round (latest sink 222.3 ps against
-# about 179 ps before routing), with setup -18.8 ps at SS and hold -9.3 ps at
-# FF; on S5 the ECO brought its clock pins under 50 ps and hold to +2.3 ps.
-export FINAL_INPUT := 5_4_eco
+# The final stage reads the filled route. The ECO is not in the chain: on S6
+# it brought every clock pin under 50 ps and the latest sink from 222.3 to
+# 200.7 ps, but left setup at -18.4 ps (SS) and hold at -13.7 ps (FF), with
+# 52 data pins over 300 ps (worst 395.7 ps) and hold buffers at 7.41% of the
+# cell area, against -18.8 ps, -9.3 ps, none over 320 ps and 3.27% without it.
+export FINAL_INPUT := 5_3_fill

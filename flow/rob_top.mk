@@ -170,7 +170,9 @@ export ECO_SPLIT_BUFFER := BUFx6f_ASAP7_75t_L
 ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_ARRIVAL_PS) \
   $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SPLIT_BUFFER)
 
-# The final stage reads the ECO's database. A partial sign-off run of T7, built
-# without it, missed setup by 11.0 ps at SS and hold by 1.1 ps at FF, with 23
-# data pins over 320 ps beside the release FIFO.
-export FINAL_INPUT := 5_4_eco
+# The final stage reads the filled route. The ECO is not in the chain yet: on
+# T8 its repair reached setup +10.3 ps at SS and hold +10.0 ps at FF on the
+# extracted input, but its route has not completed (DRT-1231 twice). A partial
+# sign-off run of T7 without it missed setup by 11.0 ps at SS and hold by
+# 1.1 ps at FF, with 23 data pins over 320 ps beside the release FIFO.
+export FINAL_INPUT := 5_3_fill

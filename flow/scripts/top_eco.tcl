@@ -195,6 +195,19 @@ if {$step eq "repair"} {
       puts "flow: $name is already a $master"
       continue
     }
+
+    # Leave a buffer at its fence's edge alone: on T8 two resized buffers at
+    # the west fence's edge found no room inside it (FLW-0171)
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      set fence [lindex [[$group getRegion] getBoundaries] 0]
+      set box [$inst getBBox]
+      set room [expr {min([$box xMin] - [$fence xMin], [$fence xMax] - [$box xMax])}]
+      if {$room < 3 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+        puts "flow: $name is a $master within 3 um of the edge of [$group getName], left alone"
+        continue
+      }
+    }
     replace_cell $name $::env(ECO_CLOCK_BUFFER)$suffix
     puts "flow: clock buffer $name resized from $master to $::env(ECO_CLOCK_BUFFER)$suffix"
   }
