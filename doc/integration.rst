@@ -178,11 +178,11 @@ Trunk
 ``core_clk`` enters on M6 at the middle of the west edge. A trunk of BUFx16f SLVT buffers, no more than 110 um
 apart, runs east along the spine to the centre of the strip (x = 466.6 um). From there a tree runs to the middle
 of each half (x = 239.4 and 666.2 um), and from each middle to the taps of its two pairs and to the tap of its end
-region. In run T7 the trunk has 20 buffers: 5 up to the centre, 3 and 2 to the west and east middles, 1 to each
+region. In runs T7 and T8 the trunk has 20 buffers: 5 up to the centre, 3 and 2 to the west and east middles, 1 to each
 pair tap and 3 to each end tap.
 
 ======== ============ ========================= ======================== ========================
-Tap      x (um)       Clock pins below the tap  Arrival, T7 (ps)         Arrival, T6 (ps)
+Tap      x (um)       Clock pins below the tap  Arrival, T7/T8 (ps)      Arrival, T6 (ps)
 ======== ============ ========================= ======================== ========================
 West     16.1         470                       436.9                    376.1
 Pair 0   132.7        766                       368.9                    333.7
@@ -212,15 +212,16 @@ Branches of the top
 
 Each pair tap drives both slices' clock pins, which face each other across the band, and a branch for the pair's
 spine stations. The mid-strip registers hang on the tap of pair 2, the pair nearer the centre. The registers of
-every tap go on a branch of their own, rooted at a BUFx12f LVT buffer next to the tap. The tree below each root is
-built by the tree builder from LVT buffers (BUFx4 to BUFx12f) over clusters of up to 20 registers within 20 um.
-Each branch is then delayed by BUFx4 pads ahead of its root until its mean arrival at SS meets the slices' arrival
-(the mean slice pin arrival plus the partition budget, 579.0 ps in T7). Pads can only add delay, so a branch that
-starts later than that target stays late.
+every tap go on a branch of their own, rooted at a BUFx12f SLVT buffer next to the tap. The tree below each root is
+built by the tree builder from SLVT buffers (BUFx4 to BUFx12f) over clusters of up to 20 registers within 20 um.
+Each branch is then delayed by BUFx4 LVT pads ahead of its root until its mean arrival at SS meets the slices'
+arrival (the mean slice pin arrival plus the partition budget, 578.7 ps in T8). Pads can only add delay, so a branch
+that starts later than that target stays late. T7 built the same trees from LVT buffers, and its end regions
+arrived 15 to 41 ps after the target; in SLVT they arrive up to 18.5 ps after it (both at the tree stage).
 
 In the end regions the clock gates leave the register branch. The 64 gates of the AR arbiter in the west region and
 the 7 of the release FIFO in the east region are sorted along their fence in clusters of 8. Each cluster is driven
-by a BUFx16f LVT at its centre, and the cluster buffers hang on one BUFx16f root that is fed from the net ahead of
+by a BUFx16f SLVT at its centre, and the cluster buffers hang on one BUFx16f root that is fed from the net ahead of
 the tap's last buffer, one trunk buffer earlier than the registers. The east region's seven gates are one cluster
 on the root alone.
 
@@ -232,7 +233,7 @@ applies to them.
 Slice
 -----
 
-The slice's tree of run S5 is built from SLVT buffers, which brought its mean latency at SS from 202.2 ps (S4, LVT
+The slice's tree of runs S5 and S6 is built from SLVT buffers, which brought its mean latency at SS from 202.2 ps (S4, LVT
 buffers) to 168.2 ps at the clock tree stage. The tree builder builds an H-tree from the clock pin over the 4,970
 register clock pins (root BUFx12, then BUFx4 to BUFx12) in clusters of up to 20 registers within 20 um, with 292
 buffers and five on every path.
@@ -244,9 +245,10 @@ fed from one or two levels above the nearest leaf buffer, with the size that bri
 registers' mean arrival at SS. In S5 all four are BUFx6f fed two levels up, 6.4 to 10.7 ps ahead of the mean (clock
 tree stage, placement estimate).
 
-Detailed routing took some leaf nets round, so the registers below them arrive late (221.8 ps at SS against 179.5
-ps at the clock tree stage). The routed ECO of the slice resizes the drivers of those nets and of the SRAM clock
-pins to BUFx16f and moves the former towards their loads.
+Detailed routing took some leaf nets round, so the registers below them arrive late (222.3 ps at SS in S6 against
+179.5 ps at the clock tree stage). The routed ECO of the slice resizes the drivers of those nets and of the SRAM
+clock pins to BUFx16f and moves the former towards their loads. On S6 it brought the latest sink to 200.7 ps, but
+it is not in the chain (see the table of runs, E3).
 
 Insertion and skew
 ------------------
@@ -266,10 +268,23 @@ Top, end regions, registers and gates    590.1 to 626.6   416.6 to 441.6        
 Top, ``reg_clk`` registers               572.0 to 589.5   not valid        714   T7 clock tree, estimate
 Core insertion, flat, every sink         547.8 to 642.8   382.0 to 466.4   595   T7 estimate, S5 routed
 Core skew, flat                          95.0             84.4             100   T7 estimate, S5 routed
-Core insertion and skew, flat            not measured     not measured           T7 routed, not yet run
+Slice, pin to registers, mean            169.6            111.4                  S6 routed
+Slice, pin to registers, range           149.3 to 222.3   94.4 to 159.5          S6 routed
+Slice, pin to SRAM clock pins            152.5 to 159.3   91.4 to 97.1           S6 routed
+Top, slice clock pins                    374.4 to 411.2   280.1 to 309.3         T8 routed
+Top, own registers                       534.5 to 599.6   not valid        595   T8 routed
+Top, own registers, skew                 65.0             not valid        100   T8 routed
+Core insertion and skew, flat            not measured     not measured           T8 routed, not yet run
 ======================================== ================ ================ ===== ==========================
 
-Routed figures are extracted. "Before ECO" is the routed slice ahead of its ECO stage.
+Routed figures are extracted. "Before ECO" is the routed slice ahead of its ECO stage. T8's routed figures come
+from its final stage, which loads both corners in one session, so its FF figures over the top's registers include
+the ``reg_clk`` registers at a false latency and are not given. T8's slice pins spread over 36.8 ps at SS, because
+the trunk splits at the die's centre while the pairs lie off it (the west region is narrower than the east one):
+the slices of pairs 2 and 3 are clocked about 20 ps before those of pairs 0 and 1, so at the top the instances do
+not keep the 15 ps tolerance between them. Adding the slice's routed range to its pins, the flat core insertion of
+T8 reaches about 411.2 + 222.3 = 633.5 ps at SS over the slices' detoured leaves, and 599.6 ps over the top's own
+registers.
 
 The flat rows of T7 add the slice's routed range before its ECO to each slice's pin arrival, as the top's clock tree
 stage reports them. The FF skew leaves out the ``reg_clk`` registers. With both corners in one session their
@@ -277,7 +292,8 @@ generated clock takes the slow corner's latency up to its gate, so the stage rea
 which is not a real arrival. At the placement estimate, T7 is over the 595 ps limit in two places: the latest sinks
 of the slices (642.8 ps), which the slice's ECO is to bring in, and the end regions (up to 626.6 ps in the east
 gates). The end taps arrive about 70 ps after their neighbouring pair taps (436.9 and 416.5 ps), and no pad can make
-a branch earlier. The routed and extracted figures of T7 decide, and they are not measured yet. In the previous pass
+a branch earlier. T7's routed top registers then arrived at up to 622.4 ps at SS, and T8's, with the trees in SLVT,
+at up to 599.6 ps. In the previous pass
 the end regions also read late at the placement estimate (east gates up to 603.2 ps in T6), and the flat check on
 extracted parasitics (run F2, top T6 with slice S4) gave:
 
@@ -302,13 +318,15 @@ Corner Budget     Registers (4,970)   SRAM clock pins (8) Run and stage
 ====== ========== =================== =================== ==========================
 SS     169.8 ps   149.6 to 221.8 ps   151.8 to 159.6 ps   S5 routed, before ECO
 FF     111.5 ps   94.6 to 159.3 ps    91.0 to 97.3 ps     S5 routed, before ECO
+SS     169.6 ps   149.3 to 222.3 ps   152.5 to 159.3 ps   S6 routed
+FF     111.4 ps   94.4 to 159.5 ps    91.4 to 97.1 ps     S6 routed
 ====== ========== =================== =================== ==========================
 
 Tolerance of each instance's flat figure: 15 ps at both corners.
 
-The figures come from the final stage of S5, which reads its own extraction before it measures. The top of run T7
-was balanced against them (its clock tree stage reads 169.8 ps and 111.5 ps). The ECO of S5 rewrites the slice's
-final database and this figure. The flat figure of each instance in T7 is not measured yet. In the previous pass
+The figures come from the final stage of each slice run, which reads its own extraction before it measures. The tops
+of runs T7 and T8 were balanced against S5's figures (their clock tree stages read 169.8 ps and 111.5 ps), which S6
+keeps within 0.2 ps. The flat figure of each instance in T8 is not measured yet. In the previous pass
 (budget 197.0 ps at SS and 116.4 ps at FF from S4) the instances lay 7.7 to 11.8 ps under the budget at SS and 1.6
 to 4.5 ps under it at FF. Expect them under the budget by about that much, because the budget includes the delay
 of the driving cell that the slice's constraints put on its clock port (11.7 ps at SS, 6.2 ps at FF in run F1),
@@ -362,10 +380,10 @@ not change.
 
 The minimum delays were set from these allowances before the top was laid out, and were last checked against
 measured stations in the flat timing of run F2 (top T6 with slice S4), where every slice instance meets hold
-(+11.2 ps at FF). They have not been derived again for T7. At T7's clock tree stage (placement estimate) the
-registers of each pair's branch arrive at most 31.9 ps ahead of that pair's slices (pin plus budget, pair 0 at FF)
-and at most 24.6 ps after them (pair 2 at SS), inside the 41 ps that the allowances cover. Flat hold on the routed
-T7 has not been run.
+(+11.2 ps at FF). They have not been derived again for the 5:1 strip. At T7's clock tree stage (placement
+estimate) the registers of each pair's branch arrive at most 31.9 ps ahead of that pair's slices (pin plus budget,
+pair 0 at FF) and at most 24.6 ps after them (pair 2 at SS), inside the 41 ps that the allowances cover. Flat hold
+on the routed strip (T8 with S6) has not been run.
 
 Hand-off views
 ==============

@@ -172,7 +172,34 @@ changed the design or the flow are linked below the table.
      - 0
      - 0 (router)
      - 11,834
+   * - S6
+     - rob_slice
+     - S5 from global route with a second slew repair; routed, extracted (flow)
+     - -18.8
+     - -152.8
+     - -9.3
+     - 0
+     - 0 (router)
+     - 5,226
+   * - E3
+     - rob_slice
+     - routed ECO on S6 (not adopted)
+     - -18.4 (flow)
+     - -42.9
+     - -13.7
+     - not recorded
+     - 0 (router)
+     - 5,410
+   * - T8
+     - rob_top
+     - T7's placement, clock tree in SLVT, routed, extracted (flow); slices of S6
+     - -2.9
+     - -6.6
+     - not read per corner in the flow
+     - 0
+     - 0 (router)
+     - 11,809
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
-:doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7).
+:doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8).

@@ -8,19 +8,20 @@ eight instances of one hardened slice partition (`rob_slice`, 64 tags and four 1
 
 ![Top level, routed](runs/rob_top_routed.png)
 
-The routed top level of run T7, the specification's 5:1 strip of 933.1 x 186.8 um: eight slices in four mirrored
+The routed top level of run T8, the specification's 5:1 strip of 933.1 x 186.8 um: eight slices in four mirrored
 pairs (white, with their M6 straps), the spine band between them with the station fences, and the west and east
 regions at the ends. The first layout's picture (run T6, 849.1 x 197.1 um) is runs/rob_top_t6_routed.png.
 
 ## Status
 
-This is not signed off. The design is rebuilt as a 5:1 strip. The slice of the new layout (S5) has a recorded
-sign-off run, which ends SIGNOFF FAIL; the top (T7) has none yet. Other figures of the new layout come from the
-flow's own reports at the commits named below: slice run
-S5 (commit 6de9c35 to 9556505, routed; its routed ECO ran at 739b942 and is not in the chain) and top run T7
-(commit ffbed73, routed without violations, final stage reported), built against S5's views. The last sign-off runs are those of
-the first layout (S4, T6, F2, at commits 1cc3a65 to bc2259f); their failures and causes are in runs/top_route.rst
-and runs/top_t7.rst.
+This is not signed off. The design is built as the specification's 5:1 strip: slice run S6 and top run T8, routed
+without violations at both levels. The slice's recorded sign-off run (runs/signoff.csv) ends SIGNOFF OPEN: every
+check passes except slack (setup -18.8 ps at SS on 24 endpoints, hold -9.3 ps at FF on 6) and three clock pins at
+136.5 ps at TT, all listed in signoff/pending. The top's sign-off run of T8 had not finished at this commit. A
+partial run of T7 (every check but drc) failed setup by 11.0 ps at SS and hold by 1.1 ps at FF, 23 data pins over
+320 ps beside the release FIFO, and LVS, since the slice inside the top's GDS no longer matched its own GDS (fixed
+since). The other figures come from the flow's reports of S6 (commits 3625a90 to 34eb3de) and T8 (commits 9a60bc8
+to 34eb3de); every figure here was measured at or before commit 34eb3de.
 
 Closed since the first layout:
 
@@ -28,57 +29,57 @@ Closed since the first layout:
   174,344 um2, inside the specification's outline goals. The top's floorplan stops when the aspect cannot be met,
   and CI checks the top's floorplan (aspect, area, pin sides, channels, orientations, layers), seen to fail on the
   first layout and on a bad copy.
-- The causes of T6's failures, traced and fixed in the flow (runs/top_t7.rst): the end regions' placement (28 of
-  31 setup misses), the VSS grid connection beside the slices (13.25%), the M7 joins of the slices' supply pins
-  (4.46%), the even-multiple widths at the clock pin (M6.W.3, M7.W.3), the SRAMs drawn empty in the top's stream
-  (M4.W.3), port buffers, and hold repair under the shift mode and with one corner for ``reg_clk``.
+- The causes of T6's failures, traced and fixed in the flow (runs/top_t7.rst): the end regions' placement, the VSS
+  grid connection beside the slices (13.25%), the M7 joins of the slices' supply pins (4.46%), the even-multiple
+  widths at the clock pin (M6.W.3, M7.W.3), port buffers, and hold repair under the shift mode and with one corner
+  for ``reg_clk``. A partial sign-off run of T7 read the top's drop within its limit on both rails and the shift
+  hold, the port buffers and the clock pins clean.
+- Slice data slews: 136 pins over 320 ps in S5, none in S6. The global route stage left nets that its own estimate
+  read at up to 466 ps, since timing repair undid the slew repair; it now repairs slew once more at its end
+  (runs/slice_s6.rst).
+- Top clock tree in SLVT (T8): the top's registers arrive at 534.5 to 599.6 ps at SS on extracted wires (T7:
+  531.1 to 622.4 ps), skew 65.0 ps (91.3 ps), hold buffers 3.85% (4.09%) (runs/top_t8.rst).
+- The bench releases ``reg_rst_n`` 11 cycles after ``core_rst_n``, as the specification states. The
+  ``disabled_ring`` test's count of released frames depended on the random return order of a saturated read channel
+  and failed on some seeds at every setting; it now checks that each slice-mate takes a tag and releases every frame
+  whose reads have returned within 623 cycles (two DRR rounds), and was seen to fail on injected stalls.
 - The hand-off views (`make handoff`), the interface document's gaps, the specification's stale statements.
 
 Open:
 
-- Top clock: the core insertion of T7 reaches 622.4 ps at SS on extracted wires (limit 595 ps), in the end regions,
-  whose taps arrive 50 to 90 ps after the pair taps; the trunk is routed on M4 at minimum width, not on M6 as planned
-  (runs/top_t7.rst). This needs a shorter way to the end taps and the trunk held to M6; neither is tried.
-- Top timing: the flow's final report reads setup -7.1 ps at SS (TNS -122.3 ps). Read with one corner loaded and
-  the functional mode's constraints, hold is +26.6 ps at SS and -1.1 ps at FF on 2 endpoints (``u_rel_pad_3`` into
-  the release FIFO). The flow's own two-corner figures (hold -25.2 ps at SS under its constraints with the test
-  inputs free, -185.6 ps at FF with the false ``reg_clk`` latency) are not measurements of a mode. The top's routed
-  ECO stage is written but has not run on a routed top.
-- Slice S5, sign-off at commit 3830f62 (recorded, SIGNOFF FAIL): 25 checks pass, among them DRC, LVS, static IR
-  (0.37%, within 0.5%), equivalence, gate simulation, mutants, coverage and the outline goal (11,315 um2). It fails
-  setup by 23.1 ps at SS (8 endpoints) and hold by 8.8 ps at FF (6 endpoints), on registers below clock leaves that
-  detailed routing took round (latest sink 221.8 ps against 178.8 ps before routing), and is open on 136 data pins
-  over 320 ps (217 in S4) and 3 clock pins at 130.7 ps at TT. The
-  sparser strap pitch over the logic did not remove the detours, which lie in the SRAM logic column of pair 0, where
-  the pitch stayed dense. The slice's routed ECO mended the clock leaves (latest sink 179.9 ps, clock pins under
-  50 ps) and hold (+2.3 ps at FF), but split one data net by a copy of its driver fed from the same flop, which
-  took setup to -128.9 ps, so it is not in the chain (runs/strip_5to1.rst).
-- Sign-off of the top on the new layout, with ``--record``, the flat checks and the release.
-- The bench tests both resets with ``reg_rst_n`` released 8 core cycles after ``core_rst_n``, below the 11 cycles
-  that the specification now states. At 11, the ``disabled_ring`` test's progress check (5 frames for each
-  slice-mate ring in 3,000 cycles) failed for ring 16 (4 frames released, 12 outstanding); it is not resolved.
+- Slice clock leaves: in the slot table beside SRAM 1 detailed routing still takes leaf nets round (latest sink
+  222.3 ps at SS against about 179 ps before routing), which sets the slice's hold miss and its three slow clock
+  pins. The routed ECO mends the leaves but loses hold and slew when it reroutes (run E3, -13.7 ps at FF, 52 pins
+  over 300 ps), so it is not in the chain. The slice's setup miss is on SRAM 0's read data into the aligner.
+- Top: the core insertion reaches 599.6 ps at SS against 595 ps (end regions' gate branches), and the slices of
+  pairs 2 and 3 are clocked about 20 ps before those of pairs 0 and 1, since the trunk splits at the die's centre
+  rather than between the pairs. The top's routed ECO repaired T8 on its extracted wires (setup +10.3 ps, hold
+  +10.0 ps) but its route stopped twice on pins without access and was not completed, so it is not in the chain.
+- The top's M4.W.3 markers over the SRAMs inside the slices: the top's drc reads those SRAMs as the kit's empty
+  cells, while the slice's own drc, which passes on the same GDS, treats them as black boxes (see signoff/pending).
+- Flat timing and the flat checks on the new layout, and the release run.
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
-| 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T7 floorplan |
-| Slice outline 10,750 to 11,850 um2 | 11,315 um2 (201.5 x 56.2 um) | S5 floorplan |
-| Setup and hold closed flat at SS and FF, parasitics extracted at both levels | not measured on the new layout; first layout: setup -17.1 ps at SS, hold -4.2 ps at FF, shift hold -104.1 ps | F2 |
-| Core clock insertion at most 595 ps | 531.1 to 622.4 ps at SS, top flops, extracted (flow) | T7 final |
+| 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T8 (T7's floorplan) |
+| Slice outline 10,750 to 11,850 um2 | 11,315 um2 (201.5 x 56.2 um) | S6 sign-off |
+| Setup and hold closed at SS and FF, flat over all eight instances | slice setup -18.8 ps at SS, hold -9.3 ps at FF (S6 sign-off); top setup -2.9 ps at SS (T8, flow); flat not run on the new layout | S6, T8 sign-off |
+| Core clock insertion at most 595 ps | top registers 534.5 to 599.6 ps at SS (flow, extracted); slices' pins 374.4 to 411.2 ps plus their own 149.3 to 222.3 ps | T8 final, S6 final |
 | Register clock insertion at most 714 ps | not measured on the new layout; 643.5 ps in the first layout | F2 |
-| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 91.3 ps over the top's flops at SS (flow); flat not measured | T7 final |
-| One partition clock-latency budget, each instance within 15 ps | budget 169.8 ps at SS, 111.5 ps at FF; instances not measured | S5 |
-| Hold buffers under 10% of cell area | slice 3.28%, top 4.09% (flow) | S5, T7 |
+| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 65.0 ps over the top's registers at SS (flow); flat not measured | T8 final |
+| One partition clock-latency budget, each instance within 15 ps | budget 169.6 ps at SS, 111.4 ps at FF (S6); the slices' pins spread over 36.8 ps at SS, so instances differ by more than 15 ps at the top | S6 final, T8 final |
+| Hold buffers under 10% of cell area | slice 3.27%, top 3.85% (flow) | S6, T8 |
 | SLVT at most 35% of cells | not measured on the new layout; 15.83% in the first layout | F2 |
-| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.37% (sign-off); top grid fix read on T6's database: VDD 1.36%, VSS 1.21%; sum not measured on the new layout | S5 sign-off, runs/top_t7.rst |
+| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.37% (S6 sign-off); top 1.40% on VDD and 1.44% on VSS in the partial sign-off run of T7, whose grid T8 keeps; sum not run | S6 sign-off, T7 partial run |
 | Grant to first beat at most 8 cycles, uncontended | 7 cycles on every slice (RTL) | `check_latency` |
-| Workload release rate at least 240 Gb/s | 248.7 Gb/s | bench `workload` (recorded with S4) |
+| Workload release rate at least 240 Gb/s | 248.8 Gb/s | bench `workload`, S6 sign-off |
 | Peak release 100% of cycles | 100% | bench `peak` |
-| Scan shift through every chain | passes on the first layout's final netlists | `check-scan-shift` |
+| Scan shift through every chain | passes on the first layout's final netlists; not run on the new layout | `check-scan-shift` |
 
-| Level | Die (um) | Utilization | Setup WNS / TNS, SS | Hold WNS, SS / FF | Insertion, SS | Run |
+| Level | Die (um) | Utilization | Setup WNS / TNS, SS | Hold WNS, FF | Insertion, SS | Run |
 |---|---|---|---|---|---|---|
-| rob_slice | 201.5 x 56.2 | 58.9% | -23.1 / -79.1 ps | +23.1 / -8.8 ps | 169.8 ps mean (149.6 to 221.8) | S5 sign-off (insertion from the flow) |
-| rob_top | 933.1 x 186.8 | 59.6% with the slices | -7.1 / -122.3 ps | +26.6 / -1.1 ps (one corner, functional) | 531.1 to 622.4 ps | T7, flow, extracted |
+| rob_slice | 201.5 x 56.2 | 59.0% | -18.8 / -152.8 ps | -9.3 ps | 169.6 ps mean (149.3 to 222.3) | S6 sign-off (insertion from the flow) |
+| rob_top | 933.1 x 186.8 | 59.5% with the slices | -2.9 / -6.6 ps | not read per corner | 534.5 to 599.6 ps | T8 final, flow, extracted |
 
 RTL freeze stands: the RTL is that of commit 957a890, unchanged since.
 
@@ -109,8 +110,8 @@ a C compiler. The ASAP7 views are read from `$FLOW_HOME/platforms/asap7` at run 
 |---|---|
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants) at both levels, the slice through detailed placement with sign-off's early checks and the floorplan check, its abstract, the top's synthesis with its early checks, and the top's floorplan with its floorplan check (aspect, outline, pin sides, channels, slice orientation, layers) |
 | `make LEVEL=rob_slice all-stages` | the slice from synthesis to GDS, views and picture (`make LEVEL=rob_slice abstract` writes the top's view of it once it is placed) |
-| `make LEVEL=rob_slice eco` | the ECO stage on the routed slice, outside the chain until `FINAL_INPUT` names it (see runs/strip_5to1.rst) |
-| `make LEVEL=rob_top eco` | the ECO stage on the routed top, outside the chain until the top's `FINAL_INPUT` names it |
+| `make LEVEL=rob_slice eco` | the ECO stage on the routed slice, outside the chain until `FINAL_INPUT` names it (see runs/slice_s6.rst) |
+| `make LEVEL=rob_top eco` | the ECO stage on the routed top, outside the chain until the top's `FINAL_INPUT` names it (see runs/top_t8.rst) |
 | `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill final gds`), reading the slice's views |
 | `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) in build/handoff, with a manifest; see the integration notes |
 | `make signoff` | both levels built to GDS (the slice first), the whole recorded sign-off run of each level, then the project's own checks |
