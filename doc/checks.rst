@@ -5,8 +5,9 @@ Enschede-ROB flat checks
 Enschede-ROB is signed off level by level: the ``signoff`` command times the slice partition alone and times the
 top with each of its eight slice instances replaced by the slice's Liberty view. Several targets of the
 specification exist only for the assembled chip, so four scripts of the project measure them on the final data of
-both levels. Each script prints the files that it reads, its figures and a PASS or FAIL, and it fails on a miss as
-well as on anything it cannot read, such as a missing file, a missing report section or an unparsed line.
+both levels, and a fifth stands in for one drc rule at the top. Each script prints the files that it reads, its
+figures and a PASS or FAIL, and it fails on a miss as well as on anything it cannot read, such as a missing file,
+a missing report section or an unparsed line.
 
 Running the checks
 ==================
@@ -15,18 +16,19 @@ Run the checks after sign-off has written both levels' layouts, parasitics and r
 
     make -j2 signoff-own
 
-``signoff-own`` runs the four targets below and lets each reach its verdict even when another fails. The flat
+``signoff-own`` runs the five targets below and lets each reach its verdict even when another fails. The flat
 sessions hold about 5 GB each, and at most two run at once whatever ``-j`` you give, because the shift sessions
 wait for the functional ones. Results go to ``build/checks/``.
 
-============== ============================ =======================================================================
-Target         Script                       Limit (the specification's)
-============== ============================ =======================================================================
-check-flat     ``scripts/flat_timing.tcl``  setup and hold slack at least 0 at SS and FF, functional and shift mode
-check-clock    ``scripts/check_clock.tcl``  core insertion 595 ps, register clock 714 ps, skew 100 ps, budget 15 ps
-check-cells    ``scripts/check_cells.tcl``  hold buffers under 10% of cell area, SLVT at most 35% of cells
-check-ir-sum   ``scripts/check_ir_sum.tcl`` static IR drop of both levels summed, at most 3% per rail
-============== ============================ =======================================================================
+============== ============================== =======================================================================
+Target         Script                         Limit (the specification's)
+============== ============================== =======================================================================
+check-flat     ``scripts/flat_timing.tcl``    setup and hold slack at least 0 at SS and FF, functional and shift mode
+check-clock    ``scripts/check_clock.tcl``    core insertion 595 ps, register clock 714 ps, skew 100 ps, budget 15 ps
+check-cells    ``scripts/check_cells.tcl``    hold buffers under 10% of cell area, SLVT at most 35% of cells
+check-ir-sum   ``scripts/check_ir_sum.tcl``   static IR drop of both levels summed, at most 3% per rail
+check-drc-sram ``scripts/check_drc_sram.py``  every M4.W.3 marker of the top's drc lies over an SRAM of a slice
+============== ============================== =======================================================================
 
 The inputs default to sign-off's output, and you can point each at other data on the make command line.
 
@@ -41,6 +43,11 @@ Variable             Default                                              Conten
 ``IR_REPORTS``       ``build/signoff/NAME/report.json``                   the sign-off reports of both levels
 ``CHECKS_OUT``       ``build/checks``                                     results
 ==================== ==================================================== =============================================
+
+The top's drc reads the SRAMs inside the slices as the kit's empty cells, so the slices' vias onto the SRAMs' M4
+supply bars stand alone there and break M4.W.3, while the slice's own drc, which passes on the same GDS, takes
+the SRAMs as black boxes. ``check-drc-sram`` reads the top's drc markers and both levels' final DEFs from their
+sign-off runs, and fails on a marker of that rule outside every SRAM footprint or on none at all.
 
 The Liberty files are the kit's NLDM libraries of the corner (``SLOW_LIBS`` or ``FAST_LIBS`` of ``flow/kit.mk``)
 and the SRAM's view, and ``scripts/checks.mk`` must therefore be included after ``flow/kit.mk``.

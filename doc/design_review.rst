@@ -10,7 +10,8 @@ where a row is still open.
 
 Bench runs are named as in the testbench (for example ``tag_reuse``). Sign-off timing, flat timing and IR are runs
 of the sign-off command and of the project's own scripts on the layout, named as in the table of runs. T6 is the
-routed top with the slices of run S4, and F2 is the flat chip built from both.
+routed top with the slices of run S4, and F2 is the flat chip built from both. On the 5:1 strip, T8 is the routed top
+with the slices of run S6, and F3 the flat chip built from both.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +46,9 @@ routed top with the slices of run S4, and F2 is the flat chip built from both.
      - Grant and release registered once at mid-strip. The east pairs use a one-cycle pad register. Hops are at
        most about 400 um. Latency is 7 cycles for every slice.
      - ``peak``, the project's grant-to-beat script, sign-off timing of the hops
-     - Latency passes (7 cycles on every slice). Hop timing is open: sign-off timing of T6 and flat timing of
-       F2 fail setup at SS by 17.1 ps, and no hop is among the worst paths that they report, which lie inside
-       the end regions. The hops have not been timed as a group of their own.
+     - Latency passes (7 cycles on every slice). Hop timing is open: sign-off timing of T8 fails setup at SS by
+       6.0 ps on 11 endpoints, from ``rel_tready`` into ``u_drr``, and flat timing of F3 by 0.6 ps on one top
+       endpoint; no hop is among the worst paths reported. The hops have not been timed as a group of their own.
    * - DR-4
      - With 48 tags a tag held for 1 us plus about 15 ns, carrying about 62 useful bytes, gives about 190 Gb/s. A
        fabric latency of 0.9 to 1.0 us overstated the rate by up to 3%.
@@ -79,9 +80,9 @@ routed top with the slices of run S4, and F2 is the flat chip built from both.
      - medium
      - The port is ``reg_clk_phase``, a ``core_clk`` output with the 45% budget.
      - sign-off timing at the top
-     - Open. The port is constrained at 400.1 ps (45%), and no worst path that sign-off timing of T6 or flat
-       timing of F2 reports ends at ``reg_clk_phase``, but their slack checks fail on other paths (setup
-       -17.1 ps at SS).
+     - Open. The port is constrained at 400.1 ps (45%), and no worst path that sign-off timing of T8 or flat
+       timing of F3 reports ends at ``reg_clk_phase``, but their slack checks fail on other paths (setup
+       -6.0 ps at SS in T8).
    * - DR-8
      - With ``test_mode`` holding the register clock gate's SE at 1, the timer passes no clock edge, so the
        register-domain flops and their chain were neither timed nor repaired in the flow's shift analysis.
@@ -91,8 +92,10 @@ routed top with the slices of run S4, and F2 is the flat chip built from both.
      - Open. The scan shift simulation passes on the final netlists of T6 and S4 (69 and 8 chains, the
        ``reg_clk`` chain 68 included). Shift-mode timing now reaches the register-clock flops and fails hold
        on 62 paths from the ``s_axil`` inputs into ``u_regs``: -99.6 ps at SS in sign-off (T6), -104.1 ps
-       flat (F2). The flow now repairs hold under the shift mode's constraints; T7 reads +29.7 ps at SS and
-       +8.0 ps at FF at global route, with no sign-off run yet.
+       flat (F2). The flow now repairs hold under the shift mode's constraints. T8's sign-off holds the shift
+       mode at SS and TT, and misses it at FF by 1.6 ps on 2 paths into the release FIFO (the functional
+       miss); flat timing (F3) holds it at SS and misses it at FF by 5.8 ps from ``m_axi_rdata`` into
+       ``u_cpl_router``. The scan shift simulation has not been run on the new layout.
    * - DR-9
      - At 1.3 to 2 W/mm2, bumps fed at one point each on a 50 um grid gave about 2.2 to 3.4% IR drop at the top
        alone, over its share.
@@ -103,8 +106,8 @@ routed top with the slices of run S4, and F2 is the flat chip built from both.
      - Fails. The slice has 0.30% on VDD and 0.22% on VSS within its 0.5% (S4), the top 4.46% on VDD and
        13.25% on VSS against its 2.5% (T6), and the sum is 4.76% and 13.47% against 3%. Both top figures
        are traced to the grid (a ground rail left without vias beside the slices, M7 joins far from the
-       slices' pin centre lines). The fixed grid reads 1.36% and 1.21% on T6's database; T7 is built with it
-       and has no sign-off run yet.
+       slices' pin centre lines). With the grid fixed, T8's sign-off reads 1.40% on VDD and 1.44% on VSS at
+       the top and S6's 0.37% at the slice, within their shares; the project's sum has not been run on them.
    * - DR-10
      - The slice's minimum input delay assumed stations clocked at the slice's mean arrival. Stations on a short
        branch launch 30 to 53 ps early at FF and miss hold by up to 16 ps on about 400 inputs of each slice, in
@@ -113,8 +116,10 @@ routed top with the slices of run S4, and F2 is the flat chip built from both.
      - Top registers on branches matched to the partition budget. Minimum input delay from the measured station
        arrival at each corner, less 15 ps, station skew and 6 ps.
      - flat timing, hold at FF over all eight instances
-     - Passes for the slices: every instance holds at FF with +11.2 ps in flat timing (F2). The top's own
-       hold at FF fails by 4.2 ps on 6 endpoints at the release FIFO, which this row does not cover.
+     - Passes for the slice ports: in flat timing of F3 no instance misses hold at an input or output path,
+       and each instance's only misses (-9.3 ps at FF) are its own six scan inputs, as in the slice alone
+       (S6). The minimum delays were not derived again for the 5:1 strip. The top's own hold at FF misses by
+       1.6 ps in sign-off (T8) and 4.1 ps flat (F3), which this row does not cover.
    * - DR-11
      - M7 runs north-south, so the trunk must use M6. 750 um of repeated M6 plus branches gives about 400 ps with
        RVT buffers, not 330 ps, leaving about 45 ps to the 595 ps limit.
@@ -122,10 +127,12 @@ routed top with the slices of run S4, and F2 is the flat chip built from both.
      - Trunk on double-width M6, M7 for short legs only, LVT or SLVT trunk buffers, top budget 350 ps, slice
        figure from its measured tree.
      - the project's insertion, skew and latency-budget script on the flat layout
-     - Passed in F2 on the first layout: core insertion 515.0 to 590.4 ps at SS, skew 75.5 ps, register clock
-       insertion 643.5 ps, every instance 7.7 to 11.8 ps under the 197.0 ps budget at SS. Fails on the 5:1
-       strip: T7's top flops arrive at up to 622.4 ps at SS (flow, extracted), in the end regions, and T6's
-       trunk turned out to be routed on M4 at minimum width, not on M6.
+     - Passed in F2 on the first layout. Fails on the 5:1 strip (F3): core insertion 514.4 to 625.3 ps and
+       skew 110.9 ps at SS, against 595 and 100 ps. The latest sinks are the slices' registers below leaf nets
+       that detailed routing took round (213 ps below the pin), and the slices of pairs 0 and 1 are clocked 33
+       to 37 ps after those of pairs 2 and 3, since the trunk splits at the die's centre. The top's own
+       registers reach 599.6 ps (T8, flow) after their trees moved to SLVT (T7: 622.4 ps). Register clock
+       insertion (664.3 ps) and every instance against the budget (-8.5 to -10.5 ps) pass.
    * - DR-12
      - Frame of 32 bytes at offset 0 on tag 5, whose beat 1 is unneeded. Beat 0 was released and tag 5 freed and
        reused while beat 1 of the old read was still outstanding. The late beat then wrote slot 11 of the new read
@@ -151,7 +158,7 @@ routed top with the slices of run S4, and F2 is the flat chip built from both.
      - sign-off timing in shift mode, the project's scan shift simulation
      - Open. The ``reg_clk`` chain shifts in the scan simulation of T6, and shift-mode sign-off times the
        register-clock flops and fails hold on 62 paths into them from the ``s_axil`` inputs (-99.6 ps at SS,
-       T6). T7 repairs them in the flow (+29.7 ps at SS at global route) and has no sign-off run yet.
+       T6). The flow now repairs them, and T8's sign-off holds the shift mode at SS and TT; see DR-8 for FF.
    * - DR-15
      - A read that returned RRESP = SLVERR had its data released as a good frame, with nothing at the stream to
        mark it.
@@ -176,13 +183,12 @@ Open rows
 =========
 
 The bench runs, the Murphi models and the latency check cover DR-1 to DR-6, DR-12, DR-13, DR-15 and DR-16, and
-all pass. The covers that need the layout ran on run T6 and its sign-off, and on the flat chip of run F2. DR-10
-passes there, and DR-11 passed there but fails on the 5:1 strip (T7). The 5:1 layout (S5, T7) has had no sign-off
-run yet. Six rows are still open:
+all pass. The covers that need the layout ran on the 5:1 strip as runs S6, T8 and their sign-off, and the flat
+chip F3. DR-10 passes there. Six rows are still open:
 
-* DR-3 and DR-7: the top's setup misses (-17.1 ps at SS) fail the slack check that covers both rows, though
+* DR-3 and DR-7: the top's setup misses (-6.0 ps at SS in T8) fail the slack check that covers both rows, though
   neither the hops nor ``reg_clk_phase`` is among the paths reported.
-* DR-8 and DR-14: shift-mode hold from the ``s_axil`` inputs into the register-clock flops (-99.6 ps at SS).
-* DR-9: the top's static IR drop (4.46% on VDD, 13.25% on VSS in T6), traced and fixed in the grid, not yet
-  signed off on T7.
-* DR-11: the core insertion on the 5:1 strip (622.4 ps at SS in T7 against 595 ps).
+* DR-8 and DR-14: shift-mode hold at FF (-1.6 ps in T8's sign-off, -5.8 ps flat), and the scan shift simulation
+  not run on the new layout.
+* DR-9: the sum of both levels' drop (check-ir-sum) not run on the new layout.
+* DR-11: the flat core insertion (625.3 ps at SS) and skew (110.9 ps) on the 5:1 strip.

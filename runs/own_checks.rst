@@ -1,6 +1,43 @@
+=======================================
+Flat checks (runs F1, F2 and F3)
+=======================================
+
+Flat checks on the 5:1 strip (F3)
 =================================
-Flat checks (runs F1 and F2)
-=================================
+
+Run F3 took the same checks over the top of run T8 and the slice of run S6, each from its own sign-off run, the top's
+while that run was still going on (its netlist and parasitics were written). 402,719 cells were linked.
+
+=========== ============ ============ ============ ============ =====================================================
+Mode        Setup SS     Hold SS      Setup FF     Hold FF      Worst paths
+=========== ============ ============ ============ ============ =====================================================
+func        -18.8        +22.7        +128.8       -9.3         setup: SRAM 0's read data into ``u_aligner`` (24
+                                                                endpoints in each slice); top setup -0.6 ps on 1
+                                                                endpoint; hold: each slice's 6 SI endpoints, and
+                                                                -4.1 ps on 29 top endpoints
+shift       +1972.8      +22.7        +2275.5      -9.3         hold: each slice's 6 SI endpoints, and -5.8 ps on 52
+                                                                top endpoints from ``m_axi_rdata`` into
+                                                                ``u_cpl_router``
+=========== ============ ============ ============ ============ =====================================================
+
+Each slice instance reads exactly its own sign-off figures (setup -18.8 ps at SS, hold -9.3 ps at FF). The
+``s_axil`` shift hold misses of F2 (-104.1 ps) are gone.
+
+================================== ================ ================ ============
+Figure                             SS               FF               Limit
+================================== ================ ================ ============
+core insertion, 50,431 sinks       514.4 to 625.3   368.5 to 466.8   595
+core skew                          110.9            98.3             100
+register clock insertion, max      664.3            470.2            714
+slice latency against the budget   -8.5 to -10.5    -2.7 to -4.3     within 15
+slice clock pins                   375.7 to 412.3   281.3 to 310.5
+================================== ================ ================ ============
+
+check-flat and check-clock fail, check-cells passes (hold buffers 3.49% of the chip's cell area, SLVT 17.62% of its
+cells). The insertion and skew misses at SS come from the slices: their detoured leaves reach 213 ps below the pin,
+and the pins of pairs 0 and 1 arrive 33 to 37 ps after those of pairs 2 and 3, since the top's trunk splits at the
+die's centre rather than between the pairs.
+
 
 Flat checks after routing (F2)
 ==============================

@@ -72,3 +72,23 @@ figures above are estimates on the extracted input, not routed results.
 
 The stage read the slice's views of S6 before its own ECO was tried (a copy of them, given on make's command line),
 which are the views that S6's final database has.
+
+Sign-off
+========
+
+The recorded sign-off run of T8 (the filled route, slices of S6)::
+
+    FAIL  slack        setup/func/SS: -0.006004 ns, rel_tready to u_drr/grant_q[8]$_SDFF_PP0_/D; 11 of 25095
+                       endpoints miss, by 0.03021 ns in all
+                       hold/func/FF and hold/shift/FF: -0.001642 ns, u_rel_pad_3/out_data[174]$_DFF_P_/QN to
+                       u_rel_fifo/g_entry[5].value[171]$_DFF_P_/SI; 2 endpoints miss
+    FAIL  electrical   slew/func/SS: 25 pins over; worst u_rel_fifo/_11280_/C2 0.8178 ns (at most 0.32)
+    FAIL  drc          rule/M4.W.3: 572 markers, every one over an SRAM inside a slice
+    PASS  lvs, macros, grid, placement, parasitics, corners, power, crossings, equiv, gatesim, bench, coverage,
+          mutants, rtl, design, structure, size
+
+The M6.W.3 and M7.W.3 markers of T6 at the clock pin are gone (trunk rule and pin at five times the minimum
+width), and LVS passes again now that the SRAMs stay empty cells in both levels' streams. The M4.W.3 markers are
+the slices' vias onto the SRAMs' M4 supply bars, which the top's drc reads without the SRAMs that the slice's own
+drc takes as black boxes; ``check-drc-sram`` finds all 572 over SRAM footprints, and fails on a marker moved off
+them and on a rule without markers.

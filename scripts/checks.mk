@@ -22,7 +22,7 @@ FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIBS)
 FLAT_LIBS_FF = $(FAST_LIBS) $(MACRO_LIBS)
 
-.PHONY: check-flat check-clock check-cells check-ir-sum signoff-own
+.PHONY: check-flat check-clock check-cells check-ir-sum check-drc-sram signoff-own
 
 # Flat session of one mode and corner. The script exits with 3 when it
 # finished with a miss, which the check targets below then report, and with
@@ -73,6 +73,15 @@ check-cells: $(TOP_NETLIST) $(SLICE_NETLIST)
 check-ir-sum:
 	@IR_REPORTS="$(IR_REPORTS)" IR_OUT=$(CHECKS_OUT)/ir $(TCLSH) scripts/check_ir_sum.tcl
 
+# The top's M4.W.3 markers, which its drc finds on the slices' vias onto the
+# SRAMs' supply bars (the SRAMs are empty cells in the GDS), must all lie over
+# an SRAM. This stands in for that rule until the top's drc reads the SRAMs
+# inside the slices as the slice's drc does.
+SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+check-drc-sram:
+	@python3 scripts/check_drc_sram.py M4.W.3 $(TOP_SIGNOFF)/drc/violations.txt $(TOP_SIGNOFF)/layout/final.def \
+	  $(SLICE_SIGNOFF)/layout/final.def $(SRAM_LEF)
+
 # Every check, each to its verdict even when another fails
 signoff-own:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k -j2 check-flat check-clock check-cells check-ir-sum
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k -j2 check-flat check-clock check-cells check-ir-sum check-drc-sram

@@ -17,11 +17,14 @@ regions at the ends. The first layout's picture (run T6, 849.1 x 197.1 um) is ru
 This is not signed off. The design is built as the specification's 5:1 strip: slice run S6 and top run T8, routed
 without violations at both levels. The slice's recorded sign-off run (runs/signoff.csv) ends SIGNOFF OPEN: every
 check passes except slack (setup -18.8 ps at SS on 24 endpoints, hold -9.3 ps at FF on 6) and three clock pins at
-136.5 ps at TT, all listed in signoff/pending. The top's sign-off run of T8 had not finished at this commit. A
-partial run of T7 (every check but drc) failed setup by 11.0 ps at SS and hold by 1.1 ps at FF, 23 data pins over
-320 ps beside the release FIFO, and LVS, since the slice inside the top's GDS no longer matched its own GDS (fixed
-since). The other figures come from the flow's reports of S6 (commits 3625a90 to 34eb3de) and T8 (commits 9a60bc8
-to 34eb3de); every figure here was measured at or before commit 34eb3de.
+136.5 ps at TT, all listed in signoff/pending. The top's sign-off run of T8 (with ``--record``) had not finished at
+this commit. Of the checks that it had reported, LVS, power, IR (1.40% on VDD, 1.44% on VSS), grid, placement,
+macros, parasitics, corners and the source checks pass; slack fails (setup -6.0 ps at SS on 11 endpoints, hold
+-1.6 ps at FF on 2), electrical fails on 25 data pins over 320 ps beside the release FIFO, and drc on 572 M4.W.3
+markers, every one over an SRAM inside a slice (see below). The flat checks on both levels' sign-off data (run F3)
+fail on the same slice misses and on the core insertion (625.3 ps) and skew (110.9 ps) at SS. The flow's figures
+come from S6 (commits 3625a90 to 34eb3de) and T8 (commits 9a60bc8 to 34eb3de); every figure here was measured at
+or before commit 34eb3de.
 
 Closed since the first layout:
 
@@ -56,21 +59,25 @@ Open:
   rather than between the pairs. The top's routed ECO repaired T8 on its extracted wires (setup +10.3 ps, hold
   +10.0 ps) but its route stopped twice on pins without access and was not completed, so it is not in the chain.
 - The top's M4.W.3 markers over the SRAMs inside the slices: the top's drc reads those SRAMs as the kit's empty
-  cells, while the slice's own drc, which passes on the same GDS, treats them as black boxes (see signoff/pending).
-- Flat timing and the flat checks on the new layout, and the release run.
+  cells, while the slice's own drc, which passes on the same GDS, treats them as black boxes. This is listed as a
+  tool item in signoff/pending, and the project's `check-drc-sram` stands in for the rule: it passes when every
+  marker of the rule lies over an SRAM of a slice (all 572 do) and was seen to fail on a marker moved off them.
+- The top's data slews beside the release FIFO (25 pins, worst 817.8 ps at SS) on two long single-load nets.
+- The release run (`make signoff` from a clean checkout) has not been made, and `check-ir-sum` and the scan shift
+  simulation have not been run on the new layout.
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
 | 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T8 (T7's floorplan) |
 | Slice outline 10,750 to 11,850 um2 | 11,315 um2 (201.5 x 56.2 um) | S6 sign-off |
-| Setup and hold closed at SS and FF, flat over all eight instances | slice setup -18.8 ps at SS, hold -9.3 ps at FF (S6 sign-off); top setup -2.9 ps at SS (T8, flow); flat not run on the new layout | S6, T8 sign-off |
-| Core clock insertion at most 595 ps | top registers 534.5 to 599.6 ps at SS (flow, extracted); slices' pins 374.4 to 411.2 ps plus their own 149.3 to 222.3 ps | T8 final, S6 final |
-| Register clock insertion at most 714 ps | not measured on the new layout; 643.5 ps in the first layout | F2 |
-| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 65.0 ps over the top's registers at SS (flow); flat not measured | T8 final |
-| One partition clock-latency budget, each instance within 15 ps | budget 169.6 ps at SS, 111.4 ps at FF (S6); the slices' pins spread over 36.8 ps at SS, so instances differ by more than 15 ps at the top | S6 final, T8 final |
-| Hold buffers under 10% of cell area | slice 3.27%, top 3.85% (flow) | S6, T8 |
-| SLVT at most 35% of cells | not measured on the new layout; 15.83% in the first layout | F2 |
-| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.37% (S6 sign-off); top 1.40% on VDD and 1.44% on VSS in the partial sign-off run of T7, whose grid T8 keeps; sum not run | S6 sign-off, T7 partial run |
+| Setup and hold closed at SS and FF, flat over all eight instances | flat: setup -18.8 ps at SS (each slice; top -0.6 ps), hold -9.3 ps at FF (each slice; top -4.1 ps functional, -5.8 ps shift); sign-off: slice -18.8 / -9.3 ps, top -6.0 / -1.6 ps | F3, S6 and T8 sign-off |
+| Core clock insertion at most 595 ps | 514.4 to 625.3 ps at SS over 50,431 sinks, flat; the top's own registers 534.5 to 599.6 ps (flow) | F3, T8 final |
+| Register clock insertion at most 714 ps | 664.3 ps at SS, flat | F3 |
+| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 110.9 ps at SS, 98.3 ps at FF | F3 |
+| One partition clock-latency budget, each instance within 15 ps | budget 169.6 ps at SS, 111.4 ps at FF; instances 8.5 to 10.5 ps under it at SS, 2.7 to 4.3 ps at FF | S6 final, F3 |
+| Hold buffers under 10% of cell area | 3.49% of the chip (slice 3.27%, top 4.26%) | F3 (`check-cells`) |
+| SLVT at most 35% of cells | 17.62% of the chip's cells | F3 (`check-cells`) |
+| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.37%, top 1.40% (VDD) and 1.44% (VSS); the sum not run by `check-ir-sum` | S6 and T8 sign-off |
 | Grant to first beat at most 8 cycles, uncontended | 7 cycles on every slice (RTL) | `check_latency` |
 | Workload release rate at least 240 Gb/s | 248.8 Gb/s | bench `workload`, S6 sign-off |
 | Peak release 100% of cycles | 100% | bench `peak` |
@@ -79,7 +86,7 @@ Open:
 | Level | Die (um) | Utilization | Setup WNS / TNS, SS | Hold WNS, FF | Insertion, SS | Run |
 |---|---|---|---|---|---|---|
 | rob_slice | 201.5 x 56.2 | 59.0% | -18.8 / -152.8 ps | -9.3 ps | 169.6 ps mean (149.3 to 222.3) | S6 sign-off (insertion from the flow) |
-| rob_top | 933.1 x 186.8 | 59.5% with the slices | -2.9 / -6.6 ps | not read per corner | 534.5 to 599.6 ps | T8 final, flow, extracted |
+| rob_top | 933.1 x 186.8 | 59.5% with the slices | -6.0 / -30.2 ps | -1.6 ps | 534.5 to 599.6 ps | T8 sign-off (insertion from the flow) |
 
 RTL freeze stands: the RTL is that of commit 957a890, unchanged since.
 
