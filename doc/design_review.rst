@@ -107,7 +107,8 @@ with the slices of run S6, and F3 the flat chip built from both.
        13.25% on VSS against its 2.5% (T6), and the sum is 4.76% and 13.47% against 3%. Both top figures
        are traced to the grid (a ground rail left without vias beside the slices, M7 joins far from the
        slices' pin centre lines). With the grid fixed, T8's sign-off reads 1.40% on VDD and 1.44% on VSS at
-       the top and S6's 0.37% at the slice, within their shares; the project's sum has not been run on them.
+       the top and S6's 0.37% at the slice, within their shares, and the project's sum reads 1.74% on VDD and
+       1.81% on VSS against 3%. Passes.
    * - DR-10
      - The slice's minimum input delay assumed stations clocked at the slice's mean arrival. Stations on a short
        branch launch 30 to 53 ps early at FF and miss hold by up to 16 ps on about 400 inputs of each slice, in
@@ -184,11 +185,10 @@ Open rows
 
 The bench runs, the Murphi models and the latency check cover DR-1 to DR-6, DR-12, DR-13, DR-15 and DR-16, and
 all pass. The covers that need the layout ran on the 5:1 strip as runs S6, T8 and their sign-off, and the flat
-chip F3. DR-10 passes there. Six rows are still open:
+chip F3. DR-9 and DR-10 pass there. Five rows are still open:
 
 * DR-3 and DR-7: the top's setup misses (-6.0 ps at SS in T8) fail the slack check that covers both rows, though
   neither the hops nor ``reg_clk_phase`` is among the paths reported.
 * DR-8 and DR-14: shift-mode hold at FF (-1.6 ps in T8's sign-off, -5.8 ps flat), and the scan shift simulation
   not run on the new layout.
-* DR-9: the sum of both levels' drop (check-ir-sum) not run on the new layout.
 * DR-11: the flat core insertion (625.3 ps at SS) and skew (110.9 ps) on the 5:1 strip.

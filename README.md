@@ -17,14 +17,16 @@ regions at the ends. The first layout's picture (run T6, 849.1 x 197.1 um) is ru
 This is not signed off. The design is built as the specification's 5:1 strip: slice run S6 and top run T8, routed
 without violations at both levels. The slice's recorded sign-off run (runs/signoff.csv) ends SIGNOFF OPEN: every
 check passes except slack (setup -18.8 ps at SS on 24 endpoints, hold -9.3 ps at FF on 6) and three clock pins at
-136.5 ps at TT, all listed in signoff/pending. The top's sign-off run of T8 (with ``--record``) had not finished at
-this commit. Of the checks that it had reported, LVS, power, IR (1.40% on VDD, 1.44% on VSS), grid, placement,
-macros, parasitics, corners and the source checks pass; slack fails (setup -6.0 ps at SS on 11 endpoints, hold
--1.6 ps at FF on 2), electrical fails on 25 data pins over 320 ps beside the release FIFO, and drc on 572 M4.W.3
-markers, every one over an SRAM inside a slice (see below). The flat checks on both levels' sign-off data (run F3)
-fail on the same slice misses and on the core insertion (625.3 ps) and skew (110.9 ps) at SS. The flow's figures
-come from S6 (commits 3625a90 to 34eb3de) and T8 (commits 9a60bc8 to 34eb3de); every figure here was measured at
-or before commit 34eb3de.
+136.5 ps at TT, all listed in signoff/pending. The top's recorded sign-off run of T8 ends SIGNOFF FAIL, with 23
+checks passing, among them LVS, routing, power, IR (1.40% on VDD, 1.44% on VSS), the outline goals and the source
+checks. Its real misses are all open rows now: slack (setup -6.0 ps at SS on 11 endpoints, hold -1.6 ps at FF on 2),
+25 data pins over 320 ps beside the release FIFO, 572 M4.W.3 markers, every one over an SRAM inside a slice (see
+below), and levels, which the slice's OPEN verdict leaves open. The rest of its FAIL came from pending rows of T6
+that nothing failed under any more (IR, clock pin slew, port buffers, shift hold at SS and TT, M6.W.3, M7.W.3),
+which are removed since. The flat checks on both levels' sign-off data (run F3) fail on the same slice misses and on
+the core insertion (625.3 ps) and skew (110.9 ps) at SS. The flow's figures come from S6 (commits 3625a90 to
+34eb3de) and T8 (commits 9a60bc8 to 34eb3de); the layouts are those of commit 34eb3de, and the sign-off and flat
+figures were measured on them.
 
 Closed since the first layout:
 
@@ -63,8 +65,8 @@ Open:
   tool item in signoff/pending, and the project's `check-drc-sram` stands in for the rule: it passes when every
   marker of the rule lies over an SRAM of a slice (all 572 do) and was seen to fail on a marker moved off them.
 - The top's data slews beside the release FIFO (25 pins, worst 817.8 ps at SS) on two long single-load nets.
-- The release run (`make signoff` from a clean checkout) has not been made, and `check-ir-sum` and the scan shift
-  simulation have not been run on the new layout.
+- The release run (`make signoff` from a clean checkout) has not been made, and the scan shift simulation has not
+  been run on the new layout.
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
@@ -77,7 +79,7 @@ Open:
 | One partition clock-latency budget, each instance within 15 ps | budget 169.6 ps at SS, 111.4 ps at FF; instances 8.5 to 10.5 ps under it at SS, 2.7 to 4.3 ps at FF | S6 final, F3 |
 | Hold buffers under 10% of cell area | 3.49% of the chip (slice 3.27%, top 4.26%) | F3 (`check-cells`) |
 | SLVT at most 35% of cells | 17.62% of the chip's cells | F3 (`check-cells`) |
-| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.37%, top 1.40% (VDD) and 1.44% (VSS); the sum not run by `check-ir-sum` | S6 and T8 sign-off |
+| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | summed 1.74% on VDD, 1.81% on VSS (slice 0.34% and 0.37%, top 1.40% and 1.44%) | S6 and T8 sign-off, `check-ir-sum` |
 | Grant to first beat at most 8 cycles, uncontended | 7 cycles on every slice (RTL) | `check_latency` |
 | Workload release rate at least 240 Gb/s | 248.8 Gb/s | bench `workload`, S6 sign-off |
 | Peak release 100% of cycles | 100% | bench `peak` |
