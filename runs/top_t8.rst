@@ -76,7 +76,8 @@ which are the views that S6's final database has.
 Sign-off
 ========
 
-The recorded sign-off run of T8 (the filled route, slices of S6)::
+The recorded sign-off run of T8 (the filled route, slices of S6) ends SIGNOFF FAIL with 23 checks passing. Its
+real misses::
 
     FAIL  slack        setup/func/SS: -0.006004 ns, rel_tready to u_drr/grant_q[8]$_SDFF_PP0_/D; 11 of 25095
                        endpoints miss, by 0.03021 ns in all
@@ -92,3 +93,8 @@ width), and LVS passes again now that the SRAMs stay empty cells in both levels'
 the slices' vias onto the SRAMs' M4 supply bars, which the top's drc reads without the SRAMs that the slice's own
 drc takes as black boxes; ``check-drc-sram`` finds all 572 over SRAM footprints, and fails on a marker moved off
 them and on a rule without markers.
+
+The run also failed on pending rows of T6 that nothing failed under any more (IR, clock pin slew, port buffers,
+shift hold at SS and TT, M6.W.3 and M7.W.3); they are removed since. The levels check is open, because the
+slice's run (S6) ends SIGNOFF OPEN. IR: 1.40% on VDD and 1.44% on VSS, summed with the slice's by ``check-ir-sum``
+to 1.74% and 1.81% against 3%.
