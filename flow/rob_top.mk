@@ -165,14 +165,17 @@ export ECO_CLOCK_BUFFER := BUFx16f
 export ECO_CLOCK_ARRIVAL_PS := 590
 export ECO_SETUP_MARGIN_PS := 10
 export ECO_HOLD_MARGIN_PS := 10
-# The buffer that takes the far half of a data net still over the limit
+# The buffer that takes the far half of a data net still over the limit, and
+# the longest wire between repeaters on a single-load net over the limit
 export ECO_SPLIT_BUFFER := BUFx6f_ASAP7_75t_L
+export ECO_REPEATER_SPACING_UM := 100
+# Instances whose nets route again with the changed ones: the router found no
+# access to a pin of this flop beside the ECO's cells on T8 (DRT-1231)
+export ECO_REROUTE_INSTANCES := u_ar_arb/g_queue[4].g_entry[2].value[28]$$_DFF_P_
 ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_ARRIVAL_PS) \
-  $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SPLIT_BUFFER)
+  $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SPLIT_BUFFER) $(ECO_REPEATER_SPACING_UM) $(ECO_REROUTE_INSTANCES)
 
-# The final stage reads the filled route. The ECO is not in the chain yet: on
-# T8 its repair reached setup +10.3 ps at SS and hold +10.0 ps at FF on the
-# extracted input, but its route has not completed (DRT-1231 twice). A partial
-# sign-off run of T7 without it missed setup by 11.0 ps at SS and hold by
-# 1.1 ps at FF, with 23 data pins over 320 ps beside the release FIFO.
-export FINAL_INPUT := 5_3_fill
+# The final stage reads the routed ECO. T8's sign-off without it missed setup
+# by 6.0 ps at SS and hold by 1.6 ps at FF, with 25 data pins over 320 ps on
+# two single-load nets to the release FIFO.
+export FINAL_INPUT := 5_4_eco

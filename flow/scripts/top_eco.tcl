@@ -223,6 +223,7 @@ if {$step eq "repair"} {
   # loads on the far side of the median along the longer side of the net's
   # box
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set splits {}
   foreach corner {slow fast typical} {
     dict for {pin values} [slew_violators $corner] {
@@ -274,7 +275,28 @@ if {$step eq "repair"} {
     set middle [lindex [lindex $high 0] $axis]
     set moved [expr {[lindex [list {} $cell_x $cell_y] $axis] < $middle ? $high : $low}]
     if {[llength $sinks] == 1} {
-      set moved $sinks
+      # A single load far from its driver gets a chain of repeaters, evenly
+      # spaced at most the settings' spacing apart. One repeater halfway left
+      # 135 um of wire on a BUFx2 of T8 (stage_ring[6], 350 ps at SS).
+      lassign [lindex $sinks 0] iterm load_x load_y
+      set distance [expr {(abs($load_x - $cell_x) + abs($load_y - $cell_y)) / double($units)}]
+      set count [expr {max(1, int(ceil($distance / $::env(ECO_REPEATER_SPACING_UM))) - 1)}]
+      set from $net
+      for {set index 1} {$index <= $count} {incr index} {
+        incr split_count
+        set repeater [odb::dbInst_create $block $split_master eco_split_$split_count]
+        set repeater_net [odb::dbNet_create $block eco_split_${split_count}_net]
+        [$repeater findITerm A] connect $from
+        [$repeater findITerm Y] connect $repeater_net
+        $repeater setLocation [expr {round($cell_x + ($load_x - $cell_x) * $index / double($count + 1))}] \
+          [expr {round($cell_y + ($load_y - $cell_y) * $index / double($count + 1))}]
+        $repeater setPlacementStatus PLACED
+        set from $repeater_net
+      }
+      $iterm disconnect
+      $iterm connect $from
+      puts [format "flow: %s split, its load %.1f um away behind %d repeaters" $name $distance $count]
+      continue
     }
 
     # A buffer at the middle of the far half, driven from the net, takes
@@ -295,17 +317,10 @@ if {$step eq "repair"} {
       incr x [lindex $sink 1]
       incr y [lindex $sink 2]
     }
-    if {[llength $sinks] == 1} {
-      # A single load far from its driver gets a repeater halfway
-      set x [expr {$x + $cell_x}]
-      set y [expr {$y + $cell_y}]
-      $split setLocation [expr {$x / 2}] [expr {$y / 2}]
-    } else {
-      $split setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-    }
+    $split setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
     $split setPlacementStatus PLACED
-    # A split joins its driver's fence; a repeater halfway joins none
-    if {[llength $sinks] > 1 && [$cell getGroup] ne "NULL"} {
+    # A split joins its driver's fence; repeaters join none
+    if {[$cell getGroup] ne "NULL"} {
       [$cell getGroup] addInst $split
     }
     puts "flow: $name split, [llength $moved] of [llength $sinks] loads on [$split getName]"
@@ -398,12 +413,12 @@ foreach inst $changed {
   }
 }
 
-# Add the nets of the instances whose pins lost their access points in an
-# earlier run of this step
-set reroute {}
+# Add the nets of the instances whose pins lost their access points: those
+# of the settings, and those that an earlier run of this step named
+set reroute $::env(ECO_REROUTE_INSTANCES)
 if {[file exists $out/5_4_eco.reroute]} {
   set stream [open $out/5_4_eco.reroute]
-  set reroute [split [string trim [read $stream]] \n]
+  lappend reroute {*}[split [string trim [read $stream]] \n]
   close $stream
 }
 foreach name $reroute {
