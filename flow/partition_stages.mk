@@ -38,7 +38,7 @@ $(OUT)/3_2_stitch.odb: $(OUT)/3_2_stitch.sum
 # Repair at both corners before the clock tree
 repair: $(OUT)/3_3_repair.odb
 $(OUT)/3_3_repair.sum: $(OUT)/3_2_stitch.odb flow/scripts/repair.tcl $(STAGE_COMMON) FORCE
-	$(call checksum,$(PLACE_SETTINGS))
+	$(call checksum,$(PLACE_SETTINGS) $(MAX_WIRE_UM))
 $(OUT)/3_3_repair.odb: $(OUT)/3_3_repair.sum
 	$(OPENROAD_RUN) -log $(OUT)/3_3_repair.log flow/scripts/repair.tcl
 
@@ -52,7 +52,7 @@ $(OUT)/3_4_placed.odb: $(OUT)/3_4_placed.sum
 # Clock tree, with the SRAM clock pins hung on the register tree
 cts: $(OUT)/4_1_cts.odb
 $(OUT)/4_1_cts.sum: $(OUT)/3_4_placed.odb flow/scripts/cts.tcl $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
-	$(call checksum,$(CTS_SETTINGS))
+	$(call checksum,$(CTS_SETTINGS) $(CTS_SRAM_BAND))
 $(OUT)/4_1_cts.odb: $(OUT)/4_1_cts.sum
 	$(OPENROAD_RUN) -log $(OUT)/4_1_cts.log flow/scripts/cts.tcl
 
@@ -66,7 +66,7 @@ $(OUT)/4_2_cts_repair.odb: $(OUT)/4_2_cts_repair.sum
 # Global route, with repair on the routes' parasitics
 grt: $(OUT)/5_1_grt.odb
 $(OUT)/5_1_grt.sum: $(OUT)/4_2_cts_repair.odb flow/scripts/global_route.tcl $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
-	$(call checksum,$(PLACE_SETTINGS) $(HOLD_SETTINGS) $(ROUTE_SETTINGS))
+	$(call checksum,$(PLACE_SETTINGS) $(HOLD_SETTINGS) $(ROUTE_SETTINGS) $(ROUTE_LAYER_ADJUSTMENTS))
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.sum
 	$(OPENROAD_RUN) -log $(OUT)/5_1_grt.log flow/scripts/global_route.tcl
 

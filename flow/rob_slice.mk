@@ -64,6 +64,14 @@ STRAP_M6_PITCH := 5.4
 PLACE_DENSITY := 0.62
 PLACE_ROUTABILITY := 0
 
+# Longest wire that repair before the tree leaves without a repeater. In S6
+# the read data of SRAM 0 crossed 140 um of the slice to the aligner on one
+# wire, routed to 307 um, and set the slice's setup miss (-18.8 ps at SS).
+# The later repairs keep no such limit: at global route it added 521 buffers
+# and left 61 pins over 256 ps on the routes' estimate (worst 389.9 ps, the
+# release pointer's wide nets), against none without it.
+export MAX_WIRE_UM := 80
+
 # Setup margin of every repair. Long nets lost up to 12 ps between global
 # route and extraction, and sign-off wants 10 ps left at SS.
 SETUP_MARGIN_PS := 25
@@ -77,6 +85,9 @@ CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_SL
 CTS_BUFFERS := $(foreach drive,4 6f 8 12,BUFx$(drive)_ASAP7_75t_SL)
 CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 20
+# Tree buffers within this distance of an SRAM's halo move to the side of the
+# SRAM where most of their loads lie, this far clear of the halo
+export CTS_SRAM_BAND := 4.0
 SRAM_CLOCK_BUFFERS := $(foreach drive,2 3 4 6f 8 12,BUFx$(drive)_ASAP7_75t_SL)
 
 # Hold repair. Extraction took 3.8 ps of hold at FF from the global route's
@@ -91,6 +102,13 @@ HOLD_BUFFER_PERCENT := 20
 
 # Routing
 ROUTE_LAYER_ADJUSTMENT := 0.25
+# M5 and M6 keep more of their tracks for the global route. The nets that
+# cross SRAM 1 and SRAM 3 east to west have only M6 over them (M4 is the
+# SRAM's), and at 0.25 the global route took them round the SRAMs: in the
+# first route of S7, SRAM 1's column carried 40 to 49 M6 routes in each 5 um
+# of height, and the worst path before repair read -146.0 ps at SS. With 0.05
+# on M6 and 0.15 on M5 the same route read -52.4 ps.
+export ROUTE_LAYER_ADJUSTMENTS := M5 0.15 M6 0.05
 ROUTE_ITERATIONS := 64
 FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 VIEW_SDC := flow/sdc/rob_slice.views.sdc
@@ -99,21 +117,21 @@ VIEW_SDC := flow/sdc/rob_slice.views.sdc
 # 320 ps and repaired with a further margin. Clock pins are held 10 ps under
 # the 60 ps that sign-off allows at TT. The buffer that drives a clock pin over
 # that target, and the one ahead of the slowest wire above each register later
-# than the tree's latest sink before routing (178.8 ps at SS in S5), are
-# resized rather than split, in their own flavour, and the
-# latter is moved halfway towards its loads. Timing repair still sees the
-# extracted wires of those nets. They are stale once the nets are rerouted,
-# and the registers below them then launch up to about 7 ps earlier at FF
-# than repair sees, so hold is repaired to 17 ps. At 20 ps repair took 1,793
-# hold buffers, about 10% of the cell area. Slew is repaired 20% under the
-# limit, since rerouted nets can detour again.
+# than the arrival target at SS, are resized rather than split, in their own
+# flavour, and the latter is moved halfway towards its loads. Slew is repaired
+# 20% under the limit, since rerouted nets can detour again. Hold is repaired
+# to 5 ps only: S7's routed hold is +6.7 ps at FF, and on S6 (E3) a margin of
+# 17 ps took 3,181 hold buffers, whose reroute left hold at -13.7 ps and
+# brought back 52 pins over 300 ps. The arrival target lies just above S7's
+# latest sink before the ECO (195.2 ps at SS), so that only the few latest
+# leaves move.
 export ECO_DATA_SLEW_PS := 300
 export ECO_SLEW_MARGIN := 20
 export ECO_CLOCK_SLEW_PS := 50
-export ECO_CLOCK_ARRIVAL_PS := 185
+export ECO_CLOCK_ARRIVAL_PS := 200
 export ECO_CLOCK_BUFFER := BUFx16f
 export ECO_SETUP_MARGIN_PS := 14
-export ECO_HOLD_MARGIN_PS := 17
+export ECO_HOLD_MARGIN_PS := 5
 # The buffer that takes the far half of a data net still over the limit
 export ECO_SPLIT_BUFFER := BUFx6f_ASAP7_75t_L
 # Instances whose nets route again with the changed ones: the router found no
@@ -124,9 +142,6 @@ export ECO_REROUTE_INSTANCES := u_frame_queue/entry[414]$$_DFFE_PP_ u_slot_table
 ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_ARRIVAL_PS) \
   $(ECO_CLOCK_BUFFER) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SPLIT_BUFFER) $(ECO_REROUTE_INSTANCES)
 
-# The final stage reads the filled route. The ECO is not in the chain: on S6
-# it brought every clock pin under 50 ps and the latest sink from 222.3 to
-# 200.7 ps, but left setup at -18.4 ps (SS) and hold at -13.7 ps (FF), with
-# 52 data pins over 300 ps (worst 395.7 ps) and hold buffers at 7.41% of the
-# cell area, against -18.8 ps, -9.3 ps, none over 320 ps and 3.27% without it.
-export FINAL_INPUT := 5_3_fill
+# The final stage reads the routed ECO. S7 without it missed setup by 34.2 ps
+# at SS on three release-pointer endpoints, below a late leaf.
+export FINAL_INPUT := 5_4_eco

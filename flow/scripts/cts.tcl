@@ -29,6 +29,71 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load
 progress "tree built"
 
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Move tree buffers off the edges of the SRAM halos. The tree builder puts a
+# buffer whose loads centre over an SRAM at the nearest edge of its halo. On
+# the pin side that is the strip beside the SRAM's pins and a strap pair,
+# where the SRAM's own nets fill M4 and M5, and in S6 three such buffers
+# beside SRAM 1, with most of their loads east of it, routed 138 to 165 um
+# for pin boxes of 34 to 54 um, round the SRAM's end; the leaves below them
+# held the latest sinks (222.3 ps at SS against 179 ps before routing). A
+# buffer within the band of a halo edge, or over the halo, goes to the side
+# of the SRAM where most of its loads lie, a band clear of the halo.
+set band [expr {round($::env(CTS_SRAM_BAND) * $units)}]
+set halo [expr {round($::env(MACRO_HALO) * $units)}]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  lassign [centre $box] x y
+  foreach sram $srams {
+    set sram_box [$sram getBBox]
+    if {$y < [$sram_box yMin] - $halo || $y > [$sram_box yMax] + $halo} continue
+    set west_edge [expr {[$sram_box xMin] - $halo}]
+    set east_edge [expr {[$sram_box xMax] + $halo}]
+    if {$x < $west_edge - $band || $x > $east_edge + $band} continue
+    set side [expr {2 * $x < [$sram_box xMin] + [$sram_box xMax] ? "west" : "east"}]
+    set west 0
+    set east 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [centre [[$iterm getInst] getBBox]] load_x load_y
+      if {$load_x > [$sram_box xMax]} {
+        incr east
+      } elseif {$load_x < [$sram_box xMin]} {
+        incr west
+      } elseif {$side eq "west"} {
+        incr west
+      } else {
+        incr east
+      }
+    }
+    set to [expr {$east > $west ? "east" : "west"}]
+    if {$to eq "east"} {
+      set new_x [expr {$east_edge + $band}]
+    } else {
+      set new_x [expr {$west_edge - $band - $width}]
+    }
+    $inst setLocation $new_x [$box yMin]
+    $inst setPlacementStatus PLACED
+    incr moved
+    puts [format "flow: %s moved from the %s edge of %s's halo to its %s side, %d loads west and %d east" \
+      [$inst getName] $side [$sram getName] $to $west $east]
+    break
+  }
+}
+progress "$moved tree buffers moved off the SRAM halo edges"
+
 # Find the leaf buffers of the tree, which drive the register clock pins
 set leaves {}
 foreach inst [$block getInsts] {
@@ -40,10 +105,6 @@ foreach inst [$block getInsts] {
   }
 }
 progress "[dict size $leaves] leaf buffers"
-
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc driver_input {net} {
   foreach iterm [$net getITerms] {

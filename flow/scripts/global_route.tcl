@@ -21,8 +21,38 @@ proc report_slew_target {name target} {
   puts [format "flow: %s slow %d pins over %.1f ps, worst %.1f ps" $name [dict size $pins] $target $worst]
 }
 
+# Legalize with the clock tree's cells and the registers held in place. A
+# moved cell sends its clock net back to the incremental route, which then
+# finds only the tracks that the repairs left: in S6 and S7 the tree nets
+# beside SRAM 1 went round the SRAM (guides of 180 to 198 um for pin boxes
+# of 33 to 54 um) only in this stage's incremental routes, after the first
+# route had them within 40 um of their boxes.
+proc place_around_clock {} {
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  foreach inst [dict values $cells] {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst [dict values $cells] {
+    $inst setPlacementStatus PLACED
+  }
+  puts "flow: [dict size $cells] clock tree cells and registers held in place"
+}
+
 # Leave part of each layer's tracks to the detailed router
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route, and keep the database of a congested run for the congestion map
 pin_access
@@ -42,7 +72,7 @@ estimate_parasitics -global_routing
 report_slack 5_1_grt_before
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+place_around_clock
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
@@ -60,7 +90,7 @@ unset_path_exceptions -hold -to $scan_inputs
 # 488 ps against 320 ps; repair_design mended them when run again.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+place_around_clock
 global_route -end_incremental -congestion_report_file $congestion
 progress "repaired"
 

@@ -13,8 +13,10 @@ repair_tie_fanout -separation 0.5 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE
 
 # Repair slew, capacitance and fanout, then setup, with both corners loaded.
 # Slew and capacitance keep a 20% margin, because the extracted routes read
-# slews up to 9% above the estimates that repair sees.
-repair_design -slew_margin 20 -cap_margin 20
+# slews up to 9% above the estimates that repair sees. Wires longer than the
+# settings' length get repeaters: in S6, SRAM 0's read data ran unbuffered
+# 140 um to the aligner, routed 307 um, and its wire alone took 335 ps at SS.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_UM)
 progress "design repaired"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
