@@ -245,10 +245,13 @@ fed from one or two levels above the nearest leaf buffer, with the size that bri
 registers' mean arrival at SS. In S5 all four are BUFx6f fed two levels up, 6.4 to 10.7 ps ahead of the mean (clock
 tree stage, placement estimate).
 
-Detailed routing took some leaf nets round, so the registers below them arrive late (222.3 ps at SS in S6 against
-179.5 ps at the clock tree stage). The routed ECO of the slice resizes the drivers of those nets and of the SRAM
-clock pins to BUFx16f and moves the former towards their loads. On S6 it brought the latest sink to 200.7 ps, but
-it is not in the chain (see the table of runs, E3).
+In S5 and S6 the global route took the tree nets beside SRAM 1 round the SRAM (their buffers sat on the pin-side
+edge of its halo, and only M6 crosses an SRAM east to west), so the registers below them arrived late (222.3 ps at
+SS in S6 against 179.5 ps at the clock tree stage). From S7 the tree stage moves each buffer within 4 um of a halo
+to the side of the SRAM where most of its loads lie, and the global-route stage holds the tree's cells and the
+registers in place while it legalizes, so that the tree nets keep the first route's guides. S7's latest sink is
+190.9 ps at SS. Its routed ECO resizes the drivers of clock pins over 50 ps at TT (one leaf and three SRAM clock
+buffers, to BUFx16f), which brings the SRAM clock pins to 15.8 ps before the registers' mean (runs/slice_s7.rst).
 
 Insertion and skew
 ------------------
@@ -274,7 +277,14 @@ Slice, pin to SRAM clock pins            152.5 to 159.3   91.4 to 97.1          
 Top, slice clock pins                    374.4 to 411.2   280.1 to 309.3         T8 routed
 Top, own registers                       534.5 to 599.6   not valid        595   T8 routed
 Top, own registers, skew                 65.0             not valid        100   T8 routed
-Core insertion and skew, flat            not measured     not measured           T8 routed, not yet run
+Core insertion, flat                     514.4 to 625.3   368.5 to 466.8   595   F3 (T8 with S6)
+Core skew, flat                          110.9            98.3             100   F3 (T8 with S6)
+Slice, pin to registers, mean            169.0            109.4                  S7 routed, ECO
+Slice, pin to registers, range           150.6 to 190.9   93.2 to 125.5          S7 routed, ECO
+Slice, pin to SRAM clock pins            143.7 to 168.9   93.2 to 105.3          S7 routed, ECO
+Top, slice clock pins                    374.8 to 413.4   not valid              T9 routed, ECO
+Top, own registers                       535.7 to 605.9   not valid        595   T9 routed, ECO
+Top, own registers, skew                 70.2             not valid        100   T9 routed, ECO
 ======================================== ================ ================ ===== ==========================
 
 Routed figures are extracted. "Before ECO" is the routed slice ahead of its ECO stage. T8's routed figures come
@@ -320,13 +330,16 @@ SS     169.8 ps   149.6 to 221.8 ps   151.8 to 159.6 ps   S5 routed, before ECO
 FF     111.5 ps   94.6 to 159.3 ps    91.0 to 97.3 ps     S5 routed, before ECO
 SS     169.6 ps   149.3 to 222.3 ps   152.5 to 159.3 ps   S6 routed
 FF     111.4 ps   94.4 to 159.5 ps    91.4 to 97.1 ps     S6 routed
+SS     169.0 ps   150.6 to 190.9 ps   143.7 to 168.9 ps   S7 routed, ECO
+FF     109.4 ps   93.2 to 125.5 ps    93.2 to 105.3 ps    S7 routed, ECO
 ====== ========== =================== =================== ==========================
 
 Tolerance of each instance's flat figure: 15 ps at both corners.
 
 The figures come from the final stage of each slice run, which reads its own extraction before it measures. The tops
-of runs T7 and T8 were balanced against S5's figures (their clock tree stages read 169.8 ps and 111.5 ps), which S6
-keeps within 0.2 ps. The flat figure of each instance in T8 is not measured yet. In the previous pass
+of runs T7 to T9 were balanced against S5's figures (their clock tree stages read 169.8 ps and 111.5 ps), which S6
+keeps within 0.2 ps and S7 within 0.8 and 2.1 ps. Flat, the instances of T8 with S6 lay 8.5 to 10.5 ps under S6's
+budget at SS (run F3). In the previous pass
 (budget 197.0 ps at SS and 116.4 ps at FF from S4) the instances lay 7.7 to 11.8 ps under the budget at SS and 1.6
 to 4.5 ps under it at FF. Expect them under the budget by about that much, because the budget includes the delay
 of the driving cell that the slice's constraints put on its clock port (11.7 ps at SS, 6.2 ps at FF in run F1),

@@ -199,7 +199,26 @@ changed the design or the flow are linked below the table.
      - 0
      - 0 (router)
      - 11,809
+   * - S7
+     - rob_slice
+     - S6's global placement; tree buffers off the SRAM halos, clock cells held at global route, routed ECO (flow)
+     - +24.7
+     - 0
+     - +1.1
+     - 0
+     - 0 (router)
+     - 5,245
+   * - T9
+     - rob_top
+     - T8's route with its ECO routed (repeater chains, 1,560 cells changed), slices of S7 in the final stage
+     - +13.1
+     - 0
+     - -19.1 (fast corner alone)
+     - 0
+     - 0 (router)
+     - 11,914
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
-:doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8).
+:doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9).

@@ -1,0 +1,70 @@
+===============================================
+The top's routed ECO, completed (T9)
+===============================================
+
+Run T9 is T8's filled route with the top's ECO stage routed to the end, and the final stage and GDS with the slices
+of S7. Every stage up to the fill is T8's.
+
+ECO
+===
+
+T8's sign-off found two single-load nets over the slew limit, ``stage_ring[2]`` and ``[6]``, which run 442 and
+278 um from a BUFx2 in the release path to the release FIFO at the east end (817.8 ps at SS on the FIFO's pin). The
+ECO of T8 gave each one repeater halfway, which still left 135 to 220 um on a BUFx2. A single-load net over the
+limit now gets a chain of repeaters at most 100 um apart::
+
+    flow: 2 data nets over the limit after repair: {stage_ring\[2\]} {stage_ring\[6\]}
+    flow: stage_ring\[2\] split, its load 442.0 um away behind 4 repeaters
+    flow: stage_ring\[6\] split, its load 277.9 um away behind 2 repeaters
+
+Its repair on T8's extracted wires, as in T8 (the repeaters' input nets still carry the old wire's parasitics
+there, hence the 349.9 ps)::
+
+    flow: 5_4_eco_before slow setup WNS -2.9 ps TNS -6.6 ps, hold WNS 26.7 ps
+    flow: 5_4_eco_before fast setup WNS 184.4 ps TNS 0.0 ps, hold WNS -1.6 ps
+    flow: 5_4_eco_repaired slow setup WNS 10.3 ps TNS 0.0 ps, hold WNS 25.2 ps
+    flow: 5_4_eco_repaired fast setup WNS 190.5 ps TNS 0.0 ps, hold WNS 10.0 ps
+    flow: 5_4_eco_repaired slow 4 pins over 300.0 ps, worst 349.9 ps at eco_split_5/A
+
+The hold sessions then added 175 cells (8 at FF, 167 in the shift mode). The route changed 1,560 instances and
+routed 2,806 nets again. Its first two runs stopped on pins without access (DRT-1231 at the SE pin of
+``u_ar_arb/g_queue[6].g_entry[1].value[6]`` and of ``u_rel_fifo/g_entry[1].value[175]``), beside the flop that
+the settings name from T8; the third routed in 63 minutes on 6 threads with no violation. On its own extraction::
+
+    flow: 5_4_eco slow setup WNS 13.1 ps TNS 0.0 ps, hold WNS 25.0 ps
+    flow: 5_4_eco slow no pin over its slew limit
+    flow: 5_4_eco typical 0 clock pins over 50 ps, worst 38.6 ps at u_rel_fifo/g_entry[2].value[180]$_DFF_P_/CLK
+    flow: 5_4_eco fast fast setup WNS 193.0 ps, hold WNS -19.1 ps TNS -101.0 ps
+    flow: 6674 hold buffers of 486.5 um2, 4.19% of 11615.0 um2 of cells
+
+The setup miss and the slews of T8 are gone, but hold at FF, read with the fast corner alone, fell from -1.6 ps
+to -19.1 ps on five scan paths into SI pins of ``u_rel_fifo`` and ``u_regs``. The worst starts at
+``u_rel_pad_3/out_data[46]``, launched at 363.6 ps and captured at 453.0 ps, through 21.3 ps of buffers that the
+repair had counted as enough on its estimate. A hold round on the routed ECO's own extraction is the next step; it
+is not run.
+
+Final stage
+===========
+
+The final stage reads the ECO's database (FINAL_INPUT = 5_4_eco) and the slices' views of S7, and the GDS merges
+S7's. make was told to leave the ECO's database as it was (``-o``), since its inputs name S6's views, which are
+the views that T8 and its ECO were built with. Both corners in one session::
+
+    flow: 6_final slow setup WNS 13.1 ps TNS 0.0 ps, hold WNS -18.3 ps
+    flow: clock arrival slow   flop   11168    575.2    535.7    605.9     70.2     16.5
+    flow: clock arrival slow   sram       8    392.1    374.8    413.4     38.6     15.4
+    flow: 78093 cells of 11913.8 um2 and macros of 90518.2 um2 in a core of 171849.9 um2: 59.6% utilization
+
+(The two-corner hold figures include the false ``reg_clk`` latency, as in T7 and T8; the "sram" row is the
+slices' clock pins.) The top's latest register, at 605.9 ps, is later than T8's 599.6 ps: the ECO's resizing of
+the leaf drivers of registers later than 590 ps did not bring them in.
+
+========================= ===================== =====================
+Figure (flow)             T8                    T9
+========================= ===================== =====================
+Setup WNS / TNS at SS     -2.9 / -6.6 ps        +13.1 / 0 ps
+Hold WNS at FF            -1.6 ps (ECO input)   -19.1 ps
+Data pins over 300 ps     135 (1088.5 ps)       0
+Top registers at SS       534.5-599.6 ps        535.7-605.9 ps
+Hold buffers              3.85%                 4.19%
+========================= ===================== =====================
