@@ -438,17 +438,59 @@ foreach name $reroute {
   }
   puts "flow: the nets of [$inst getName] route again, since one of its pins lost its access"
 }
+# Destroy the wires of every touched net and make each net anew in this
+# session, with its pins, type, rule and dont-touch kept. The repair and hold
+# sessions made or changed these nets before this session's incremental route
+# began, so that route does not know them: in T9's first run it gave them no
+# guides, and 538 nets that the repair had made kept no wire at all, although
+# each had been handed to grt::add_net_to_route. A net with a port keeps the
+# net and has its cells' pins connected again instead.
+set remade 0
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  grt::add_net_to_route $net
+  set iterms [$net getITerms]
+  set dont_touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  if {[llength [$net getBTerms]]} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $net setDoNotTouch $dont_touch
+    grt::add_net_to_route $net
+    continue
+  }
+  set type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $net setDoNotTouch $dont_touch
+  incr remade
 }
-puts "flow: [dict size $touched] nets to route again"
+puts "flow: [dict size $touched] nets to route again, $remade of them made anew"
 
-# Route the touched nets
+# Route the touched nets, and stop if one of them has no guide
 global_route -end_incremental -congestion_report_file $out/5_4_eco.congestion.rpt
+set unguided {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  utl::error FLW 88 "[llength $unguided] touched nets have no global route: [lrange $unguided 0 9]"
+}
 progress "globally routed"
 
 # Route them in detail. The router can stop on a pin of an untouched net that
@@ -483,6 +525,16 @@ if {[file exists $drc_report]} {
 }
 puts "flow: $violations routing violations"
 
+# Count the signal nets with pins on two or more cells or ports that have no
+# wire; T9's first run left 538
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  lappend unrouted [$net getName]
+}
+puts "flow: [llength $unrouted] signal nets without a wire"
+
 # Fill again and write the database
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
@@ -511,7 +563,7 @@ progress "5_4_eco reported"
 
 # Fail on routing violations, keeping a copy of the database, since make
 # deletes the stage's database when the stage fails
-if {$violations} {
+if {$violations || [llength $unrouted]} {
   file copy -force $out/5_4_eco.odb $out/5_4_eco.failed.odb
-  utl::error FLW 82 "$violations routing violations, see $drc_report"
+  utl::error FLW 82 "$violations routing violations and [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
 }
