@@ -282,9 +282,9 @@ Core skew, flat                          110.9            98.3             100  
 Slice, pin to registers, mean            169.0            109.4                  S7 routed, ECO
 Slice, pin to registers, range           150.6 to 190.9   93.2 to 125.5          S7 routed, ECO
 Slice, pin to SRAM clock pins            143.7 to 168.9   93.2 to 105.3          S7 routed, ECO
-Top, slice clock pins                    374.8 to 413.4   not valid              T9 routed, ECO
-Top, own registers                       535.7 to 605.9   not valid        595   T9 routed, ECO
-Top, own registers, skew                 70.2             not valid        100   T9 routed, ECO
+Top, slice clock pins                    374.8 to 413.4   not valid              T9, 538 nets unrouted
+Top, own registers                       535.7 to 605.9   not valid        595   T9, 538 nets unrouted
+Top, own registers, skew                 70.2             not valid        100   T9, 538 nets unrouted
 ======================================== ================ ================ ===== ==========================
 
 Routed figures are extracted. "Before ECO" is the routed slice ahead of its ECO stage. T8's routed figures come

@@ -210,10 +210,10 @@ changed the design or the flow are linked below the table.
      - 5,245
    * - T9
      - rob_top
-     - T8's route with its ECO routed (repeater chains, 1,560 cells changed), slices of S7 in the final stage
-     - +13.1
+     - T8's route with its ECO (repeater chains, 1,560 cells changed), 538 new nets left unrouted; slices of S7
+     - +13.1 (538 nets unrouted)
      - 0
-     - -19.1 (fast corner alone)
+     - -19.1 (fast corner alone, same)
      - 0
      - 0 (router)
      - 11,914

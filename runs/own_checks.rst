@@ -39,6 +39,22 @@ and the pins of pairs 0 and 1 arrive 33 to 37 ps after those of pairs 2 and 3, s
 die's centre rather than between the pairs.
 
 
+Scan shift on the 5:1 strip
+===========================
+
+``make check-scan-shift`` simulated the final netlists in Icarus Verilog twice: S6 with T8, and S7 with T9 (T9b
+keeps T9's netlist; only its wires differ). Both passed every chain, the flat top with the slice's netlist in each
+of its eight instances::
+
+    scan: slice chain lengths 622 622 621 621 621 621 621 621
+    scan: 8 passed, 0 failed
+    scan: top table lists 11160 flops, netlist has 11160 scan flops
+    scan: top chain lengths 2651 2650 2650 2650 559
+    scan: 69 passed, 0 failed
+    SCAN SHIFT PASS
+
+The top's simulation took 656 s (T8) and 700 s (T9), the slice's 23 s (S6) and 15 s (S7).
+
 Flat checks after routing (F2)
 ==============================
 

@@ -151,6 +151,7 @@ Every check passes: DRC, LVS, routing, IR, power, equivalence, gate simulation, 
 (11,315 um2). The first attempt at this run was stopped after ten minutes: signoff/pending still held S6's slack
 and clock rows, which nothing failed under.
 
-Weaknesses that the run passes but that remain: hold at FF is +1.1 ps on the slot table's scan paths, and flat
-timing in the previous pass read hold inside a slice up to 6 ps worse than the slice alone could; the mutants'
-survivor 17 (``u_release_ptr.nxt_tag[16]`` inverted in the walker's select) still has no test that kills it.
+Weaknesses that the run passes but that remain: hold at FF is +1.1 ps on the slot table's scan paths, with no
+margin left for a difference between the slice alone and flat timing (F2 and F3 read each instance exactly as the
+slice alone, but no flat run includes S7 yet); the mutants' survivor 17 (``u_release_ptr.nxt_tag[16]`` inverted in
+the walker's select) still has no test that kills it.

@@ -1,16 +1,17 @@
-===============================================
-The top's routed ECO, completed (T9)
-===============================================
+====================================================
+The top's routed ECO and its unrouted nets (T9, T9b)
+====================================================
 
-Run T9 is T8's filled route with the top's ECO stage routed to the end, and the final stage and GDS with the slices
-of S7. Every stage up to the fill is T8's.
+Run T9 is T8's filled route with the top's ECO stage run to the end of its route, and the final stage and GDS with
+the slices of S7. Every stage up to the fill is T8's. Its route left 538 nets without a wire (below); run T9b is the
+fixed route step on the same repair.
 
 ECO
 ===
 
 T8's sign-off found two single-load nets over the slew limit, ``stage_ring[2]`` and ``[6]``, which run 442 and
 278 um from a BUFx2 in the release path to the release FIFO at the east end (817.8 ps at SS on the FIFO's pin). The
-ECO of T8 gave each one repeater halfway, which still left 135 to 220 um on a BUFx2. A single-load net over the
+ECO of T8 gave each one repeater halfway, which still left 139 to 221 um on a BUFx2. A single-load net over the
 limit now gets a chain of repeaters at most 100 um apart::
 
     flow: 2 data nets over the limit after repair: {stage_ring\[2\]} {stage_ring\[6\]}
@@ -37,18 +38,28 @@ the settings name from T8; the third routed in 63 minutes on 6 threads with no v
     flow: 5_4_eco fast fast setup WNS 193.0 ps, hold WNS -19.1 ps TNS -101.0 ps
     flow: 6674 hold buffers of 486.5 um2, 4.19% of 11615.0 um2 of cells
 
-The setup miss and the slews of T8 are gone, but hold at FF, read with the fast corner alone, fell from -1.6 ps
-to -19.1 ps on five scan paths into SI pins of ``u_rel_fifo`` and ``u_regs``. The worst starts at
-``u_rel_pad_3/out_data[46]``, launched at 363.6 ps and captured at 453.0 ps, through 21.3 ps of buffers that the
-repair had counted as enough on its estimate. A hold round on the routed ECO's own extraction is the next step; it
-is not run.
+These figures are not those of a routed top. A flat timing run on this database stopped on 79 drivers whose nets
+were only partly annotated (``load_slew18919/Y`` to ``u_slice_7/hold6721/A`` among them), and the database holds
+538 signal nets with no wire: every one made by the repair session (``net188xx``, ``wire188xx``, ``load_slew188xx``
+and the like). The route step had handed each touched net to ``grt::add_net_to_route``, but the repair and hold
+sessions had made or changed those nets before the route step's incremental global route began, so the router did
+not know them and gave them no guides; the detailed router then routed the changed nets that still had T8's guides
+and skipped the new ones, and reported no violation. The sign-off run of T9 that had been started was stopped.
+The setup figure above is therefore optimistic, and the hold figure at FF, whose worst path runs through two of
+those unrouted buffers (``load_slew19153``, ``wire19152``), counts no wire on them.
+
+The route step now makes each touched net anew in its own session (pins, type, rule and dont-touch kept; a net with
+a port has its cells' pins connected again), stops if a touched net has no global route, and fails if any signal
+net with two or more pins is left without a wire after detailed routing. Run T9b is that route step again on the
+same repaired database.
 
 Final stage
 ===========
 
 The final stage reads the ECO's database (FINAL_INPUT = 5_4_eco) and the slices' views of S7, and the GDS merges
-S7's. make was told to leave the ECO's database as it was (``-o``), since its inputs name S6's views, which are
-the views that T8 and its ECO were built with. Both corners in one session::
+S7's. Its figures below are those of the partly routed database, with the 538 nets unannotated. make was told to
+leave the ECO's database as it was (``-o``), since its inputs name S6's views, which are the views that T8 and its
+ECO were built with. Both corners in one session::
 
     flow: 6_final slow setup WNS 13.1 ps TNS 0.0 ps, hold WNS -18.3 ps
     flow: clock arrival slow   flop   11168    575.2    535.7    605.9     70.2     16.5
@@ -59,12 +70,21 @@ the views that T8 and its ECO were built with. Both corners in one session::
 slices' clock pins.) The top's latest register, at 605.9 ps, is later than T8's 599.6 ps: the ECO's resizing of
 the leaf drivers of registers later than 590 ps did not bring them in.
 
-========================= ===================== =====================
-Figure (flow)             T8                    T9
-========================= ===================== =====================
+========================= ===================== ========================
+Figure (flow)             T8                    T9 (538 nets unrouted)
+========================= ===================== ========================
 Setup WNS / TNS at SS     -2.9 / -6.6 ps        +13.1 / 0 ps
 Hold WNS at FF            -1.6 ps (ECO input)   -19.1 ps
 Data pins over 300 ps     135 (1088.5 ps)       0
 Top registers at SS       534.5-599.6 ps        535.7-605.9 ps
 Hold buffers              3.85%                 4.19%
-========================= ===================== =====================
+========================= ===================== ========================
+
+T9b
+===
+
+The fixed route step, run again on the same repaired database (``5_4_eco_edit.odb``) on 14 threads, made 2,801 of
+the 2,806 touched nets anew, and every one had guides after the global route. Its first detailed route stopped in
+the third pass on a pin without access (DRT-1231 at the SE pin of ``u_req_in/main_q[27]``), and the step was
+routing again, with that flop's nets included, when this record was written. T9b has no result yet, and the top's
+database in the build is T9's.

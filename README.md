@@ -14,19 +14,21 @@ regions at the ends. The first layout's picture (run T6, 849.1 x 197.1 um) is ru
 
 ## Status
 
-This is not signed off. The design is built as the specification's 5:1 strip: slice run S6 and top run T8, routed
-without violations at both levels. The slice's recorded sign-off run (runs/signoff.csv) ends SIGNOFF OPEN: every
-check passes except slack (setup -18.8 ps at SS on 24 endpoints, hold -9.3 ps at FF on 6) and three clock pins at
-136.5 ps at TT, all listed in signoff/pending. The top's recorded sign-off run of T8 ends SIGNOFF FAIL, with 23
-checks passing, among them LVS, routing, power, IR (1.40% on VDD, 1.44% on VSS), the outline goals and the source
-checks. Its real misses are all open rows now: slack (setup -6.0 ps at SS on 11 endpoints, hold -1.6 ps at FF on 2),
-25 data pins over 320 ps beside the release FIFO, 572 M4.W.3 markers, every one over an SRAM inside a slice (see
-below), and levels, which the slice's OPEN verdict leaves open. The rest of its FAIL came from pending rows of T6
-that nothing failed under any more (IR, clock pin slew, port buffers, shift hold at SS and TT, M6.W.3, M7.W.3),
-which are removed since. The flat checks on both levels' sign-off data (run F3) fail on the same slice misses and on
-the core insertion (625.3 ps) and skew (110.9 ps) at SS. The flow's figures come from S6 (commits 3625a90 to
-34eb3de) and T8 (commits 9a60bc8 to 34eb3de); the layouts are those of commit 34eb3de, and the sign-off and flat
-figures were measured on them.
+This is not signed off: the slice is, the top is not. The design is built as the specification's 5:1 strip: slice
+run S7, routed and signed off, and top run T8, routed without violations; the top's ECO (T9) is not complete.
+
+- rob_slice (S7): the recorded sign-off run ends **SIGNOFF PASS**, 28 checks passing, setup +23.8 ps at SS and hold
+  +1.1 ps at FF (runs/slice_s7.rst).
+- rob_top: its recorded sign-off run is still that of T8 with S6's slices (SIGNOFF FAIL: setup -6.0 ps at SS, hold
+  -1.6 ps at FF, 25 data pins over 320 ps, 572 M4.W.3 markers over the slices' SRAMs, levels open). Run T9
+  completed the top's routed ECO, whose repeater chains and repair mend T8's setup miss and slews on its estimate,
+  but its route left 538 nets that the repair had made without a wire, so its figures are not a routed top's. The
+  route step is fixed (each touched net is made anew in the route's own session, and the step fails on a net
+  without a wire); its run on the same repair (T9b) stopped once on a pin without access and was still routing when
+  this state was recorded. No top with S7's slices has a complete route or a sign-off run yet.
+
+The slice's figures come from S7 (commit 7f6b096) and its recorded sign-off run. The top's sign-off figures come from
+T8 with S6 (commit 34eb3de), and the flat checks (run F3) are also those of T8 with S6.
 
 Closed since the first layout:
 
@@ -37,57 +39,64 @@ Closed since the first layout:
 - The causes of T6's failures, traced and fixed in the flow (runs/top_t7.rst): the end regions' placement, the VSS
   grid connection beside the slices (13.25%), the M7 joins of the slices' supply pins (4.46%), the even-multiple
   widths at the clock pin (M6.W.3, M7.W.3), port buffers, and hold repair under the shift mode and with one corner
-  for ``reg_clk``. A partial sign-off run of T7 read the top's drop within its limit on both rails and the shift
-  hold, the port buffers and the clock pins clean.
-- Slice data slews: 136 pins over 320 ps in S5, none in S6. The global route stage left nets that its own estimate
-  read at up to 466 ps, since timing repair undid the slew repair; it now repairs slew once more at its end
-  (runs/slice_s6.rst).
-- Top clock tree in SLVT (T8): the top's registers arrive at 534.5 to 599.6 ps at SS on extracted wires (T7:
-  531.1 to 622.4 ps), skew 65.0 ps (91.3 ps), hold buffers 3.85% (4.09%) (runs/top_t8.rst).
-- The bench releases ``reg_rst_n`` 11 cycles after ``core_rst_n``, as the specification states. The
-  ``disabled_ring`` test's count of released frames depended on the random return order of a saturated read channel
-  and failed on some seeds at every setting; it now checks that each slice-mate takes a tag and releases every frame
-  whose reads have returned within 623 cycles (two DRR rounds), and was seen to fail on injected stalls.
+  for ``reg_clk``.
+- Slice data slews: 136 pins over 320 ps in S5, none since S6: the global route stage repairs slew once more after
+  timing repair (runs/slice_s6.rst).
+- Slice clock tree (S7): the tree nets beside SRAM 1 no longer go round the SRAM. Their buffers move off the SRAM
+  halos' edges to the side of their loads, the global-route stage holds the clock tree's cells in place while it
+  legalizes its repairs, and the global route keeps more M5 and M6 tracks, which only cross the SRAMs east to west.
+  Latest sink 190.9 ps at SS (S6: 222.3 ps), hold at FF +1.1 ps (-9.3 ps), no clock pin over 60 ps at TT (three at
+  136.5 ps); SRAM 0's read data gets repeaters before the tree. The routed ECO is in the chain at a hold margin of
+  5 ps and mended the last three setup endpoints (runs/slice_s7.rst).
+- Top clock tree in SLVT (T8): top registers 534.5 to 599.6 ps at SS (T7: up to 622.4 ps), skew 65.0 ps
+  (runs/top_t8.rst).
+- The bench releases ``reg_rst_n`` 11 cycles after ``core_rst_n``, as the specification states, and the
+  ``disabled_ring`` test bounds how long a slice-mate's frame waits (623 cycles), seen to fail on injected stalls.
+- Scan shift through every chain of the slice and of the flat top passes on the 5:1 layout's final netlists (S6 with
+  T8, S7 with T9; runs/own_checks.rst).
 - The hand-off views (`make handoff`), the interface document's gaps, the specification's stale statements.
 
 Open:
 
-- Slice clock leaves: in the slot table beside SRAM 1 detailed routing still takes leaf nets round (latest sink
-  222.3 ps at SS against about 179 ps before routing), which sets the slice's hold miss and its three slow clock
-  pins. The routed ECO mends the leaves but loses hold and slew when it reroutes (run E3, -13.7 ps at FF, 52 pins
-  over 300 ps), so it is not in the chain. The slice's setup miss is on SRAM 0's read data into the aligner.
-- Top: the core insertion reaches 599.6 ps at SS against 595 ps (end regions' gate branches), and the slices of
-  pairs 2 and 3 are clocked about 20 ps before those of pairs 0 and 1, since the trunk splits at the die's centre
-  rather than between the pairs. The top's routed ECO repaired T8 on its extracted wires (setup +10.3 ps, hold
-  +10.0 ps) but its route stopped twice on pins without access and was not completed, so it is not in the chain.
+- Top: T8's setup (-6.0 ps at SS), hold (-1.6 ps at FF) and slew misses (25 pins, worst 817.8 ps) stand until the
+  routed ECO completes (T9b), and the levels check needs a top built with S7's GDS. On T9's partly routed database
+  the ECO read setup +13.1 ps at SS and no slew over the limit, but hold at FF -19.1 ps on five scan paths into
+  ``u_rel_fifo`` and ``u_regs``, whose worst path runs through two of the unrouted buffers (runs/top_t9.rst).
+- Clock insertion: the top's own registers reach 599.6 ps at SS (T8 flow) against 595 ps, and the slices of pairs 2
+  and 3 are clocked about 20 ps before those of pairs 0 and 1, since the trunk splits at the die's centre rather
+  than between the pairs. S7 brings the slice's latest sink from 222.3 to 190.9 ps; added to the top's slice pins
+  (up to 413.4 ps) that still gives up to 604.3 ps, an estimate.
 - The top's M4.W.3 markers over the SRAMs inside the slices: the top's drc reads those SRAMs as the kit's empty
-  cells, while the slice's own drc, which passes on the same GDS, treats them as black boxes. This is listed as a
-  tool item in signoff/pending, and the project's `check-drc-sram` stands in for the rule: it passes when every
-  marker of the rule lies over an SRAM of a slice (all 572 do) and was seen to fail on a marker moved off them.
-- The top's data slews beside the release FIFO (25 pins, worst 817.8 ps at SS) on two long single-load nets.
-- The release run (`make signoff` from a clean checkout) has not been made, and the scan shift simulation has not
-  been run on the new layout.
+  cells, while the slice's own drc, which passes on the same GDS, treats them as black boxes. This is a tool item in
+  signoff/pending, and the project's `check-drc-sram` stands in for the rule: it passes when every marker of the
+  rule lies over an SRAM of a slice and was seen to fail on a marker moved off them.
+- The slice's hold at FF is +1.1 ps. Flat timing read each slice instance exactly as the slice alone in F2 and F3,
+  but no flat run includes S7 yet.
+- Mutant survivor 17 of the slice (``u_release_ptr.nxt_tag[16]`` inverted in the walker's select) has no test that
+  kills it.
+- The release run (`make signoff` from a clean checkout) has not been made, and no release is named.
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
-| 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T8 (T7's floorplan) |
-| Slice outline 10,750 to 11,850 um2 | 11,315 um2 (201.5 x 56.2 um) | S6 sign-off |
-| Setup and hold closed at SS and FF, flat over all eight instances | flat: setup -18.8 ps at SS (each slice; top -0.6 ps), hold -9.3 ps at FF (each slice; top -4.1 ps functional, -5.8 ps shift); sign-off: slice -18.8 / -9.3 ps, top -6.0 / -1.6 ps | F3, S6 and T8 sign-off |
-| Core clock insertion at most 595 ps | 514.4 to 625.3 ps at SS over 50,431 sinks, flat; the top's own registers 534.5 to 599.6 ps (flow) | F3, T8 final |
+| 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T8 sign-off (T7's floorplan, kept since) |
+| Slice outline 10,750 to 11,850 um2 | 11,315 um2 (201.5 x 56.2 um) | S7 sign-off |
+| Setup and hold closed at SS and FF, per level | slice: setup +23.8 ps at SS, hold +1.1 ps at FF (sign-off, PASS); top: setup -6.0 ps at SS, hold -1.6 ps at FF | S7 sign-off, T8 sign-off |
+| Setup and hold closed flat over all eight instances | not measured on S7; with S6 (F3): setup -18.8 ps at SS, hold -9.3 ps at FF (each slice), top -0.6 / -4.1 ps | F3 |
+| Core clock insertion at most 595 ps | the top's own registers 534.5 to 599.6 ps at SS (T8 flow); adding the slice's 150.6 to 190.9 ps (S7) to its pins at 374.8 to 413.4 ps (T9) gives up to 604.3 ps, an estimate, not measured flat; F3 (T8 with S6): 514.4 to 625.3 ps flat | T8 final, S7 final, T9 final (partly routed), F3 |
 | Register clock insertion at most 714 ps | 664.3 ps at SS, flat | F3 |
-| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 110.9 ps at SS, 98.3 ps at FF | F3 |
-| One partition clock-latency budget, each instance within 15 ps | budget 169.6 ps at SS, 111.4 ps at FF; instances 8.5 to 10.5 ps under it at SS, 2.7 to 4.3 ps at FF | S6 final, F3 |
-| Hold buffers under 10% of cell area | 3.49% of the chip (slice 3.27%, top 4.26%) | F3 (`check-cells`) |
-| SLVT at most 35% of cells | 17.62% of the chip's cells | F3 (`check-cells`) |
-| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | summed 1.74% on VDD, 1.81% on VSS (slice 0.34% and 0.37%, top 1.40% and 1.44%) | S6 and T8 sign-off, `check-ir-sum` |
+| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 110.9 ps at SS, 98.3 ps at FF (T8 with S6); the slice's own skew 40.3 ps (S7, S6: 73.0 ps) | F3, S7 sign-off |
+| One partition clock-latency budget, each instance within 15 ps | budget 169.0 ps at SS, 109.4 ps at FF (S7; the top was balanced to S5's 169.8 and 111.5 ps); instances of S6 8.5 to 10.5 ps under S6's budget at SS, flat | S7 final, F3 |
+| Hold buffers under 10% of cell area | slice 3.16% (S7); top 4.19% (T9 flow); chip 3.49% with S6 and T8 | S7 final, T9 (partly routed), F3 (`check-cells`) |
+| SLVT at most 35% of cells | 17.62% of the chip's cells (T8 with S6) | F3 (`check-cells`) |
+| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.37% (S7); top 1.40% on VDD, 1.44% on VSS (T8); summed with S6 1.74% and 1.81% | S7 and T8 sign-off, `check-ir-sum` |
 | Grant to first beat at most 8 cycles, uncontended | 7 cycles on every slice (RTL) | `check_latency` |
-| Workload release rate at least 240 Gb/s | 248.8 Gb/s | bench `workload`, S6 sign-off |
+| Workload release rate at least 240 Gb/s | 248.8 Gb/s | bench `workload`, S7 sign-off |
 | Peak release 100% of cycles | 100% | bench `peak` |
-| Scan shift through every chain | passes on the first layout's final netlists; not run on the new layout | `check-scan-shift` |
+| Scan shift through every chain | passes on the final netlists of S6 with T8 and of S7 with T9 (8 slice chains, 69 top chains) | `check-scan-shift` |
 
 | Level | Die (um) | Utilization | Setup WNS / TNS, SS | Hold WNS, FF | Insertion, SS | Run |
 |---|---|---|---|---|---|---|
-| rob_slice | 201.5 x 56.2 | 59.0% | -18.8 / -152.8 ps | -9.3 ps | 169.6 ps mean (149.3 to 222.3) | S6 sign-off (insertion from the flow) |
+| rob_slice | 201.5 x 56.2 | 59.2% | +23.8 / 0 ps | +1.1 ps | 169.0 ps mean (150.6 to 190.9), skew 40.3 ps | S7 sign-off (insertion range from the flow) |
 | rob_top | 933.1 x 186.8 | 59.5% with the slices | -6.0 / -30.2 ps | -1.6 ps | 534.5 to 599.6 ps | T8 sign-off (insertion from the flow) |
 
 RTL freeze stands: the RTL is that of commit 957a890, unchanged since.
@@ -119,9 +128,9 @@ a C compiler. The ASAP7 views are read from `$FLOW_HOME/platforms/asap7` at run 
 |---|---|
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants) at both levels, the slice through detailed placement with sign-off's early checks and the floorplan check, its abstract, the top's synthesis with its early checks, and the top's floorplan with its floorplan check (aspect, outline, pin sides, channels, slice orientation, layers) |
 | `make LEVEL=rob_slice all-stages` | the slice from synthesis to GDS, views and picture (`make LEVEL=rob_slice abstract` writes the top's view of it once it is placed) |
-| `make LEVEL=rob_slice eco` | the ECO stage on the routed slice, outside the chain until `FINAL_INPUT` names it (see runs/slice_s6.rst) |
-| `make LEVEL=rob_top eco` | the ECO stage on the routed top, outside the chain until the top's `FINAL_INPUT` names it (see runs/top_t8.rst) |
-| `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill final gds`), reading the slice's views |
+| `make LEVEL=rob_slice eco` | the ECO stage on the routed slice, which the final stage reads (`FINAL_INPUT`; see runs/slice_s7.rst) |
+| `make LEVEL=rob_top eco` | the ECO stage on the routed top, which the final stage reads (`FINAL_INPUT`; see runs/top_t9.rst) |
+| `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill eco final gds`), reading the slice's views |
 | `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) in build/handoff, with a manifest; see the integration notes |
 | `make signoff` | both levels built to GDS (the slice first), the whole recorded sign-off run of each level, then the project's own checks |
 | `make -j2 signoff-own` | the project's flat checks: timing, clock, cell shares and IR sum (see the flat checks guide in doc/) |
