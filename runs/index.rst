@@ -217,8 +217,17 @@ changed the design or the flow are linked below the table.
      - 0
      - 0 (router)
      - 11,914
+   * - T9b
+     - rob_top
+     - T9's repair routed again with every touched net made anew; every net routed (flow, ECO stage)
+     - +6.3
+     - 0
+     - +0.6 (fast corner alone)
+     - 0
+     - 0 (router)
+     - 11,914
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b).

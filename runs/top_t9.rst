@@ -83,8 +83,26 @@ Hold buffers              3.85%                 4.19%
 T9b
 ===
 
-The fixed route step, run again on the same repaired database (``5_4_eco_edit.odb``) on 14 threads, made 2,801 of
-the 2,806 touched nets anew, and every one had guides after the global route. Its first detailed route stopped in
-the third pass on a pin without access (DRT-1231 at the SE pin of ``u_req_in/main_q[27]``), and the step was
-routing again, with that flop's nets included, when this record was written. T9b has no result yet, and the top's
-database in the build is T9's.
+The fixed route step, run again on the same repaired database (``5_4_eco_edit.odb``) on 14 threads, made 2,806 of
+the 2,811 touched nets anew, and every one had guides after the global route. Its first detailed route stopped in
+the third pass on a pin without access (DRT-1231 at the SE pin of ``u_req_in/main_q[27]``); the second, with that
+flop's nets routed again too, finished its route 43 minutes into the step::
+
+    flow: 2811 nets to route again, 2806 of them made anew
+    flow: 0 routing violations
+    flow: 0 signal nets without a wire
+    flow: 5_4_eco slow setup WNS 6.3 ps TNS 0.0 ps, hold WNS 21.4 ps
+    flow: 5_4_eco fast setup WNS 185.2 ps TNS 0.0 ps, hold WNS 0.6 ps
+    flow: 5_4_eco slow no pin over its slew limit
+    flow: 5_4_eco typical 0 clock pins over 50 ps, worst 37.7 ps at u_rel_fifo/g_entry[6].value[204]$_DFF_P_/CLK
+
+These are the ECO stage's own figures on its own extraction, with the register clock set aside. Its first hold
+session, the fast corner alone with the register clock included, reads the same::
+
+    flow: 5_4_eco fast fast setup WNS 188.3 ps, hold WNS 0.6 ps TNS 0.0 ps
+    flow: 6674 hold buffers of 486.5 um2, 4.19% of 11615.0 um2 of cells
+
+With every net routed, setup at SS is +6.3 ps, no data pin is over the limit and hold at FF is +0.6 ps: T9's
+-19.1 ps came from the unrouted nets. The slow and shift hold sessions were stopped, and the final stage, the GDS
+and a sign-off run of T9b were not made in this session; the top's database in the build is T9b's ECO database,
+and its final stage is still T9's.

@@ -15,7 +15,8 @@ regions at the ends. The first layout's picture (run T6, 849.1 x 197.1 um) is ru
 ## Status
 
 This is not signed off: the slice is, the top is not. The design is built as the specification's 5:1 strip: slice
-run S7, routed and signed off, and top run T8, routed without violations; the top's ECO (T9) is not complete.
+run S7, routed and signed off, and top run T8, routed without violations; the top's routed ECO (T9b) is routed
+but not taken through its final stage and sign-off.
 
 - rob_slice (S7): the recorded sign-off run ends **SIGNOFF PASS**, 28 checks passing, setup +23.8 ps at SS and hold
   +1.1 ps at FF (runs/slice_s7.rst).
@@ -24,8 +25,9 @@ run S7, routed and signed off, and top run T8, routed without violations; the to
   completed the top's routed ECO, whose repeater chains and repair mend T8's setup miss and slews on its estimate,
   but its route left 538 nets that the repair had made without a wire, so its figures are not a routed top's. The
   route step is fixed (each touched net is made anew in the route's own session, and the step fails on a net
-  without a wire); its run on the same repair (T9b) stopped once on a pin without access and was still routing when
-  this state was recorded. No top with S7's slices has a complete route or a sign-off run yet.
+  without a wire). Its run on the same repair, T9b, routed every net with no violation and reads, on the ECO
+  stage's own extraction, setup +6.3 ps at SS, hold +0.6 ps at FF and no data pin over the limit; its final
+  stage, GDS and sign-off run were not made in this session, so no top with S7's slices has been signed off.
 
 The slice's figures come from S7 (commit 7f6b096) and its recorded sign-off run. The top's sign-off figures come from
 T8 with S6 (commit 34eb3de), and the flat checks (run F3) are also those of T8 with S6.
@@ -58,10 +60,10 @@ Closed since the first layout:
 
 Open:
 
-- Top: T8's setup (-6.0 ps at SS), hold (-1.6 ps at FF) and slew misses (25 pins, worst 817.8 ps) stand until the
-  routed ECO completes (T9b), and the levels check needs a top built with S7's GDS. On T9's partly routed database
-  the ECO read setup +13.1 ps at SS and no slew over the limit, but hold at FF -19.1 ps on five scan paths into
-  ``u_rel_fifo`` and ``u_regs``, whose worst path runs through two of the unrouted buffers (runs/top_t9.rst).
+- Top: T8's setup (-6.0 ps at SS), hold (-1.6 ps at FF) and slew misses (25 pins, worst 817.8 ps) stand in its
+  recorded sign-off run. The routed ECO (T9b) mends them in the flow (setup +6.3 ps, hold +0.6 ps, no slew over
+  the limit), but its final stage, GDS and sign-off run with S7's slices are still to be made, and the levels
+  check needs that run (runs/top_t9.rst).
 - Clock insertion: the top's own registers reach 599.6 ps at SS (T8 flow) against 595 ps, and the slices of pairs 2
   and 3 are clocked about 20 ps before those of pairs 0 and 1, since the trunk splits at the die's centre rather
   than between the pairs. S7 brings the slice's latest sink from 222.3 to 190.9 ps; added to the top's slice pins
