@@ -30,7 +30,8 @@ but not taken through its final stage and sign-off.
   stage, GDS and sign-off run were not made in this session, so no top with S7's slices has been signed off.
 
 The slice's figures come from S7 (commit 7f6b096) and its recorded sign-off run. The top's sign-off figures come from
-T8 with S6 (commit 34eb3de), and the flat checks (run F3) are also those of T8 with S6.
+T8 with S6 (commit 34eb3de), and the flat checks (run F3) are also those of T8 with S6. T9b's flow figures come from
+the route step of commit 5174e2e on T9's repair (commit a9ea58e).
 
 Closed since the first layout:
 
