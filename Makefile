@@ -144,7 +144,7 @@ signoff:
 	status=0; \
 	  $(SIGNOFF) run signoff/rob_slice.toml -j $(THREADS) --record || status=1; \
 	  $(SIGNOFF) run signoff/rob_top.toml -j $(THREADS) --record || status=1; \
-	  $(MAKE) -k signoff-own check-latency check-fourstate check-scan-shift || status=1; \
+	  $(MAKE) -k signoff-own check-latency check-fourstate check-scan-shift check-mutant-17 || status=1; \
 	  exit $$status
 
 # Protocol models, outside CI

@@ -169,3 +169,38 @@ Each check was run once on a bad input and failed:
 - ``check_cells.tcl``: with ``SLVT_LIMIT_PCT=10`` the chip failed at 16.93% (exit 2 from make).
 - ``check_ir_sum.tcl``: ``IR_SUM_LIMIT_PCT=2.0`` failed on a stand-in report at 2.47%, and a missing file, a report
   without the ``ir`` check and a report without VSS each failed.
+
+Mutant survivor 17
+==================
+
+Sign-off's mutant check on the slice left one survivor. Mutant 17 inverts bit 4 of pin A of the multiplexer that
+``if (nxt_valid[w])`` builds for walker 2's ``nxt_tag_next`` (``u_release_ptr.nxt_tag[16]``). Its own
+proof was still undecided at its time limit. Pin A is the tag that the walker keeps while ``nxt_valid[2]`` is low,
+and the tag is only read where ``nxt_valid[2]`` is high, so the mutant was expected to be equivalent.
+
+``make check-mutant-17`` proves it. It reads ``rob_release_ptr`` alone, makes a second copy in which exactly that bit
+is inverted (Yosys ``mutate``, with the multiplexer found by query and checked against its select and pin A), and
+builds a miter over every output. Both copies start with every flip-flop at zero, as sign-off does, and the reset,
+like every other input, is free in every cycle. SymbiYosys then proves with ``abc pdr`` that the miter never fires.
+The module's inputs are unconstrained, so the result also holds inside the slice. The run takes about one to two
+minutes on one core (46 s here)::
+
+    engine_0: Proved output 0 in frame 2 (converged).
+    engine_0: Property proved.  Time =    39.41 sec
+    summary: engine_0 (abc pdr) returned PASS
+    DONE (PASS, rc=0)
+    check-mutant-17: PASS (pin A: no output of rob_release_ptr changes under any inputs from a start of zeros, proved by PDR in 47 s)
+
+The mutant is equivalent, so no test can catch it. It stays a survivor in sign-off's mutants.csv, and this proof is
+its answer.
+
+The check was seen to fail on a mutant that does change behaviour. ``make check-mutant-17 MUTANT_PORT=B`` inverts
+bit 4 of pin B of the same multiplexer, the tag that walker 2 reads from ``next_tag``::
+
+    engine_0: Output 0 of miter "model/design_aiger" was asserted in frame 15.  Time =    50.30 sec
+    summary: engine_0 (abc pdr) returned FAIL
+    DONE (FAIL, rc=2)
+    check-mutant-17: FAIL (pin B: the mutant changes an output, counterexample in build/mutants/mutant17_pin_B/engine_0/trace.vcd)
+
+In its counterexample walker 2 follows ``next_tag`` from tag 28, to tag 12 in the original and to tag 28 in the
+mutant, and ``credit_beat`` differs three cycles later (4 against 0). The check prints the trace cycle by cycle.

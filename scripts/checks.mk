@@ -85,3 +85,12 @@ check-drc-sram:
 # Every check, each to its verdict even when another fails
 signoff-own:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k -j2 check-flat check-clock check-cells check-ir-sum check-drc-sram
+
+# Slice mutant survivor 17, proved equivalent by PDR. MUTANT_PORT=B inverts
+# pin B of the same multiplexer instead, a mutant that the check must reject.
+MUTANT_PORT ?= A
+MUTANT_OUT ?= build/mutants
+
+.PHONY: check-mutant-17
+check-mutant-17:
+	@tests/mutants/check_mutant17.sh $(MUTANT_PORT) $(MUTANT_OUT)
