@@ -11,8 +11,8 @@ where a row is still open.
 Bench runs are named as in the testbench (for example ``tag_reuse``). Sign-off timing, flat timing and IR are runs
 of the sign-off command and of the project's own scripts on the layout, named as in the table of runs. T6 is the
 routed top with the slices of run S4, and F2 is the flat chip built from both. On the 5:1 strip, T8 is the routed top
-with the slices of run S6, and F3 the flat chip built from both. S7 is the slice that passes sign-off; the top's routed ECO
-on T8 (T9) left 538 nets without a wire and has no sign-off run.
+with the slices of run S6, and F3 the flat chip built from both. S7 is the slice that passes sign-off, T9b the top's
+routed ECO on T8 with S7's slices, and F4 the flat chip built from T9b and S7.
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +47,10 @@ on T8 (T9) left 538 nets without a wire and has no sign-off run.
      - Grant and release registered once at mid-strip. The east pairs use a one-cycle pad register. Hops are at
        most about 400 um. Latency is 7 cycles for every slice.
      - ``peak``, the project's grant-to-beat script, sign-off timing of the hops
-     - Latency passes (7 cycles on every slice). Hop timing is open: sign-off timing of T8 fails setup at SS by
-       6.0 ps on 11 endpoints, from ``rel_tready`` into ``u_drr``, and flat timing of F3 by 0.6 ps on one top
-       endpoint; no hop is among the worst paths reported. The hops have not been timed as a group of their own.
+     - Passes. Latency is 7 cycles on every slice. Sign-off timing of T9b meets setup at SS (+6.3 ps, worst path
+       from ``rel_tready`` into the release FIFO's clock gate) and hold at FF (+0.6 ps), and flat timing of F4
+       meets functional setup (+8.8 ps) and hold (+0.4 ps). The hops have not been timed as a group of their
+       own.
    * - DR-4
      - With 48 tags a tag held for 1 us plus about 15 ns, carrying about 62 useful bytes, gives about 190 Gb/s. A
        fabric latency of 0.9 to 1.0 us overstated the rate by up to 3%.
@@ -81,9 +82,8 @@ on T8 (T9) left 538 nets without a wire and has no sign-off run.
      - medium
      - The port is ``reg_clk_phase``, a ``core_clk`` output with the 45% budget.
      - sign-off timing at the top
-     - Open. The port is constrained at 400.1 ps (45%), and no worst path that sign-off timing of T8 or flat
-       timing of F3 reports ends at ``reg_clk_phase``, but their slack checks fail on other paths (setup
-       -6.0 ps at SS in T8).
+     - Passes. The port is constrained at 400.1 ps (45%), and sign-off timing of T9b passes its slack check in
+       both modes at every corner (setup +6.3 ps at SS over all endpoints).
    * - DR-8
      - With ``test_mode`` holding the register clock gate's SE at 1, the timer passes no clock edge, so the
        register-domain flops and their chain were neither timed nor repaired in the flow's shift analysis.
@@ -96,8 +96,9 @@ on T8 (T9) left 538 nets without a wire and has no sign-off run.
        flat (F2). The flow now repairs hold under the shift mode's constraints. T8's sign-off holds the shift
        mode at SS and TT, and misses it at FF by 1.6 ps on 2 paths into the release FIFO (the functional
        miss); flat timing (F3) holds it at SS and misses it at FF by 5.8 ps from ``m_axi_rdata`` into
-       ``u_cpl_router``. The scan shift simulation passes on the 5:1 strip's final netlists (S6 with T8, S7
-       with T9).
+       ``u_cpl_router``. T9b's sign-off holds the shift mode at every corner (+0.6 ps at FF); flat timing (F4)
+       misses it at FF by 0.4 ps on one path from ``m_axi_rdata[139]`` into ``u_cpl_router``. The scan shift
+       simulation passes on the 5:1 strip's final netlists (S6 with T8, S7 with T9).
    * - DR-9
      - At 1.3 to 2 W/mm2, bumps fed at one point each on a 50 um grid gave about 2.2 to 3.4% IR drop at the top
        alone, over its share.
@@ -110,7 +111,8 @@ on T8 (T9) left 538 nets without a wire and has no sign-off run.
        are traced to the grid (a ground rail left without vias beside the slices, M7 joins far from the
        slices' pin centre lines). With the grid fixed, T8's sign-off reads 1.40% on VDD and 1.44% on VSS at
        the top and S6's 0.37% at the slice, within their shares, and the project's sum reads 1.74% on VDD and
-       1.81% on VSS against 3%. Passes.
+       1.81% on VSS against 3%. T9b with S7 reads 1.39% and 1.43% at the top, 0.34% and 0.37% at the slice,
+       and a sum of 1.74% and 1.80%. Passes.
    * - DR-10
      - The slice's minimum input delay assumed stations clocked at the slice's mean arrival. Stations on a short
        branch launch 30 to 53 ps early at FF and miss hold by up to 16 ps on about 400 inputs of each slice, in
@@ -121,8 +123,8 @@ on T8 (T9) left 538 nets without a wire and has no sign-off run.
      - flat timing, hold at FF over all eight instances
      - Passes for the slice ports: in flat timing of F3 no instance misses hold at an input or output path,
        and each instance's only misses (-9.3 ps at FF) are its own six scan inputs, as in the slice alone
-       (S6). The minimum delays were not derived again for the 5:1 strip. The top's own hold at FF misses by
-       1.6 ps in sign-off (T8) and 4.1 ps flat (F3), which this row does not cover.
+       (S6). In F4 (T9b with S7) every instance meets hold (+1.1 ps at FF), as the slice alone. The minimum
+       delays were not derived again for the 5:1 strip.
    * - DR-11
      - M7 runs north-south, so the trunk must use M6. 750 um of repeated M6 plus branches gives about 400 ps with
        RVT buffers, not 330 ps, leaving about 45 ps to the 595 ps limit.
@@ -136,7 +138,10 @@ on T8 (T9) left 538 nets without a wire and has no sign-off run.
        to 37 ps after those of pairs 2 and 3, since the trunk splits at the die's centre. The top's own
        registers reach 599.6 ps (T8, flow) after their trees moved to SLVT (T7: 622.4 ps). Register clock
        insertion (664.3 ps) and every instance against the budget (-8.5 to -10.5 ps) pass. S7 removes the
-       detoured leaves (latest sink 190.9 ps below the pin, against 222.3 ps); no flat run includes it yet.
+       detoured leaves (latest sink 190.9 ps below the pin, against 222.3 ps), and flat timing of T9b with S7
+       (F4) reads a skew of 98.2 ps, which passes, and a core insertion of 509.6 to 607.8 ps at SS, which still
+       fails: the latest sinks are the top's own registers in the end regions, whose taps lie further down the
+       trunk than the pair taps, and pairs 0 and 1 still arrive about 30 ps after pairs 2 and 3.
    * - DR-12
      - Frame of 32 bytes at offset 0 on tag 5, whose beat 1 is unneeded. Beat 0 was released and tag 5 freed and
        reused while beat 1 of the old read was still outstanding. The late beat then wrote slot 11 of the new read
@@ -162,8 +167,8 @@ on T8 (T9) left 538 nets without a wire and has no sign-off run.
      - sign-off timing in shift mode, the project's scan shift simulation
      - Open. The ``reg_clk`` chain shifts in the scan simulation of T6, and shift-mode sign-off times the
        register-clock flops and fails hold on 62 paths into them from the ``s_axil`` inputs (-99.6 ps at SS,
-       T6). The flow now repairs them, and T8's sign-off holds the shift mode at SS and TT; see DR-8 for FF. The
-       ``reg_clk`` chain shifts in the scan simulation of S7 with T9 too.
+       T6). The flow now repairs them, and T9b's sign-off holds the shift mode at every corner. The ``reg_clk``
+       chain shifts in the scan simulation of S7 with T9 too. Open only for the flat shift hold miss of DR-8.
    * - DR-15
      - A read that returned RRESP = SLVERR had its data released as a good frame, with nothing at the stream to
        mark it.
@@ -188,11 +193,9 @@ Open rows
 =========
 
 The bench runs, the Murphi models and the latency check cover DR-1 to DR-6, DR-12, DR-13, DR-15 and DR-16, and
-all pass. The covers that need the layout ran on the 5:1 strip as runs S6, T8 and their sign-off, and the flat
-chip F3. DR-9 and DR-10 pass there. Five rows are still open:
+all pass. The covers that need the layout ran on the 5:1 strip as runs S7, T9b and their sign-off, and the flat
+chip F4. DR-3, DR-7, DR-9 and DR-10 pass there. Three rows are still open:
 
-* DR-3 and DR-7: the top's setup misses (-6.0 ps at SS in T8) fail the slack check that covers both rows, though
-  neither the hops nor ``reg_clk_phase`` is among the paths reported.
-* DR-8 and DR-14: shift-mode hold at FF (-1.6 ps in T8's sign-off, -5.8 ps flat); the scan shift simulation
-  passes on the new layout.
-* DR-11: the flat core insertion (625.3 ps at SS) and skew (110.9 ps) on the 5:1 strip.
+* DR-8 and DR-14: shift-mode hold at FF, -0.4 ps flat on one path (F4); T9b's sign-off holds it (+0.6 ps), and
+  the scan shift simulation passes on the new layout.
+* DR-11: the flat core insertion (607.8 ps at SS, F4); the skew (98.2 ps) now passes.

@@ -282,9 +282,11 @@ Core skew, flat                          110.9            98.3             100  
 Slice, pin to registers, mean            169.0            109.4                  S7 routed, ECO
 Slice, pin to registers, range           150.6 to 190.9   93.2 to 125.5          S7 routed, ECO
 Slice, pin to SRAM clock pins            143.7 to 168.9   93.2 to 105.3          S7 routed, ECO
-Top, slice clock pins                    374.8 to 413.4   not valid              T9, 538 nets unrouted
-Top, own registers                       535.7 to 605.9   not valid        595   T9, 538 nets unrouted
-Top, own registers, skew                 70.2             not valid        100   T9, 538 nets unrouted
+Top, slice clock pins                    375.4 to 416.7   280.6 to 313.8         T9b routed, ECO
+Top, own registers                       539.1 to 607.8   not valid        595   T9b routed, ECO
+Top, own registers, skew                 68.7             not valid        100   T9b routed, ECO
+Core insertion, flat                     509.6 to 607.8   370.8 to 447.6   595   F4 (T9b with S7)
+Core skew, flat                          98.2             76.8             100   F4 (T9b with S7)
 ======================================== ================ ================ ===== ==========================
 
 Routed figures are extracted. "Before ECO" is the routed slice ahead of its ECO stage. T8's routed figures come
@@ -295,6 +297,12 @@ the slices of pairs 2 and 3 are clocked about 20 ps before those of pairs 0 and 
 not keep the 15 ps tolerance between them. Adding the slice's routed range to its pins, the flat core insertion of
 T8 reaches about 411.2 + 222.3 = 633.5 ps at SS over the slices' detoured leaves, and 599.6 ps over the top's own
 registers.
+
+With S7's slices, whose leaves no longer detour, the flat run F4 (T9b with S7) reads a core skew of 98.2 ps at SS,
+inside the limit, and a core insertion of up to 607.8 ps, over it. The latest sinks are the top's own registers in
+the end regions (T9b's ECO resized leaf drivers but did not bring them in), and the slices of pairs 0 and 1 still
+arrive about 30 ps after those of pairs 2 and 3. Both come from the trunk, which is to split between pairs 1 and 2
+and reach the end taps earlier; that means building the top again from its trunk stage.
 
 The flat rows of T7 add the slice's routed range before its ECO to each slice's pin arrival, as the top's clock tree
 stage reports them. The FF skew leaves out the ``reg_clk`` registers. With both corners in one session their
@@ -339,7 +347,8 @@ Tolerance of each instance's flat figure: 15 ps at both corners.
 The figures come from the final stage of each slice run, which reads its own extraction before it measures. The tops
 of runs T7 to T9 were balanced against S5's figures (their clock tree stages read 169.8 ps and 111.5 ps), which S6
 keeps within 0.2 ps and S7 within 0.8 and 2.1 ps. Flat, the instances of T8 with S6 lay 8.5 to 10.5 ps under S6's
-budget at SS (run F3). In the previous pass
+budget at SS (run F3), and those of T9b with S7 lie 8.9 to 10.9 ps under S7's budget at SS and 2.9 to 4.5 ps under
+it at FF (run F4). In the previous pass
 (budget 197.0 ps at SS and 116.4 ps at FF from S4) the instances lay 7.7 to 11.8 ps under the budget at SS and 1.6
 to 4.5 ps under it at FF. Expect them under the budget by about that much, because the budget includes the delay
 of the driving cell that the slice's constraints put on its clock port (11.7 ps at SS, 6.2 ps at FF in run F1),
@@ -395,8 +404,9 @@ The minimum delays were set from these allowances before the top was laid out, a
 measured stations in the flat timing of run F2 (top T6 with slice S4), where every slice instance meets hold
 (+11.2 ps at FF). They have not been derived again for the 5:1 strip. At T7's clock tree stage (placement
 estimate) the registers of each pair's branch arrive at most 31.9 ps ahead of that pair's slices (pin plus budget,
-pair 0 at FF) and at most 24.6 ps after them (pair 2 at SS), inside the 41 ps that the allowances cover. Flat hold
-on the routed strip (T8 with S6) has not been run.
+pair 0 at FF) and at most 24.6 ps after them (pair 2 at SS), inside the 41 ps that the allowances cover. On the
+routed strip, flat timing of T9b with S7 (run F4) reads every slice instance exactly as the slice alone (hold
++1.1 ps at FF, +25.4 ps at SS, in both modes), and the top's functional hold at +0.4 ps at FF.
 
 Hand-off views
 ==============

@@ -226,8 +226,26 @@ changed the design or the flow are linked below the table.
      - 0
      - 0 (router)
      - 11,914
+   * - T9b sign-off
+     - rob_top
+     - T9b's final stage with S7's views and GDS; sign-off SIGNOFF OPEN (drc's M4.W.3 tool row only)
+     - +6.3
+     - 0
+     - +0.6
+     - 0
+     - 572 M4.W.3 (tool row)
+     - 11,615
+   * - F4
+     - flat
+     - T9b with S7, each from its sign-off run; core insertion 607.8 ps, skew 98.2 ps
+     - +8.8
+     - 0
+     - -0.4 (shift, 1 endpoint)
+     - not run
+     - not run
+     - 53,113 (chip)
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3, F4).

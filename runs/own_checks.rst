@@ -1,6 +1,47 @@
 =======================================
-Flat checks (runs F1, F2 and F3)
+Flat checks (runs F1 to F4)
 =======================================
+
+Flat checks on the routed ECO (F4)
+==================================
+
+Run F4 took the project's flat checks over the top of run T9b (its ECO routed, final stage with S7's views and
+GDS) and the slice of run S7, each from its own sign-off run: the top's netlist and parasitics from T9b's sign-off
+run, the slice's from S7's. 404,431 cells and 8 instances of the slice were linked
+(``make -k -j2 LEVEL=rob_top check-flat check-clock check-cells``, about 13 minutes).
+
+=========== ============ ============ ============ ============ =====================================================
+Mode        Setup SS     Hold SS      Setup FF     Hold FF      Worst paths
+=========== ============ ============ ============ ============ =====================================================
+func        +8.8         +21.4        +202.0       +0.4         setup: ``u_rel_fifo/charge_bytes[0]`` into
+                                                                ``u_drr/deficit[53]``; hold: ``u_rel_pad_3`` into the
+                                                                release FIFO; each slice +28.1 ps and +1.1 ps
+shift       +1975.6      +25.4        +2279.2      -0.4         hold: ``m_axi_rdata[139]`` into
+                                                                ``u_cpl_router/data_q[139]``, 1 endpoint
+=========== ============ ============ ============ ============ =====================================================
+
+Each slice instance reads exactly its own sign-off figures. The one miss is a top-level input path in the shift
+mode at FF: the port's input delay counts from the clock of the reference register, which lies in a slice of pair
+2 (377.2 ps), while the capturing register sits in the west end region (455.3 ps); five hold buffers bring the
+data to 471.0 ps against 471.4 ps required. The top's own sign-off run, which times the slices by their views,
+passes the same path.
+
+================================== ================ ================ ============
+Figure                             SS               FF               Limit
+================================== ================ ================ ============
+core insertion, 50,431 sinks       509.6 to 607.8   370.8 to 447.6   595
+core skew                          98.2             76.8             100
+register clock insertion, max      661.3            467.2            714
+slice latency against the budget   -8.9 to -10.9    -2.9 to -4.5     within 15
+slice clock pins                   376.8 to 417.9   282.0 to 315.2
+================================== ================ ================ ============
+
+check-flat fails on the one shift hold endpoint and check-clock on the core insertion at SS; check-cells passes
+(hold buffers 3.47% of the chip's cell area, SLVT 17.44% of its cells). Skew now passes, since the slices'
+leaves no longer detour (S7), but the pins of pairs 0 and 1 still arrive about 30 ps after those of pairs 2 and 3.
+Of the 2,769 sinks over 595 ps, 2,570 are the top's own registers in the end regions (2,009 in ``u_ar_arb``, 559
+in ``u_regs``, 2 in ``u_reg_rst``), whose branches hang below eleven trunk buffers on the west side (``clock_trunk_*``,
+``clock_west_half_*``, ``clock_tap_west_*``), and 199 lie in slices 0 and 1.
 
 Flat checks on the 5:1 strip (F3)
 =================================

@@ -106,3 +106,52 @@ With every net routed, setup at SS is +6.3 ps, no data pin is over the limit and
 -19.1 ps came from the unrouted nets. The slow and shift hold sessions were stopped, and the final stage, the GDS
 and a sign-off run of T9b were not made in this session; the top's database in the build is T9b's ECO database,
 and its final stage is still T9's.
+
+T9b final stage
+---------------
+
+The final stage then read T9b's ECO database (make was told to leave the ECO's database as it was, ``-o``, since
+T9b's ECO read S6's views before its ECO and S5's latency file, named on make's command line and kept in
+``5_4_eco.sum``), the slices' views of S7, and merged S7's GDS. Both corners in one session::
+
+    flow: 6_final slow setup WNS 6.3 ps TNS 0.0 ps, hold WNS -15.7 ps
+    flow: 6674 hold buffers of 486.5 um2, 4.19% of 11615.0 um2 of cells
+    flow: clock arrival slow   flop   11168    575.6    539.1    607.8     68.7     16.9
+    flow: clock arrival slow   sram       8    394.1    375.4    416.7     41.3     16.7
+    flow: 78093 cells of 11913.8 um2 and macros of 90518.2 um2 in a core of 171849.9 um2: 59.6% utilization
+
+The two-corner hold figures include the false ``reg_clk`` latency, as in T7 to T9. The top's latest register
+arrives at 607.8 ps at SS, against 599.6 ps in T8, and the slices' clock pins at 375.4 to 416.7 ps.
+
+T9b sign-off
+------------
+
+The sign-off run of T9b (``signoff run signoff/rob_top.toml -j 12 --record``, 2 h 10 min, with S7's views and GDS)
+ends SIGNOFF OPEN: 28 checks pass, and drc is open on its one pending row, the 572 M4.W.3 markers over the SRAMs
+inside the slices (a tool row; tried again in this run, the same markers, all over an SRAM by ``check-drc-sram``)::
+
+    PASS  electrical   13 of 13 items passed, 3691 s
+    PASS  slack        36 of 36 items passed, 3698 s
+    OPEN  drc          3 of 4 items passed, 4766 s
+    PASS  ir           2 of 2 items passed, 6351 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN rob_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ========================= =========================
+Figure (sign-off)                T8                        T9b
+================================ ========================= =========================
+Setup WNS / TNS, SS              -6.0 / -30.2 ps           +6.3 / 0 ps
+Hold WNS, FF (both modes)        -1.6 ps                   +0.6 ps
+Hold WNS, TT / SS                not recorded              +13.0 / +21.4 ps
+Data pins over 320 ps, SS        25 (817.8 ps)             0
+Clock pin slew, TT               not recorded              37.7 ps (limit 60)
+Port skew, core_clk, SS          not recorded              11.0 ps (limit 44.4)
+IR drop VDD / VSS                1.40% / 1.44%             1.39% / 1.43%
+Power, TT, workload              472.6 mW                  471.5 mW
+levels                           open (S6's GDS)           pass (S7's GDS)
+================================ ========================= =========================
+
+The worst setup path runs from ``rel_tready`` into the release FIFO's clock gate enable
+(``u_rel_fifo/g_entry[5].u_gate.u_icg/ENA``), the worst hold path from ``u_rel_pad_3/out_data[169]`` into an SI pin
+of the release FIFO, as the flow read them. The sign-off's drc ran on 358 of the die's 1,786 windows, as it draws
+them.
