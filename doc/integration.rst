@@ -176,21 +176,24 @@ Trunk
 -----
 
 ``core_clk`` enters on M6 at the middle of the west edge. A trunk of BUFx16f SLVT buffers, no more than 110 um
-apart, runs east along the spine to the centre of the strip (x = 466.6 um). From there a tree runs to the middle
-of each half (x = 239.4 and 666.2 um), and from each middle to the taps of its two pairs and to the tap of its end
-region. In runs T7 and T8 the trunk has 20 buffers: 5 up to the centre, 3 and 2 to the west and east middles, 1 to each
-pair tap and 3 to each end tap.
+apart, runs east along the spine to the split point. From there a tree runs to the middle of each half (x = 239.4
+and 666.2 um), and from each middle to the taps of its two pairs and to the tap of its end region. Up to run T9b
+the split lay at the centre of the strip (x = 466.6 um). The pairs sit west of the centre, so the west leg was
+227 um long and took 3 buffers against the east leg's 2, and the west taps arrived about 20 ps after the east ones.
+From run T10 the split lies midway between the two half points (x = 452.8 um), both legs are 213 um long with 2
+buffers each, and the trunk has 19 buffers: 5 up to the split, 2 to each middle, 1 to each pair tap and 3 to each
+end tap. The mid-strip registers then hang on the tap of pair 1, the pair nearer the split.
 
-======== ============ ========================= ======================== ========================
-Tap      x (um)       Clock pins below the tap  Arrival, T7/T8 (ps)      Arrival, T6 (ps)
-======== ============ ========================= ======================== ========================
-West     16.1         470                       436.9                    376.1
-Pair 0   132.7        766                       368.9                    333.7
-Pair 1   346.1        692                       366.8                    330.4
-Pair 2   559.5        1,226                     345.3                    323.3
-Pair 3   772.9        845                       346.8                    327.0
-East     903.3        1,740                     416.5                    371.1
-======== ============ ========================= ======================== ========================
+======== ============ =========================== ================== ================== ==================
+Tap      x (um)       Clock pins below the tap    Arrival, T10 (ps)  Arrival, T7 to T9b Arrival, T6 (ps)
+======== ============ =========================== ================== ================== ==================
+West     16.1         470                         416.7              436.9              376.1
+Pair 0   132.7        766                         348.5              368.9              333.7
+Pair 1   346.1        999 (T7 to T9b: 692)        346.7              366.8              330.4
+Pair 2   559.5        919 (T7 to T9b: 1,226)      345.5              345.3              323.3
+Pair 3   772.9        845                         347.2              346.8              327.0
+East     903.3        1,740                       416.9              416.5              371.1
+======== ============ =========================== ================== ================== ==================
 
 The arrivals are at the input of each tap's last buffer, from the trunk stage's own report. They are placement
 estimates with the trunk's wires taken on M6, the later of the two corners (SS), before the loads below the taps
@@ -211,13 +214,14 @@ Branches of the top
 -------------------
 
 Each pair tap drives both slices' clock pins, which face each other across the band, and a branch for the pair's
-spine stations. The mid-strip registers hang on the tap of pair 2, the pair nearer the centre. The registers of
-every tap go on a branch of their own, rooted at a BUFx12f SLVT buffer next to the tap. The tree below each root is
-built by the tree builder from SLVT buffers (BUFx4 to BUFx12f) over clusters of up to 20 registers within 20 um.
-Each branch is then delayed by BUFx4 LVT pads ahead of its root until its mean arrival at SS meets the slices'
-arrival (the mean slice pin arrival plus the partition budget, 578.7 ps in T8). Pads can only add delay, so a branch
-that starts later than that target stays late. T7 built the same trees from LVT buffers, and its end regions
-arrived 15 to 41 ps after the target; in SLVT they arrive up to 18.5 ps after it (both at the tree stage).
+spine stations. The mid-strip registers hang on the tap of the pair nearer the split (pair 2 up to T9b, pair 1 from
+T10). The registers of every tap go on a branch of their own, rooted at a BUFx12f SLVT buffer next to the tap. The
+tree below each root is built by the tree builder from SLVT buffers (BUFx4 to BUFx12f) over clusters of up to 20
+registers within 20 um. Each branch is then delayed by BUFx4 LVT pads ahead of its root until its mean arrival at SS
+meets the slices' arrival (the mean slice pin arrival plus the partition budget, 578.7 ps in T8). Pads can only add
+delay, so a branch that starts later than that target stays late. T7 built the same trees from LVT buffers, and its
+end regions arrived 15 to 41 ps after the target; in SLVT they arrive up to 18.5 ps after it (both at the tree
+stage).
 
 In the end regions the clock gates leave the register branch. The 64 gates of the AR arbiter in the west region and
 the 7 of the release FIFO in the east region are sorted along their fence in clusters of 8. Each cluster is driven

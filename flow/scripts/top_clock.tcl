@@ -36,9 +36,13 @@ foreach pair {0 1 2 3} {
 }
 set tap_x(west) [fence_centre west]
 set tap_x(east) [fence_centre east]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set half_x(west) [expr {($tap_x(pair0) + $tap_x(pair1)) / 2}]
 set half_x(east) [expr {($tap_x(pair2) + $tap_x(pair3)) / 2}]
+
+# Split the trunk midway between the two half points, not at the die's
+# centre. The pairs sit west of the centre, and a split there gave the west
+# leg one buffer more than the east leg (about 20 ps on the west side).
+set centre_x [expr {($half_x(west) + $half_x(east)) / 2}]
 
 # Place a buffer on a free run of sites in the row at y, searching outwards
 # from x, so that it overlaps no tap, end cap or earlier buffer

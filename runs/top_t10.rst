@@ -1,0 +1,59 @@
+=============================
+Top T10: trunk split (so far)
+=============================
+
+T9b's flat check (F4) put every core sink over 595 ps on the west side of the strip: 2,009 registers of
+``u_ar_arb`` and 559 of ``u_regs`` in the west end region, and 199 in the slices of pair 0, whose pins arrived
+about 30 ps after those of pairs 2 and 3. The trunk stage's report of T8 shows the cause::
+
+    flow: clock_east_half 2 buffers
+    flow: clock_west_half 3 buffers
+    flow: tap west  buffer input arrival 436.9 ps
+    flow: tap pair0 buffer input arrival 368.9 ps
+    flow: tap pair2 buffer input arrival 345.3 ps
+    flow: tap east  buffer input arrival 416.5 ps
+
+The trunk split at the die's centre (x = 466.6 um), but the half points lie at x = 239.4 and 666.2 um, since the
+west end region is narrower than the east one. The west leg was 227 um long and took three buffers at the 110 um
+spacing, the east leg 200 um and two, so everything below the west half arrived one buffer (about 20 ps at the
+estimate) later.
+
+The trunk stage now splits midway between the two half points (x = 452.8 um), so that both legs are 213 um long and
+take two buffers each. T10 is the top built again from its trunk stage with that change and with S7's views; the
+stages before the trunk are T8's and unchanged.
+
+Trunk stage::
+
+    flow: clock_west_half 2 buffers
+    flow: tap west  buffer input arrival 416.7 ps
+    flow: tap pair0 buffer input arrival 348.5 ps
+    flow: tap pair1 buffer input arrival 346.7 ps
+    flow: tap pair2 buffer input arrival 345.5 ps
+    flow: tap pair3 buffer input arrival 347.2 ps
+    flow: tap east  buffer input arrival 416.9 ps
+
+Clock tree stage, at SS (placement parasitics, the branches padded to the slices' arrival)::
+
+    flow: slow   west_gates    3072    577.2    570.5    585.3
+    flow: slow   east_gates    1876    601.4    594.2    608.7
+    flow: slow   slices           8    570.4    567.9    572.2
+    flow: slow   flat insertion 542.6 to 608.7 ps, skew 66.1 ps
+
+=============================== ===================== =====================
+Figure at the clock tree stage  T8                    T10
+=============================== ===================== =====================
+West tap, trunk estimate        436.9 ps              416.7 ps
+Pair taps, trunk estimate       345.3 to 368.9 ps     345.5 to 348.5 ps
+West gated registers, SS        588.4 to 602.8 ps     570.5 to 585.3 ps
+East gated registers, SS        589.9 to 603.2 ps     594.2 to 608.7 ps
+Slice clock pins, SS            398.2 to 420.4 ps     398.9 to 403.2 ps
+Flat insertion, SS (estimate)   547.8 to 642.2 ps     542.6 to 608.7 ps
+Flat skew, SS (estimate)        94.4 ps               66.1 ps
+=============================== ===================== =====================
+
+T8's flat estimate includes S5's detoured slice leaves; T10's reads S7's. The west side now arrives with the
+east, and the latest sinks at the estimate are the east region's gated registers (``u_rel_fifo``), at 608.7 ps.
+In T8 the same registers read 603.2 ps at this stage and 590.6 ps routed and flat (F4), so T10's routed figure is
+expected near the 595 ps limit, not clearly under it. T10's later stages (timing repair after the tree, global
+and detailed route, the routed ECO, the final stage) were started after this record was written and have no
+figures here.

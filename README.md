@@ -66,11 +66,14 @@ Open:
   cells, while the slice's own drc, which passes on the same GDS, treats them as black boxes. This is a tool item in
   signoff/pending, and the project's `check-drc-sram` stands in for the rule: it passes when every marker of the
   rule lies over an SRAM of a slice (572 of 572 in T9b) and was seen to fail on a marker moved off them.
-- Core clock insertion 607.8 ps at SS flat against 595 ps (F4). The latest sinks are the top's own registers in the
-  end regions: the clock pin is on the west edge, and the trunk runs to the die's centre and back out through the
-  halves to the end taps, so each end tap lies about 100 um of trunk further than the pair taps. The slices of
-  pairs 0 and 1 are still clocked about 30 ps after those of pairs 2 and 3. Mending it means building the top again
-  from its trunk stage.
+- Core clock insertion 607.8 ps at SS flat against 595 ps (F4). Every sink over the limit was on the west side: the
+  trunk split at the die's centre, east of the midpoint between the pairs, so the west leg took one buffer more than
+  the east leg, and the west end region and pairs 0 and 1 arrived about 20 to 30 ps late. The trunk stage now
+  splits midway between the half points (both legs two buffers), and run T10 builds the top again from the trunk
+  stage with it: at its clock tree stage the west taps arrive with the east ones and the flat estimate reads 542.6
+  to 608.7 ps and skew 66.1 ps (T8: 547.8 to 642.2 ps, 94.4 ps), the latest sinks now in the east region
+  (runs/top_t10.rst). T10's routing, ECO, final stage and sign-off are still to come, so the build's top database
+  is T10's, not T9b's, until then; T9b's stages are kept beside it.
 - Flat shift hold -0.4 ps at FF on one endpoint (``m_axi_rdata[139]`` into ``u_cpl_router/data_q[139]``), whose
   input delay counts from a reference register in a slice of pair 2 while the capturing register is in the west end
   region. The top's own sign-off passes the path.
