@@ -155,3 +155,16 @@ Weaknesses that the run passes but that remain: hold at FF is +1.1 ps on the slo
 margin left for a difference between the slice alone and flat timing (F2 and F3 read each instance exactly as the
 slice alone, but no flat run includes S7 yet); the mutants' survivor 17 (``u_release_ptr.nxt_tag[16]`` inverted in
 the walker's select) still has no test that kills it.
+
+Release bars
+============
+
+``signoff run signoff/rob_slice.toml --release -j 6`` on S7's build (its own output folder, 23 minutes) ends
+SIGNOFF PASS: 29 checks pass, the recorded figures agree (``record``, 17 of 17), and nothing is open::
+
+    PASS  mutants      2 of 2 items passed, 1373 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is S7's database as built at commit 7f6b096, not the release run, which builds both levels from a clean
+checkout first.

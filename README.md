@@ -18,7 +18,8 @@ This is not signed off. The slice is SIGNOFF PASS; the top's recorded sign-off r
 check passing except drc, which is open on a tool item alone; and two of the project's flat checks still fail.
 
 - rob_slice (run S7): **SIGNOFF PASS**, 28 checks passing, setup +23.8 ps at SS and hold +1.1 ps at FF
-  (runs/slice_s7.rst).
+  (runs/slice_s7.rst). Under the release bars (`signoff run --release`) S7's build also ends SIGNOFF PASS, with
+  every recorded figure agreeing.
 - rob_top (run T9b, with S7's slices): **SIGNOFF OPEN**, 28 checks passing, setup +6.3 ps at SS, hold +0.6 ps at FF,
   no data pin over the slew limit, levels passing. drc is open on the 572 M4.W.3 markers that the top's drc finds
   over the SRAMs inside the slices, a tool item (below), tried again in this run with the same result
