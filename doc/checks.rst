@@ -124,3 +124,20 @@ level's sign-off report (``report.json``), takes the ``drop/RAIL`` items of its 
 percentages of each rail over the levels. A report that lists ``ir`` as not run, has no such item, gives a rail
 that another level lacks, or has an item whose text does not start with the percentage fails the check. The sum
 must be at most 3% on every rail (``IR_SUM_LIMIT_PCT``), and the table goes to ``build/checks/ir/ir_sum.txt``.
+
+Mutant survivor 17
+==================
+
+Sign-off's mutant check leaves one survivor in the slice: bit 4 of pin A of the multiplexer that walker 2's
+``nxt_tag_next`` takes for ``if (nxt_valid[w])`` in ``rob_release_ptr``, inverted. Pin A is the tag that the walker
+keeps while ``nxt_valid[2]`` is low, and the tag is read only while it is high, so no test can catch the mutant.
+``make check-mutant-17`` proves this instead of testing it. ``tests/mutants/mutant17.tcl`` reads the module alone,
+finds the multiplexer by its select and pin A, makes a copy with exactly that bit inverted (Yosys ``mutate``), and
+builds a miter over every output, both copies starting from zeros with every input free. SymbiYosys then runs
+``abc pdr`` on it (``tests/mutants/mutant17.sby``), which either proves the miter can never fire or gives a
+counterexample. The check prints the mutation site and the tool's result lines and ends with one PASS or FAIL line.
+A timeout (20 minutes), a missing tool or a run without a verdict fails it.
+
+``make check-mutant-17 MUTANT_PORT=B`` inverts the same bit of pin B, the tag read from ``next_tag``, which does
+change the outputs. The check must fail there and prints the counterexample cycle by cycle. The results go to
+``build/mutants`` (``MUTANT_OUT``).
