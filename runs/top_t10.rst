@@ -54,6 +54,24 @@ Flat skew, SS (estimate)        94.4 ps               66.1 ps
 T8's flat estimate includes S5's detoured slice leaves; T10's reads S7's. The west side now arrives with the
 east, and the latest sinks at the estimate are the east region's gated registers (``u_rel_fifo``), at 608.7 ps.
 In T8 the same registers read 603.2 ps at this stage and 590.6 ps routed and flat (F4), so T10's routed figure is
-expected near the 595 ps limit, not clearly under it. T10's later stages (timing repair after the tree, global
-and detailed route, the routed ECO, the final stage) were started after this record was written and have no
-figures here.
+expected near the 595 ps limit, not clearly under it. After the tree, T10's timing repair and global route read as T8's did (flow figures, placement and global-route
+parasitics)::
+
+    flow: 4_2_cts_repair slow setup WNS 30.4 ps TNS 0.0 ps, hold WNS 24.9 ps
+    flow: 4_2_cts_repair fast setup WNS 216.9 ps TNS 0.0 ps, hold WNS 7.7 ps
+    flow: global route finished without overflow
+    flow: 5_1_grt slow setup WNS 29.8 ps TNS 0.0 ps, hold WNS 28.8 ps
+    flow: 5_1_grt fast setup WNS 206.9 ps TNS 0.0 ps, hold WNS 8.0 ps
+    flow: 5984 hold buffers of 436.2 um2, 3.77% of 11557.4 um2 of cells
+
+=============================== ===================== =====================
+Figure at global route (flow)   T8                    T10
+=============================== ===================== =====================
+Setup WNS / TNS, SS             +26.7 / 0 ps          +29.8 / 0 ps
+Hold WNS, FF                    +7.4 ps               +8.0 ps
+Overflow                        none                  none
+Hold buffers                    3.84%                 3.77%
+=============================== ===================== =====================
+
+T10's detailed route, routed ECO and final stage were started after this record was written and have no figures
+here, and T10 has no sign-off run.
