@@ -246,13 +246,13 @@ changed the design or the flow are linked below the table.
      - 53,113 (chip)
    * - T10
      - rob_top
-     - global route; trunk split midway between the half points, S7's views
-     - +29.8
+     - detailed route, before the ECO; trunk split midway between the half points, S7's views
+     - -11.3
+     - -61.9
+     - +2.0
      - 0
-     - +8.0
-     - 0
-     - not run
-     - 11,557
+     - 0 (router)
+     - not recorded
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),

@@ -73,5 +73,23 @@ Overflow                        none                  none
 Hold buffers                    3.84%                 3.77%
 =============================== ===================== =====================
 
-T10's detailed route, routed ECO and final stage were started after this record was written and have no figures
-here, and T10 has no sign-off run.
+The detailed route (12 threads) finished in 66 minutes with no violation. The ECO stage's first reading of the
+routed database, on its own extraction and before any change::
+
+    flow: 0 routing violations
+    flow: 5_4_eco_before slow setup WNS -11.3 ps TNS -61.9 ps, hold WNS 27.6 ps
+    flow: 5_4_eco_before fast setup WNS 176.1 ps TNS 0.0 ps, hold WNS 2.0 ps
+    flow: 5_4_eco_before slow 135 pins over 300.0 ps, worst 1090.2 ps at u_slice_5/scan_in[0]
+    flow: 5_4_eco_before typical 0 clock pins over 50 ps, worst 47.6 ps at u_slice_4/clk
+
+=============================== ===================== =====================
+Routed, before the ECO (flow)   T8                    T10
+=============================== ===================== =====================
+Setup WNS / TNS, SS             -2.9 / -6.6 ps        -11.3 / -61.9 ps
+Hold WNS, FF                    -1.6 ps               +2.0 ps
+Data pins over 300 ps, SS       135 (1088.5 ps)       135 (1090.2 ps)
+Worst clock pin slew, TT        37.8 ps               47.6 ps
+=============================== ===================== =====================
+
+The ECO's repair (repeater chains on ``stage_ring[2]`` and ``[6]``, timing and hold repair) was running when this
+record was written; T10's ECO route, final stage and sign-off have no figures here.
