@@ -73,8 +73,8 @@ Open:
   splits midway between the half points (both legs two buffers), and run T10 builds the top again from the trunk
   stage with it: at its clock tree stage the west taps arrive with the east ones and the flat estimate reads 542.6
   to 608.7 ps and skew 66.1 ps (T8: 547.8 to 642.2 ps, 94.4 ps), the latest sinks now in the east region
-  (runs/top_t10.rst). T10 routed without violation (before its ECO: setup -11.3 ps at SS, hold +2.0 ps at FF,
-  T8's 135 long-net slews, all as T8 before its ECO); its ECO, final stage and sign-off are still to come, so the
+  (runs/top_t10.rst). T10 routed without violation (before its ECO: setup -11.3 ps at SS against T8's -2.9 ps,
+  hold +2.0 ps at FF against -1.6 ps, and T8's 135 long-net slews, which the ECO mends); its ECO, final stage and sign-off are still to come, so the
   build's top database is T10's, not T9b's, until then; T9b's stages are kept beside it.
 - Flat shift hold -0.4 ps at FF on one endpoint (``m_axi_rdata[139]`` into ``u_cpl_router/data_q[139]``), whose
   input delay counts from a reference register in a slice of pair 2 while the capturing register is in the west end
