@@ -59,14 +59,14 @@ STAGE_COMMON := flow/scripts/load.tcl flow/kit.mk $(SDC_FILES)
 CLOCK_COMMON := flow/scripts/clock.tcl
 
 .PHONY: FORCE help synth floorplan scan pdn global stitch repair placed early check-floorplan
-.PHONY: cts cts-repair grt route fill eco final gds abstract views picture all-stages ties
+.PHONY: cts cts-repair grt route fill eco hold-round final gds abstract views picture all-stages ties
 .PHONY: ci ci-design ci-flow validate openroad-script
 FORCE:
 
 help:
 	@echo "make [LEVEL=rob_slice|rob_top] synth floorplan scan pdn global stitch repair placed"
 	@echo "make [LEVEL=rob_slice] abstract cts cts-repair grt route fill eco final gds views picture all-stages"
-	@echo "make LEVEL=rob_top synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill eco final gds picture all-stages"
+	@echo "make LEVEL=rob_top synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill eco hold-round final gds picture all-stages"
 	@echo "make [LEVEL=...] early check-floorplan validate"
 	@echo "make ci ci-design ci-flow"
 

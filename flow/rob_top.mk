@@ -175,7 +175,14 @@ export ECO_REROUTE_INSTANCES := u_ar_arb/g_queue[4].g_entry[2].value[28]$$_DFF_P
 ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_ARRIVAL_PS) \
   $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SPLIT_BUFFER) $(ECO_REPEATER_SPACING_UM) $(ECO_REROUTE_INSTANCES)
 
-# The final stage reads the routed ECO. T8's sign-off without it missed setup
-# by 6.0 ps at SS and hold by 1.6 ps at FF, with 25 data pins over 320 ps on
-# two single-load nets to the release FIFO.
-export FINAL_INPUT := 5_4_eco
+# Hold margin of the hold round on the routed ECO. The ECO's sessions repair
+# to 10 ps on the unrouted estimate; T10's route then left one scan hop at
+# -5.7 ps at FF. The margin covers the top's paths being read 4 to 6 ps worse
+# in flat timing than in the top's own (F4: -0.4 ps in shift where the top
+# passed).
+export HOLD_ROUND_MARGIN_PS := 5
+
+# The final stage reads the hold round on the routed ECO. T8's sign-off
+# without the ECO missed setup by 6.0 ps at SS and hold by 1.6 ps at FF, with
+# 25 data pins over 320 ps on two single-load nets to the release FIFO.
+export FINAL_INPUT := 5_5_hold

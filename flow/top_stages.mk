@@ -150,6 +150,29 @@ $(OUT)/5_4_eco.odb: $(OUT)/5_4_eco.sum
 	done
 	$(call hold_sessions,5_4_eco,extracted,HOLD_SPEF=$(OUT)/5_4_eco.spef HOLD_REPORT_ONLY=1)
 
+# Hold round on the routed ECO: the hold sessions repair, on the ECO's
+# extracted parasitics, the hold misses that its route left, and the new
+# cells are legalized and routed as in the ECO. Reported like the ECO.
+TOP_ECO_HOLD := flow/scripts/top_eco_hold.tcl
+HOLD_ROUND_SETTINGS = HOLD_MARGIN_PS=$(HOLD_ROUND_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
+hold-round: $(OUT)/5_5_hold.odb
+$(OUT)/5_5_hold.sum: $(OUT)/5_4_eco.odb $(TOP_ECO_HOLD) $(TOP_HOLD) $(TOP_FENCES) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) \
+  $(BLOCK_LIBS_TYPICAL) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+	$(call checksum,$(HOLD_ROUND_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(HOLD_BUFFER_PERCENT) $(TOP_HOLD_SESSIONS) \
+	  $(ROUTE_SETTINGS) $(FILL_CELLS))
+$(OUT)/5_5_hold.odb: $(OUT)/5_5_hold.sum
+	ECO_STEP=record HOLD_ROUND_INPUT=5_4_eco $(OPENROAD_RUN) -log $(OUT)/5_5_hold_record.log $(TOP_ECO_HOLD)
+	cp $(OUT)/5_4_eco.odb $(OUT)/5_5_hold_edit.odb
+	$(call hold_sessions,5_5_hold_edit,extracted,HOLD_SPEF=$(OUT)/5_4_eco.spef $(HOLD_ROUND_SETTINGS))
+	rm -f $(OUT)/5_5_hold.reroute
+	for attempt in 1 2 3 4; do \
+	  if ECO_STEP=route HOLD_ROUND_INPUT=5_4_eco $(OPENROAD_RUN) -log $(OUT)/5_5_hold.log $(TOP_ECO_HOLD); then break; fi; \
+	  test -s $(OUT)/5_5_hold.reroute || exit 1; \
+	  test $$attempt -lt 4 || exit 1; \
+	  echo "flow: hold round route $$attempt stopped on a pin without access; running it again"; \
+	done
+	$(call hold_sessions,5_5_hold,extracted,HOLD_SPEF=$(OUT)/5_5_hold.spef HOLD_REPORT_ONLY=1)
+
 # Final database, DEF, netlist and parasitics, with the routed timing
 final: $(OUT)/6_final.odb
 $(OUT)/6_final.sum: $(OUT)/$(FINAL_INPUT).odb flow/scripts/final.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE

@@ -1,0 +1,251 @@
+# Routed top hold round: the hold sessions repair what the ECO's route left,
+# on the ECO's extracted parasitics, and this script records the input, then
+# legalizes and routes the new cells. T10's ECO left hold at -5.7 ps at FF on
+# one scan hop (u_rel_pad_3 into u_rel_fifo) that its sessions had taken to
+# +10 ps on the unrouted estimate.
+set ::clock_tree_built 1
+source flow/scripts/load.tcl
+source flow/scripts/clock.tcl
+source flow/scripts/top_fences.tcl
+set step $::env(ECO_STEP)
+set input $::env(HOLD_ROUND_INPUT)
+set stage 5_5_hold
+set record $out/$stage.input.record
+set reroute_file $out/$stage.reroute
+
+# Pins of a net, in a form that compares
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+# Record every instance and the pins of every signal net of the input, which
+# the routing step compares with its own
+if {$step eq "record"} {
+  read_db $out/$input.odb
+  set stream [open $record w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    puts $stream [list instance [$inst getName] [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    puts $stream [list net [$net getName] [net_pins $net]]
+  }
+  close $stream
+  progress "input recorded"
+  exit
+}
+
+# Read the slow, fast and typical views
+suppress_message STA 1212
+suppress_message STA 1111
+define_corners slow fast typical
+foreach {corner libs} [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)] {
+  foreach lib [concat $libs $::env(MACRO_LIBS) [block_libraries [string toupper $corner]]] {
+    read_liberty -corner $corner $lib
+  }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Read the edited database and the input's record
+read_db $out/${stage}_edit.odb
+set block [ord::get_db_block]
+set before {}
+set connections {}
+set stream [open $record]
+while {[gets $stream line] >= 0} {
+  if {[lindex $line 0] eq "instance"} {
+    dict set before [lindex $line 1] [lrange $line 2 end]
+  } else {
+    dict set connections [lindex $line 1] [lindex $line 2]
+  }
+}
+close $stream
+remove_fillers
+global_route -start_incremental
+
+# Find the new, resized and moved instances
+set changed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $before $name] master status location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+puts "flow: [llength $changed] instances new, resized or moved"
+
+# Legalize only the changed instances inside their fences, every other one
+# held in place
+set movable {}
+foreach inst $changed {
+  dict set movable [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+legalize_in_fences
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 1]
+  }
+}
+check_placement -verbose
+progress "placed"
+
+# The nets whose pins changed, and those on a changed instance
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+
+# Add the nets of the instances whose pins lost their access points in an
+# earlier run of this step
+set reroute {}
+if {[file exists $reroute_file]} {
+  set stream [open $reroute_file]
+  set reroute [split [string trim [read $stream]] \n]
+  close $stream
+}
+foreach name $reroute {
+  set inst [$block findInst [string map {\\ {}} $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 186 "no instance $name to route again"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+  puts "flow: the nets of [$inst getName] route again, since one of its pins lost its access"
+}
+
+# Destroy the wires of every touched net and make each net anew in this
+# session, with its pins, type, rule and dont-touch kept, since the hold
+# sessions made or changed them before this session's incremental route
+# began (the ECO stage's comment gives the reason). A net with a port keeps
+# the net and has its cells' pins connected again instead.
+set remade 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set iterms [$net getITerms]
+  set dont_touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  if {[llength [$net getBTerms]]} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $net setDoNotTouch $dont_touch
+    grt::add_net_to_route $net
+    continue
+  }
+  set type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $net setDoNotTouch $dont_touch
+  incr remade
+}
+puts "flow: [dict size $touched] nets to route again, $remade of them made anew"
+
+# Route the touched nets, and stop if one of them has no guide
+global_route -end_incremental -congestion_report_file $out/$stage.congestion.rpt
+set unguided {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  utl::error FLW 188 "[llength $unguided] touched nets have no global route: [lrange $unguided 0 9]"
+}
+progress "globally routed"
+
+# Route them in detail; on a pin without access (DRT-1231) name its instance
+# for the next run, as the ECO stage does
+set drc_report $out/$stage.drc.rpt
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    set stream [open $reroute_file a]
+    puts $stream [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    close $stream
+    utl::error FLW 185 "$pin has no access point; its instance is named in $reroute_file for the next run"
+  }
+  utl::error FLW 184 "detailed route stopped: $message"
+}
+progress "routed"
+
+# Count the violations and the signal nets without a wire
+set violations 0
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  foreach line [split [read $stream] \n] {
+    if {[string match {violation type:*} [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $stream
+}
+puts "flow: $violations routing violations"
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  lappend unrouted [$net getName]
+}
+puts "flow: [llength $unrouted] signal nets without a wire"
+
+# Fill again and write the database
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+connect_supplies
+write_stage $stage
+
+# Extract the result for the report sessions that follow
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/$stage.spef
+file delete $design.totCap
+progress "parasitics extracted"
+
+# Fail on routing violations, keeping a copy of the database, since make
+# deletes the stage's database when the stage fails
+if {$violations || [llength $unrouted]} {
+  file copy -force $out/$stage.odb $out/$stage.failed.odb
+  utl::error FLW 182 "$violations routing violations and [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
+}
