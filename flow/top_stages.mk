@@ -150,9 +150,9 @@ $(OUT)/5_4_eco.odb: $(OUT)/5_4_eco.sum
 	done
 	$(call hold_sessions,5_4_eco,extracted,HOLD_SPEF=$(OUT)/5_4_eco.spef HOLD_REPORT_ONLY=1)
 
-# Hold round on the routed ECO: the hold sessions repair, on the ECO's
-# extracted parasitics, the hold misses that its route left, and the new
-# cells are legalized and routed as in the ECO. Reported like the ECO.
+# Hold round on the routed ECO, on its extracted parasitics: hold repaired at
+# every corner, then in each mode and corner by the hold sessions, and the new
+# cells legalized and routed as in the ECO. Reported like the ECO.
 TOP_ECO_HOLD := flow/scripts/top_eco_hold.tcl
 HOLD_ROUND_SETTINGS = HOLD_MARGIN_PS=$(HOLD_ROUND_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
 hold-round: $(OUT)/5_5_hold.odb
@@ -162,7 +162,7 @@ $(OUT)/5_5_hold.sum: $(OUT)/5_4_eco.odb $(TOP_ECO_HOLD) $(TOP_HOLD) $(TOP_FENCES
 	  $(ROUTE_SETTINGS) $(FILL_CELLS))
 $(OUT)/5_5_hold.odb: $(OUT)/5_5_hold.sum
 	ECO_STEP=record HOLD_ROUND_INPUT=5_4_eco $(OPENROAD_RUN) -log $(OUT)/5_5_hold_record.log $(TOP_ECO_HOLD)
-	cp $(OUT)/5_4_eco.odb $(OUT)/5_5_hold_edit.odb
+	ECO_STEP=repair HOLD_ROUND_INPUT=5_4_eco $(HOLD_ROUND_SETTINGS) $(OPENROAD_RUN) -log $(OUT)/5_5_hold_repair.log $(TOP_ECO_HOLD)
 	$(call hold_sessions,5_5_hold_edit,extracted,HOLD_SPEF=$(OUT)/5_4_eco.spef $(HOLD_ROUND_SETTINGS))
 	rm -f $(OUT)/5_5_hold.reroute
 	for attempt in 1 2 3 4; do \

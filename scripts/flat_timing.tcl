@@ -119,6 +119,22 @@ proc session {} {
   set_propagated_clock [all_clocks]
   progress "constraints read from $::env(FLAT_SDC)"
 
+  # The shift mode holds scan_en at 1, and OpenSTA then passes no clock edge
+  # through a clock gate whose test enable is held high: the scan inputs of
+  # every register behind a gate went untimed (4,948 endpoints on T9b with
+  # S7, F4 included). Hold each scan flop's enable at 1 instead and leave the
+  # gates' enables free, so that every chain hop is timed.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
+    set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    if {![llength $scan_enables] || [llength $scan_enables] != [llength $scan_flops]} {
+      error "[llength $scan_flops] scan flops but [llength $scan_enables] scan enable pins"
+    }
+    set_case_analysis 1 $scan_enables
+    progress "scan enable held at 1 on [llength $scan_enables] scan flops, free at the clock gates"
+  }
+
   # Check that every driver with a load is annotated. A driver without
   # parasitics would be timed with no wire at all. The top's parasitics are
   # never read again alone, because that detaches the instances' networks
@@ -232,6 +248,7 @@ proc session {} {
   puts $summary "# Flat timing, mode $mode, corner $corner, slack in ps"
   puts $summary "# $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)"
   puts $summary "# $::env(FLAT_SLICE_NETLIST) $::env(FLAT_SLICE_SPEF)"
+  puts $summary "# [llength [sta::endpoints]] endpoints, $unchecked of them without a setup or hold check"
   set line [format "%-10s %-5s %9s %9s %11s %9s" group check endpoints failing TNS WNS]
   puts $summary $line
   puts "flat_timing $::run: $line"

@@ -1,8 +1,9 @@
-# Routed top hold round: the hold sessions repair what the ECO's route left,
-# on the ECO's extracted parasitics, and this script records the input, then
-# legalizes and routes the new cells. T10's ECO left hold at -5.7 ps at FF on
-# one scan hop (u_rel_pad_3 into u_rel_fifo) that its sessions had taken to
-# +10 ps on the unrouted estimate.
+# Routed top hold round on the ECO's extracted parasitics: this script
+# records the input and repairs hold at every corner, the hold sessions then
+# repair each mode and corner, and this script legalizes and routes the new
+# cells as the ECO does. T10's ECO route left hold at -5.7 ps at FF on one
+# scan hop (u_rel_pad_3 into u_rel_fifo) that its repair had taken to +10 ps
+# on the unrouted input.
 set ::clock_tree_built 1
 source flow/scripts/load.tcl
 source flow/scripts/clock.tcl
@@ -37,19 +38,56 @@ if {$step eq "record"} {
 }
 
 # Read the slow, fast and typical views
-suppress_message STA 1212
-suppress_message STA 1111
-define_corners slow fast typical
-foreach {corner libs} [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)] {
-  foreach lib [concat $libs $::env(MACRO_LIBS) [block_libraries [string toupper $corner]]] {
-    read_liberty -corner $corner $lib
+proc read_three_corners {} {
+  suppress_message STA 1212
+  suppress_message STA 1111
+  define_corners slow fast typical
+  foreach {corner libs} [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)] {
+    foreach lib [concat $libs $::env(MACRO_LIBS) [block_libraries [string toupper $corner]]] {
+      read_liberty -corner $corner $lib
+    }
   }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# Read the edited database and the input's record
+# Repair hold on the core clock's paths at every corner, weighed against
+# setup at SS, on the input's extracted parasitics. The hold sessions of one
+# corner leave these paths to the shift session, which does not see a
+# register behind a clock gate whose test enable the mode holds high, so T10's
+# scan hop into the release FIFO's gated entries was left there. The register
+# clock's hold checks are set aside, since in a session of several corners
+# its latency up to the divider's gate is the slow corner's; the sessions of
+# one corner repair them.
+if {$step eq "repair"} {
+  read_db $out/$input.odb
+  read_three_corners
+  set_clock_wires
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $out/$input.spef
+  }
+  read_constraints
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $out/$input.spef
+  }
+  set_false_path -hold -from [get_clocks reg_clk]
+  set_false_path -hold -to [get_clocks reg_clk]
+  progress "parasitics read"
+  report_slack ${stage}_before
+  remove_fillers
+  set cells [llength [[ord::get_db_block] getInsts]]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  progress "hold repaired with [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] new cells"
+  report_slack ${stage}_repaired
+  report_hold_buffers
+  write_db $out/${stage}_edit.odb
+  exit
+}
+
+# Read the edited database, the views and the input's record
 read_db $out/${stage}_edit.odb
+read_three_corners
 set block [ord::get_db_block]
 set before {}
 set connections {}
