@@ -1,5 +1,5 @@
 # Routed top hold round on the ECO's extracted parasitics: this script
-# records the input and repairs hold at every corner, the hold sessions then
+# records the input and repairs slew, then hold at every corner, the hold sessions then
 # repair each mode and corner, and this script legalizes and routes the new
 # cells as the ECO does. T10's ECO route left hold at -5.7 ps at FF on one
 # scan hop (u_rel_pad_3 into u_rel_fifo) that its repair had taken to +10 ps
@@ -51,7 +51,32 @@ proc read_three_corners {} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 }
 
-# Repair hold on the core clock's paths at every corner, weighed against
+# Print the pins over their slew limit at each corner
+proc report_slew_count {name} {
+  set file $::env(OUT_DIR)/5_5_hold.slew.rpt
+  foreach corner {slow fast typical} {
+    report_check_types -max_slew -violators -scenes $corner -digits 1 > $file
+    set stream [open $file]
+    set pins 0
+    set worst ""
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+        incr pins
+        if {$worst eq "" || $slew > [lindex $worst 1]} {
+          set worst [list $pin $slew]
+        }
+      }
+    }
+    close $stream
+    if {$pins} {
+      puts "flow: $name $corner $pins pins over the slew limit, worst [lindex $worst 1] ps at [lindex $worst 0]"
+    } else {
+      puts "flow: $name $corner no pin over the slew limit"
+    }
+  }
+}
+
+# Repair slew, then hold on the core clock's paths at every corner, weighed against
 # setup at SS, on the input's extracted parasitics. The hold sessions of one
 # corner leave these paths to the shift session, which does not see a
 # register behind a clock gate whose test enable the mode holds high, so T10's
@@ -75,6 +100,17 @@ if {$step eq "repair"} {
   progress "parasitics read"
   report_slack ${stage}_before
   remove_fillers
+
+  # Repair slew and capacitance on the routed wires first, against the ECO's
+  # limit. T10's ECO route took some nets of the cells that it had resized
+  # on longer tracks: 5 pins over the 320 ps limit at SS, worst 364.2 ps at
+  # wire19537/A, a BUFx2 118 um from its BUFx2 driver.
+  set_max_transition $::env(ECO_DATA_SLEW_PS) [current_design]
+  report_slew_count ${stage}_before
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  report_slew_count ${stage}_repaired
+  progress "design repaired"
+
   set cells [llength [[ord::get_db_block] getInsts]]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -279,7 +315,17 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/$stage.spef
 file delete $design.totCap
+set_clock_wires
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $out/$stage.spef
+}
+read_constraints
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $out/$stage.spef
+}
+set_max_transition $::env(ECO_DATA_SLEW_PS) [current_design]
 progress "parasitics extracted"
+report_slew_count $stage
 
 # Fail on routing violations, keeping a copy of the database, since make
 # deletes the stage's database when the stage fails
