@@ -63,6 +63,13 @@ instances carry the slice's extracted wires. The mode's SDC (``flow/sdc/rob_top.
 count from the mean clock arrival that ``/opt/signoff/sdc.tcl`` finds on the flat design. A warning while the SDC
 is read fails the session, and so does any driver with a load but without parasitics.
 
+In the shift mode the SDC holds ``scan_en`` at 1, and OpenSTA then passes no clock edge through a clock gate whose
+test enable is held high, so the scan inputs of every register behind a gate would go untimed (4,948 endpoints on
+T9b with S7, including run F4, whose shift figures therefore leave them out). The session holds the scan enable at
+1 on every scan flop instead of at the port and leaves the gates' enables free, and fails when it finds no scan
+flop or a scan flop without its enable pin. The number of endpoints without a check is written to
+``MODE_CORNER.timing.txt``.
+
 The session reports, for each instance and for the top's own endpoints, the number of endpoints, the failing
 ones, TNS and WNS of setup and of hold, and the whole chip's figures. Every slack must be at least 0 ps (or
 ``FLAT_SLACK_LIMIT_PS``) for setup and hold at both corners. The eight instances must also carry the same number of

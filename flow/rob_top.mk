@@ -177,9 +177,8 @@ ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO
 
 # Hold margin of the hold round on the routed ECO. The ECO's sessions repair
 # to 10 ps on the unrouted estimate; T10's route then left one scan hop at
-# -5.7 ps at FF. The margin covers the top's paths being read 4 to 6 ps worse
-# in flat timing than in the top's own (F4: -0.4 ps in shift where the top
-# passed).
+# -5.7 ps at FF. The margin leaves room for flat timing reading a top path
+# worse than the top's own run (F4: -0.4 ps in shift where the top passed).
 export HOLD_ROUND_MARGIN_PS := 5
 
 # The final stage reads the hold round on the routed ECO. T8's sign-off

@@ -91,5 +91,37 @@ Data pins over 300 ps, SS       135 (1088.5 ps)       135 (1090.2 ps)
 Worst clock pin slew, TT        37.8 ps               47.6 ps
 =============================== ===================== =====================
 
-The ECO's repair (repeater chains on ``stage_ring[2]`` and ``[6]``, timing and hold repair) was running when this
-record was written; T10's ECO route, final stage and sign-off have no figures here.
+The ECO's repair step resized 20 clock leaf buffers of the east region's gated branches from BUFx8 to BUFx16f (their
+registers arrived after 590 ps at SS), repaired slew, and gave ``stage_ring[2]`` four repeaters over 430.2 um and
+``stage_ring[6]`` two over 256.4 um. Its route stopped three times on a pin without access (DRT-1231), each time on
+a flop beside the changed cells that the step then named and routed again (``u_rel_fifo/g_entry[6].value[252]``,
+``u_regs/rdata_q[27]``, ``u_ar_arb/g_queue[2].g_entry[3].value[25]``); the fourth attempt routed 2,305 nets in 36
+minutes (12 threads) with no violation and no net left without a wire. On its own extraction (flow)::
+
+    flow: 5_4_eco_repaired slow setup WNS 15.2 ps TNS 0.0 ps, hold WNS 30.0 ps
+    flow: 5_4_eco_repaired fast setup WNS 187.2 ps TNS 0.0 ps, hold WNS 10.0 ps
+    flow: 0 routing violations
+    flow: 0 signal nets without a wire
+    flow: 5_4_eco slow setup WNS 15.5 ps TNS 0.0 ps, hold WNS 28.2 ps
+    flow: 5_4_eco fast setup WNS 205.2 ps TNS 0.0 ps, hold WNS -5.7 ps
+    flow: 5_4_eco slow 9 pins over 300.0 ps, worst 364.2 ps at wire19537/A
+    flow: 5_4_eco typical 0 clock pins over 50 ps, worst 47.6 ps at u_slice_4/clk
+    flow: 6432 hold buffers of 468.9 um2, 4.03% of 11645.7 um2 of cells
+
+Two misses were left, both made by the ECO's own route:
+
+- Hold -5.7 ps at FF on one scan hop, ``u_rel_pad_3/out_data[198]`` into the scan input of
+  ``u_rel_fifo/g_entry[4].value[259]`` (10.2 ps of wire, launch clock 365.7 ps, capture 461.6 ps), which the ECO's
+  repair had taken to +10 ps on the unrouted input. The one-corner hold sessions leave the core clock's own paths to
+  the shift session, and that session does not see this register at all: the shift mode holds ``scan_en`` at 1, and
+  OpenSTA passes no clock edge through a clock gate whose test enable is held high, so every register behind a gate
+  is untimed there (4,948 scan inputs in the flat chip). Its hold before the ECO's route was repaired only by the
+  ECO's repair step, which times all corners with the enable free.
+- 5 pins over the 320 ps limit at SS (9 over the ECO's 300 ps), worst 364.2 ps at ``wire19537/A``: BUFx2 repeaters
+  about 118 um apart whose nets the route took on longer tracks after the repair step had sized them.
+
+Fix: a hold round on the routed ECO (stage ``5_5_hold``, ``make LEVEL=rob_top hold-round``), on the ECO's own
+extraction: slew repair against the ECO's limit, hold repair at every corner with the register clock's checks set
+aside (as in the ECO's repair step), the one-corner and shift hold sessions, then the changed cells legalized and
+routed as in the ECO. The final stage reads it. Its hold margin is 5 ps, room for flat timing reading a top path worse than the top's
+own run does (F4: 0.4 ps on one shift path).

@@ -152,8 +152,9 @@ from `$FLOW_HOME/platforms/asap7` at run time.
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants) at both levels, the slice through detailed placement with sign-off's early checks and the floorplan check, its abstract, the top's synthesis with its early checks, and the top's floorplan with its floorplan check (aspect, outline, pin sides, channels, slice orientation, layers) |
 | `make LEVEL=rob_slice all-stages` | the slice from synthesis to GDS, views and picture (`make LEVEL=rob_slice abstract` writes the top's view of it once it is placed) |
 | `make LEVEL=rob_slice eco` | the ECO stage on the routed slice, which the final stage reads (`FINAL_INPUT`; see runs/slice_s7.rst) |
-| `make LEVEL=rob_top eco` | the ECO stage on the routed top, which the final stage reads (`FINAL_INPUT`; see runs/top_t9.rst) |
-| `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill eco final gds`), reading the slice's views |
+| `make LEVEL=rob_top eco` | the ECO stage on the routed top (see runs/top_t9.rst) |
+| `make LEVEL=rob_top hold-round` | the slew and hold round on the routed ECO, which the final stage reads (`FINAL_INPUT`; see runs/top_t10.rst) |
+| `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill eco hold-round final gds`), reading the slice's views |
 | `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) in build/handoff, with a manifest; see the integration notes |
 | `make signoff` | both levels built to GDS (the slice first), the whole recorded sign-off run of each level, then the project's own checks |
 | `make -j2 signoff-own` | the project's flat checks: timing, clock, cell shares and IR sum (see the flat checks guide in doc/) |
