@@ -125,3 +125,62 @@ extraction: slew repair against the ECO's limit, hold repair at every corner wit
 aside (as in the ECO's repair step), the one-corner and shift hold sessions, then the changed cells legalized and
 routed as in the ECO. The final stage reads it. Its hold margin is 5 ps, room for flat timing reading a top path worse than the top's
 own run does (F4: 0.4 ps on one shift path).
+
+The hold round (12 threads) repaired the 9 slews on the estimate of the routed wires, added 11 hold buffers, and
+routed the 63 new, resized or moved cells' 115 nets in 44 minutes (most of it the router's set-up on the whole top)
+with no violation. On its own extraction, in the one-corner and shift report sessions (flow)::
+
+    flow: 5_5_hold_repaired slow no pin over the slew limit
+    flow: hold repaired with 11 new cells at 552 s
+    flow: 0 routing violations
+    flow: 0 signal nets without a wire
+    flow: 5_5_hold slow no pin over the slew limit
+    flow: 5_5_hold fast no pin over the slew limit
+    flow: 5_5_hold typical no pin over the slew limit
+    flow: 5_5_hold fast fast setup WNS 206.4 ps, hold WNS 5.1 ps TNS 0.0 ps
+    flow: 5_5_hold slow slow setup WNS 15.9 ps, hold WNS 29.6 ps TNS 0.0 ps
+    flow: 5_5_hold shift slow setup WNS 1979.2 ps, hold WNS 32.9 ps TNS 0.0 ps
+    flow: 5_5_hold shift fast setup WNS 2296.0 ps, hold WNS 7.1 ps TNS 0.0 ps
+    flow: 6443 hold buffers of 469.7 um2, 4.03% of 11650.1 um2 of cells
+
+=============================== ===================== ===================== =====================
+Routed (flow)                   T9b (ECO)             T10 (ECO)             T10 (hold round)
+=============================== ===================== ===================== =====================
+Setup WNS / TNS, SS             +6.3 / 0 ps           +15.5 / 0 ps          +15.9 / 0 ps
+Hold WNS, FF (functional)       +0.6 ps               -5.7 ps (1 endpoint)  +5.1 ps
+Data pins over 300 ps, SS       0                     9 (364.2 ps)          0
+Hold buffers                    4.19%                 4.03%                 4.03%
+=============================== ===================== ===================== =====================
+
+Final stage
+===========
+
+The final stage read the hold round's database and S7's views, and merged S7's GDS (352.2 MB before, 353.1 MB
+now). Both corners in one session (the hold figures carry the false ``reg_clk`` latency, as in T7 to T9b)::
+
+    flow: 6_final slow setup WNS 15.9 ps TNS 0.0 ps, hold WNS -19.7 ps
+    flow: 6443 hold buffers of 469.7 um2, 4.03% of 11650.1 um2 of cells
+    flow: clock arrival slow   flop   11168    561.0    523.7    599.7     76.0     16.3
+    flow: clock arrival slow   sram       8    375.7    371.2    379.0      7.8      2.9
+    flow: 78049 cells of 11948.9 um2 and macros of 90518.2 um2 in a core of 171849.9 um2: 59.6% utilization
+
+(The ``sram`` rows are the slices' clock pins.) The slices' clock pins now arrive within 7.8 ps of each other
+(T9b: 375.4 to 416.7 ps), and the top's latest register at 599.7 ps (T9b: 607.8). The latest 678 registers, all
+after 590 ps, are the release FIFO's gated entries in the east end region (``u_rel_fifo/g_entry[1]`` and ``[4]``
+first). Their clock path at SS (flow, routed)::
+
+    clock_tap_east_2/Y (BUFx16f)              425.7
+    clock_registers_east_gates/Y (BUFx16f)    492.1   fanout 7, 66.4 ps
+    u_rel_fifo/g_entry[4].u_gate.u_icg/GCLK   545.5   ICGx2, 53.4 ps
+    clkbuf_0_clock_gated_69/Y (BUFx12f)       566.6   fanout 2
+    clkbuf_1_0__f_clock_gated_69/Y (BUFx12f)  590.7   fanout 8
+    clkbuf_leaf_7_clock_gated_69/Y (BUFx16f)  631.9   fanout 20 (ECO-resized)
+
+(derated times of the full clock path; the arrival statistics above take the mean of rise and fall without the
+derate). The region's free registers branch off at ``clock_tap_east_2`` as well, through ``clock_tap_east_3``
+(50.8 ps) and ``clock_registers_east`` (14.1 ps) into a tree of the same depth, and arrive about 60 ps earlier
+(1425.2 - 888.9 = 536.3 ps on the capture side of the same report): the gate's own 53.4 ps and the gates' buffer,
+whose seven gates lie far apart (66.4 ps), make the difference. Taking the gates' buffer from ``clock_tap_east_1``
+(one trunk buffer, about 38 ps at SS in this report) or collapsing the first tree level after each gate (about
+20 ps) are the two fixes in view, estimates from this report and not measured; both change the trunk stage or the
+tree, and need a rebuild from there.
