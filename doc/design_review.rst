@@ -12,7 +12,8 @@ Bench runs are named as in the testbench (for example ``tag_reuse``). Sign-off t
 of the sign-off command and of the project's own scripts on the layout, named as in the table of runs. T6 is the
 routed top with the slices of run S4, and F2 is the flat chip built from both. On the 5:1 strip, T8 is the routed top
 with the slices of run S6, and F3 the flat chip built from both. S7 is the slice that passes sign-off, T9b the top's
-routed ECO on T8 with S7's slices, and F4 the flat chip built from T9b and S7.
+routed ECO on T8 with S7's slices, and F4 the flat chip built from T9b and S7. T10 is the top rebuilt from its clock
+trunk with S7's views and a hold round on its routed ECO, and F5 the flat chip built from T10 and S7.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +50,8 @@ routed ECO on T8 with S7's slices, and F4 the flat chip built from T9b and S7.
      - ``peak``, the project's grant-to-beat script, sign-off timing of the hops
      - Passes. Latency is 7 cycles on every slice. Sign-off timing of T9b meets setup at SS (+6.3 ps, worst path
        from ``rel_tready`` into the release FIFO's clock gate) and hold at FF (+0.6 ps), and flat timing of F4
-       meets functional setup (+8.8 ps) and hold (+0.4 ps). The hops have not been timed as a group of their
-       own.
+       meets functional setup (+8.8 ps) and hold (+0.4 ps); T10's sign-off meets them at +15.9 ps and +5.1 ps,
+       and flat timing of F5 at +2.5 ps and +1.1 ps. The hops have not been timed as a group of their own.
    * - DR-4
      - With 48 tags a tag held for 1 us plus about 15 ns, carrying about 62 useful bytes, gives about 190 Gb/s. A
        fabric latency of 0.9 to 1.0 us overstated the rate by up to 3%.
@@ -83,7 +84,7 @@ routed ECO on T8 with S7's slices, and F4 the flat chip built from T9b and S7.
      - The port is ``reg_clk_phase``, a ``core_clk`` output with the 45% budget.
      - sign-off timing at the top
      - Passes. The port is constrained at 400.1 ps (45%), and sign-off timing of T9b passes its slack check in
-       both modes at every corner (setup +6.3 ps at SS over all endpoints).
+       both modes at every corner (setup +6.3 ps at SS over all endpoints), as does T10's (+15.9 ps).
    * - DR-8
      - With ``test_mode`` holding the register clock gate's SE at 1, the timer passes no clock edge, so the
        register-domain flops and their chain were neither timed nor repaired in the flow's shift analysis.
@@ -97,8 +98,10 @@ routed ECO on T8 with S7's slices, and F4 the flat chip built from T9b and S7.
        mode at SS and TT, and misses it at FF by 1.6 ps on 2 paths into the release FIFO (the functional
        miss); flat timing (F3) holds it at SS and misses it at FF by 5.8 ps from ``m_axi_rdata`` into
        ``u_cpl_router``. T9b's sign-off holds the shift mode at every corner (+0.6 ps at FF); flat timing (F4)
-       misses it at FF by 0.4 ps on one path from ``m_axi_rdata[139]`` into ``u_cpl_router``. The scan shift
-       simulation passes on the 5:1 strip's final netlists (S6 with T8, S7 with T9).
+       misses it at FF by 0.4 ps on one path from ``m_axi_rdata[139]`` into ``u_cpl_router``. T10's sign-off
+       holds it at +5.1 ps at FF; flat timing (F5), which from this run also times the scan inputs behind
+       clock gates, misses it at FF by 0.04 ps on one path from ``rel_tready`` into ``u_rel_fifo``. The scan
+       shift simulation passes on the 5:1 strip's final netlists (S6 with T8, S7 with T9).
    * - DR-9
      - At 1.3 to 2 W/mm2, bumps fed at one point each on a 50 um grid gave about 2.2 to 3.4% IR drop at the top
        alone, over its share.
@@ -123,8 +126,8 @@ routed ECO on T8 with S7's slices, and F4 the flat chip built from T9b and S7.
      - flat timing, hold at FF over all eight instances
      - Passes for the slice ports: in flat timing of F3 no instance misses hold at an input or output path,
        and each instance's only misses (-9.3 ps at FF) are its own six scan inputs, as in the slice alone
-       (S6). In F4 (T9b with S7) every instance meets hold (+1.1 ps at FF), as the slice alone. The minimum
-       delays were not derived again for the 5:1 strip.
+       (S6). In F4 (T9b with S7) and F5 (T10 with S7) every instance meets hold (+1.1 ps at FF), as the slice
+       alone. The minimum delays were not derived again for the 5:1 strip.
    * - DR-11
      - M7 runs north-south, so the trunk must use M6. 750 um of repeated M6 plus branches gives about 400 ps with
        RVT buffers, not 330 ps, leaving about 45 ps to the 595 ps limit.
@@ -141,7 +144,11 @@ routed ECO on T8 with S7's slices, and F4 the flat chip built from T9b and S7.
        detoured leaves (latest sink 190.9 ps below the pin, against 222.3 ps), and flat timing of T9b with S7
        (F4) reads a skew of 98.2 ps, which passes, and a core insertion of 509.6 to 607.8 ps at SS, which still
        fails: the latest sinks are the top's own registers in the end regions, whose taps lie further down the
-       trunk than the pair taps, and pairs 0 and 1 still arrive about 30 ps after pairs 2 and 3.
+       trunk than the pair taps, and pairs 0 and 1 still arrive about 30 ps after pairs 2 and 3. T10 splits the
+       trunk midway between the half points: in F5 the slices' pins lie within 7.6 ps at SS, skew is 94.1 ps,
+       and the core insertion 505.6 to 599.7 ps, still 4.7 ps over, set by the release FIFO's gated entries in
+       the east end region (the gate and the gates' buffer put them about 60 ps after the region's free
+       registers).
    * - DR-12
      - Frame of 32 bytes at offset 0 on tag 5, whose beat 1 is unneeded. Beat 0 was released and tag 5 freed and
        reused while beat 1 of the old read was still outstanding. The late beat then wrote slot 11 of the new read
@@ -193,9 +200,9 @@ Open rows
 =========
 
 The bench runs, the Murphi models and the latency check cover DR-1 to DR-6, DR-12, DR-13, DR-15 and DR-16, and
-all pass. The covers that need the layout ran on the 5:1 strip as runs S7, T9b and their sign-off, and the flat
-chip F4. DR-3, DR-7, DR-9 and DR-10 pass there. Three rows are still open:
+all pass. The covers that need the layout ran on the 5:1 strip as runs S7, T9b, T10 and their sign-off, and the
+flat chips F4 and F5. DR-3, DR-7, DR-9 and DR-10 pass there. Three rows are still open:
 
-* DR-8 and DR-14: shift-mode hold at FF, -0.4 ps flat on one path (F4); T9b's sign-off holds it (+0.6 ps), and
-  the scan shift simulation passes on the new layout.
-* DR-11: the flat core insertion (607.8 ps at SS, F4); the skew (98.2 ps) now passes.
+* DR-8 and DR-14: shift-mode hold at FF, -0.04 ps flat on one path (F5; F4: -0.4 ps); T10's sign-off holds it
+  (+5.1 ps), and the scan shift simulation passes on the new layout.
+* DR-11: the flat core insertion (599.7 ps at SS, F5; F4: 607.8 ps); the skew (94.1 ps) passes.

@@ -291,6 +291,12 @@ Top, own registers                       539.1 to 607.8   not valid        595  
 Top, own registers, skew                 68.7             not valid        100   T9b routed, ECO
 Core insertion, flat                     509.6 to 607.8   370.8 to 447.6   595   F4 (T9b with S7)
 Core skew, flat                          98.2             76.8             100   F4 (T9b with S7)
+Top, slice clock pins                    371.2 to 379.0   276.2 to 284.6         T10 routed, hold round
+Top, own registers                       523.7 to 599.7   not valid        595   T10 routed, hold round
+Top, own registers, skew                 76.0             not valid        100   T10 routed, hold round
+Core insertion, flat                     505.6 to 599.7   366.5 to 446.3   595   F5 (T10 with S7)
+Core skew, flat                          94.1             79.8             100   F5 (T10 with S7)
+Register clock insertion, flat           637.4            453.7            714   F5 (T10 with S7)
 ======================================== ================ ================ ===== ==========================
 
 Routed figures are extracted. "Before ECO" is the routed slice ahead of its ECO stage. T8's routed figures come
@@ -307,6 +313,14 @@ inside the limit, and a core insertion of up to 607.8 ps, over it. The latest si
 the end regions (T9b's ECO resized leaf drivers but did not bring them in), and the slices of pairs 0 and 1 still
 arrive about 30 ps after those of pairs 2 and 3. Both come from the trunk, which is to split between pairs 1 and 2
 and reach the end taps earlier; that means building the top again from its trunk stage.
+
+T10 is that rebuild, with the trunk split midway between the half points. Its slices' clock pins lie within 7.8 ps
+of each other at SS (T9b: 41.3 ps), flat skew is 94.1 ps, and the flat core insertion falls to 599.7 ps (F5), still
+4.7 ps over the limit. The latest sinks are now the release FIFO's gated entries in the east end region: their
+branch leaves the east tap through the gates' buffer, whose seven gates lie far apart (66.4 ps at SS), then the
+clock gate (53.4 ps) and three tree levels, and arrives about 60 ps after the region's free registers. The fixes in
+view are to take the gates' buffer from the first east tap buffer, or to collapse the first tree level after each
+gate; either needs another rebuild from the trunk stage (see the record of run T10).
 
 The flat rows of T7 add the slice's routed range before its ECO to each slice's pin arrival, as the top's clock tree
 stage reports them. The FF skew leaves out the ``reg_clk`` registers. With both corners in one session their
@@ -351,8 +365,9 @@ Tolerance of each instance's flat figure: 15 ps at both corners.
 The figures come from the final stage of each slice run, which reads its own extraction before it measures. The tops
 of runs T7 to T9 were balanced against S5's figures (their clock tree stages read 169.8 ps and 111.5 ps), which S6
 keeps within 0.2 ps and S7 within 0.8 and 2.1 ps. Flat, the instances of T8 with S6 lay 8.5 to 10.5 ps under S6's
-budget at SS (run F3), and those of T9b with S7 lie 8.9 to 10.9 ps under S7's budget at SS and 2.9 to 4.5 ps under
-it at FF (run F4). In the previous pass
+budget at SS (run F3), those of T9b with S7 lay 8.9 to 10.9 ps under S7's budget at SS and 2.9 to 4.5 ps under
+it at FF (run F4), and those of T10 with S7 lie 7.2 to 10.7 ps under it at SS and 1.8 to 4.4 ps at FF (run F5). In
+the previous pass
 (budget 197.0 ps at SS and 116.4 ps at FF from S4) the instances lay 7.7 to 11.8 ps under the budget at SS and 1.6
 to 4.5 ps under it at FF. Expect them under the budget by about that much, because the budget includes the delay
 of the driving cell that the slice's constraints put on its clock port (11.7 ps at SS, 6.2 ps at FF in run F1),
@@ -410,7 +425,8 @@ measured stations in the flat timing of run F2 (top T6 with slice S4), where eve
 estimate) the registers of each pair's branch arrive at most 31.9 ps ahead of that pair's slices (pin plus budget,
 pair 0 at FF) and at most 24.6 ps after them (pair 2 at SS), inside the 41 ps that the allowances cover. On the
 routed strip, flat timing of T9b with S7 (run F4) reads every slice instance exactly as the slice alone (hold
-+1.1 ps at FF, +25.4 ps at SS, in both modes), and the top's functional hold at +0.4 ps at FF.
++1.1 ps at FF, +25.4 ps at SS, in both modes), and the top's functional hold at +0.4 ps at FF; that of T10 with S7
+(run F5) reads the slices the same way and the top's functional hold at +1.9 ps at FF.
 
 Hand-off views
 ==============

@@ -254,7 +254,35 @@ changed the design or the flow are linked below the table.
      - 0 (router)
      - not recorded
 
+   * - T10 hold round
+     - rob_top
+     - T10's ECO routed (3 pin-access retries), then the hold round: slew and hold repaired on the routed wires, 63 cells routed again (flow)
+     - +15.9
+     - 0
+     - +5.1 (fast corner alone)
+     - 0
+     - 0 (router)
+     - 11,650
+   * - T10 sign-off
+     - rob_top
+     - T10's final stage with S7's views and GDS; sign-off SIGNOFF OPEN (drc's M4.W.3 tool row only)
+     - +15.9
+     - 0
+     - +5.1
+     - 0
+     - 572 M4.W.3 (tool row)
+     - 11,650
+   * - F5
+     - flat
+     - T10 with S7, each from its sign-off run; core insertion 599.7 ps, skew 94.1 ps; shift sessions time the gated registers' scan inputs
+     - +2.5
+     - 0
+     - -0.04 (shift, 1 endpoint)
+     - not run
+     - not run
+     - 53,148 (chip)
+
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3, F4), :doc:`top_t10` (T10, so far).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off).

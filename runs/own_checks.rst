@@ -1,6 +1,51 @@
 =======================================
-Flat checks (runs F1 to F4)
+Flat checks (runs F1 to F5)
 =======================================
+
+Flat checks on T10 (F5)
+=======================
+
+Run F5 took the project's flat checks over the top of run T10 (its hold round on the routed ECO, final stage with
+S7's views and GDS) and the slice of run S7, each from its own sign-off run: the top's netlist and parasitics from
+T10's sign-off run, the slice's from S7's. 404,387 cells and 8 instances of the slice were linked
+(``make -k -j2 LEVEL=rob_top check-flat check-clock check-cells``, about 25 minutes beside the top's sign-off run).
+From this run on, the shift sessions hold the scan enable at each scan flop instead of at the port, so that the
+scan inputs of the registers behind clock gates are timed (the flat checks guide in doc/ gives the reason): the
+top's timed shift endpoints rose from 12,669 in F4 to 22,941, the slices' stayed at 10,259 each. Before the change
+a session on T9b's data found no path into ``u_rel_fifo/g_entry[4].value[259]/SI`` and 4,948 unconstrained
+endpoints; after it, the same pin read +15.3 ps at FF and no endpoint was unconstrained.
+
+=========== ============ ============ ============ ============ =====================================================
+Mode        Setup SS     Hold SS      Setup FF     Hold FF      Worst paths
+=========== ============ ============ ============ ============ =====================================================
+func        +2.5         +25.4        +189.2       +1.1         setup: ``u_core_rst_east.stage[1]`` to the output
+                                                                ``req_ready``; hold: each slice +1.1 ps, the top
+                                                                +1.9 ps
+shift       +1576.6      +25.4        +2024.3      -0.0         hold: ``rel_tready`` into
+                                                                ``u_rel_fifo/outstanding[0]``, 1 endpoint (-0.04 ps)
+=========== ============ ============ ============ ============ =====================================================
+
+The one miss is again a top input path in the shift mode at FF, of the class seen in F4: the port's input delay
+counts from the clock of the reference register, in a slice of pair 2 (365.0 ps), while the capturing register sits
+in the east end region (452.6 ps), and the data arrives at 469.5 ps against 469.5 ps required. The functional setup
+path (+2.5 ps) is an output budget: the mean clock arrival that the port budgets count from is the flat design's,
+earlier than the latest registers of the east region that launch it.
+
+================================== ================ ================ ============
+Figure                             SS               FF               Limit
+================================== ================ ================ ============
+core insertion, 50,431 sinks       505.6 to 599.7   366.5 to 446.3   595
+core skew                          94.1             79.8             100
+register clock insertion, max      637.4            453.7            714
+slice latency against the budget   -7.2 to -10.7    -1.8 to -4.4     within 15
+slice clock pins                   372.6 to 380.2   277.6 to 286.0
+================================== ================ ================ ============
+
+check-clock fails on the core insertion at SS (599.7 ps, F4: 607.8), set by the release FIFO's gated entries in the
+east end region (see the record of run T10: the gate and the gates' buffer put them about 60 ps after the region's
+free registers); skew, the register clock and the budget pass, and the slices' clock pins now lie within 7.6 ps at
+SS (F4: 41.1). check-flat fails on the one shift hold endpoint. check-cells passes: hold buffers 3.44% of the
+chip's cell area (top 4.44%, each slice 3.16%), SLVT 17.45% of its cells.
 
 Flat checks on the routed ECO (F4)
 ==================================

@@ -165,9 +165,9 @@ now). Both corners in one session (the hold figures carry the false ``reg_clk`` 
     flow: 78049 cells of 11948.9 um2 and macros of 90518.2 um2 in a core of 171849.9 um2: 59.6% utilization
 
 (The ``sram`` rows are the slices' clock pins.) The slices' clock pins now arrive within 7.8 ps of each other
-(T9b: 375.4 to 416.7 ps), and the top's latest register at 599.7 ps (T9b: 607.8). The latest 678 registers, all
-after 590 ps, are the release FIFO's gated entries in the east end region (``u_rel_fifo/g_entry[1]`` and ``[4]``
-first). Their clock path at SS (flow, routed)::
+(T9b: 375.4 to 416.7 ps), and the top's latest register at 599.7 ps (T9b: 607.8). 678 top registers arrive after
+590 ps; the latest 40 printed are all the release FIFO's gated entries in the east end region
+(``u_rel_fifo/g_entry[1]`` and ``[4]``). Their clock path at SS (flow, routed)::
 
     clock_tap_east_2/Y (BUFx16f)              425.7
     clock_registers_east_gates/Y (BUFx16f)    492.1   fanout 7, 66.4 ps
@@ -184,3 +184,38 @@ whose seven gates lie far apart (66.4 ps), make the difference. Taking the gates
 (one trunk buffer, about 38 ps at SS in this report) or collapsing the first tree level after each gate (about
 20 ps) are the two fixes in view, estimates from this report and not measured; both change the trunk stage or the
 tree, and need a rebuild from there.
+
+Sign-off
+========
+
+The sign-off run of T10 (``signoff run signoff/rob_top.toml -j 12 --record``, 2 h 20 min beside the flat checks,
+with S7's views and GDS)::
+
+    OPEN  drc          3 of 4 items passed, 3552 s
+            fail rule/M4.W.3: 572 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+    PASS  electrical   13 of 13 items passed, 4414 s
+    PASS  slack        36 of 36 items passed, 4418 s
+    PASS  clocks       13 of 13 items passed, 6478 s
+    PASS  ir           2 of 2 items passed, 7434 s
+    PASS  routing      6 of 6 items passed, 8378 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN rob_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================== ===================== =====================
+Sign-off figure                 T9b                   T10
+=============================== ===================== =====================
+Setup WNS, SS (func)            +6.3 ps               +15.9 ps
+Hold WNS, SS / TT / FF          +21.4 / +13.0 / +0.6  +29.6 / +14.6 / +5.1
+Setup WNS, FF (func)            +188.4 ps             +206.4 ps
+Shift setup, SS / FF            +1948.0 / +2260.6     +1972.5 / +2284.7
+Clock pin slew, TT              37.7 ps               40.8 ps
+IR drop, VDD / VSS              1.39% / 1.43%         1.39% / 1.43%
+Power                           471.5 mW              472.0 mW
+Utilization                     59.6%                 59.6%
+drc                             572 M4.W.3 (tool row) 572 M4.W.3 (tool row)
+=============================== ===================== =====================
+
+Shift hold equals functional hold at every corner. drc is open only on the tool row; the project's
+``check-drc-sram`` finds every one of the 572 markers over an SRAM of a slice (PASS), and ``check-ir-sum`` sums the
+levels to 1.74% on VDD and 1.80% on VSS (PASS). Flat run F5 on this sign-off's data is in the flat checks record.

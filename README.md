@@ -8,32 +8,33 @@ eight instances of one hardened slice partition (`rob_slice`, 64 tags and four 1
 
 ![Top level, routed](runs/rob_top_routed.png)
 
-The routed top level of run T9b, the specification's 5:1 strip of 933.1 x 186.8 um: eight slices in four mirrored
+The routed top level of run T10, the specification's 5:1 strip of 933.1 x 186.8 um: eight slices in four mirrored
 pairs (white, with their M6 straps), the spine band between them with the station fences, and the west and east
 regions at the ends. The first layout's picture (run T6, 849.1 x 197.1 um) is runs/rob_top_t6_routed.png.
 
 ## Status
 
 This is not signed off. The slice is SIGNOFF PASS; the top's recorded sign-off run ends SIGNOFF OPEN, with every
-check passing except drc, which is open on a tool item alone; and two of the project's flat checks still fail.
+check passing except drc, which is open on a tool item alone; and two of the project's flat checks still fail, the
+core clock insertion by 4.7 ps and one shift hold endpoint by 0.04 ps. No release has been made.
 
 - rob_slice (run S7): **SIGNOFF PASS**, 28 checks passing, setup +23.8 ps at SS and hold +1.1 ps at FF
   (runs/slice_s7.rst). Under the release bars (`signoff run --release`) S7's build also ends SIGNOFF PASS, with
   every recorded figure agreeing.
-- rob_top (run T9b, with S7's slices): **SIGNOFF OPEN**, 28 checks passing, setup +6.3 ps at SS, hold +0.6 ps at FF,
-  no data pin over the slew limit, levels passing. drc is open on the 572 M4.W.3 markers that the top's drc finds
-  over the SRAMs inside the slices, a tool item (below), tried again in this run with the same result
-  (runs/top_t9.rst).
-- Flat over all eight instances (run F4, T9b with S7): functional setup +8.8 ps at SS and hold +0.4 ps at FF, but
-  shift hold -0.4 ps at FF on one top endpoint, and the core clock insertion reaches 607.8 ps at SS against 595 ps
-  (runs/own_checks.rst).
+- rob_top (run T10, with S7's slices): **SIGNOFF OPEN**, 28 checks passing, setup +15.9 ps at SS, hold +5.1 ps at
+  FF, no data pin over the slew limit, levels passing. drc is open on the 572 M4.W.3 markers that the top's drc
+  finds over the SRAMs inside the slices, a tool item (below), tried again in this run with the same result
+  (runs/top_t10.rst).
+- Flat over all eight instances (run F5, T10 with S7): functional setup +2.5 ps at SS and hold +1.1 ps at FF, but
+  shift hold -0.04 ps at FF on one top input path, and the core clock insertion reaches 599.7 ps at SS against
+  595 ps (runs/own_checks.rst).
 
-The slice's figures come from S7 (commit 7f6b096) and its recorded sign-off run. The top's come from T9b: its
-repair at commit a9ea58e, its ECO route at commit 5174e2e, its final stage, GDS and recorded sign-off run at commit
-7a6663d (with the pending rows of the commit that records it), and the flat checks (F4) at commit b09de72. T9b's stages before the ECO are T8's (built with
-S6's views), and its ECO read S6's views before S6's ECO and S5's clock-latency file, named on make's command line
-and kept in the stage's checksum file. A build from a clean checkout therefore runs the top anew with S7's views,
-which has not been done: the release run is still to come.
+The slice's figures come from S7 (commit 7f6b096) and its recorded sign-off run. The top's come from T10, built
+from committed files only: its stages from the clock trunk on with the trunk split of commit cc9a742 and S7's
+views, its ECO with the scripts of commit 2c2e42d, its hold round with those of commit 7f6c344, its final stage and
+recorded sign-off run at commit 867cd1b (with the pending rows of the commit that records it), and the flat checks
+(F5) at the same commit. The release run (`make signoff` from a clean checkout) has not been made; one was started
+beside these runs and had not finished when this was written.
 
 Closed since the first layout:
 
@@ -48,58 +49,62 @@ Closed since the first layout:
 - Slice data slews: 136 pins over 320 ps in S5, none since S6 (runs/slice_s6.rst).
 - Slice clock tree (S7): the tree nets beside SRAM 1 no longer go round the SRAM; latest sink 190.9 ps at SS (S6:
   222.3 ps), no clock pin over 60 ps at TT, skew 40.3 ps (runs/slice_s7.rst).
-- Top timing and slews (T9b): the routed ECO gives long single-load nets repeater chains and repairs setup and hold
-  on the routed database; its route step makes each touched net anew and fails on any net left without a wire.
-  T8's setup miss (-6.0 ps), hold miss (-1.6 ps) and 25 slew misses (817.8 ps) are gone in sign-off.
-- Flat skew: 98.2 ps at SS (F4; F3: 110.9 ps), since S7's leaves no longer detour.
+- Top timing and slews: the routed ECO gives long single-load nets repeater chains and repairs setup and hold on
+  the routed database, and a hold round on its routed result (T10) repairs slew and hold again on the routed wires,
+  at every corner and in each mode. T10's ECO route had left hold at -5.7 ps at FF on one scan hop and 5 pins over
+  320 ps at SS; after the hold round sign-off reads setup +15.9 ps and hold +5.1 ps (T9b: +6.3 and +0.6 ps).
+- Clock trunk: the trunk splits midway between the half points (T10), so the slices' clock pins lie within 7.8 ps
+  of each other at SS (T9b: 41.3 ps), flat skew is 94.1 ps (F4: 98.2) and the flat core insertion fell from 607.8
+  to 599.7 ps.
+- Flat shift timing now times the scan inputs of the registers behind clock gates (10,272 more top endpoints),
+  which the shift mode's held scan enable had left untimed; the flow's shift hold session has the same blind spot,
+  which the hold repair at every corner with the enable free covers (runs/top_t10.rst).
 - Mutant survivor 17 of the slice (``u_release_ptr.nxt_tag[16]`` inverted in the walker's select) is equivalent:
   `make check-mutant-17` proves with PDR that no output of ``rob_release_ptr`` changes, and rejects a mutant of the
   same multiplexer's other input with a counterexample (runs/own_checks.rst). No test can catch it, so sign-off's
   mutants check still lists it as a survivor; the slice passes that check (26 of 30 and 14 of 20 needed).
 - Scan shift through every chain of the slice and of the flat top passes on the 5:1 layout's final netlists (S6 with
   T8, S7 with T9).
-- The hand-off views (`make handoff`, rebuilt from S7 and T9b), the interface document's gaps, the specification's
-  stale statements.
+- The hand-off views (`make handoff`, last rebuilt from S7 and T9b), the interface document's gaps, the
+  specification's stale statements.
 
 Open:
 
 - The top's M4.W.3 markers over the SRAMs inside the slices: the top's drc reads those SRAMs as the kit's empty
   cells, while the slice's own drc, which passes on the same GDS, treats them as black boxes. This is a tool item in
   signoff/pending, and the project's `check-drc-sram` stands in for the rule: it passes when every marker of the
-  rule lies over an SRAM of a slice (572 of 572 in T9b) and was seen to fail on a marker moved off them.
-- Core clock insertion 607.8 ps at SS flat against 595 ps (F4). Every sink over the limit was on the west side: the
-  trunk split at the die's centre, east of the midpoint between the pairs, so the west leg took one buffer more than
-  the east leg, and the west end region and pairs 0 and 1 arrived about 20 to 30 ps late. The trunk stage now
-  splits midway between the half points (both legs two buffers), and run T10 builds the top again from the trunk
-  stage with it: at its clock tree stage the west taps arrive with the east ones and the flat estimate reads 542.6
-  to 608.7 ps and skew 66.1 ps (T8: 547.8 to 642.2 ps, 94.4 ps), the latest sinks now in the east region
-  (runs/top_t10.rst). T10 routed without violation (before its ECO: setup -11.3 ps at SS against T8's -2.9 ps,
-  hold +2.0 ps at FF against -1.6 ps, and T8's 135 long-net slews, which the ECO mends); its ECO, final stage and sign-off are still to come, so the
-  build's top database is T10's, not T9b's, until then; T9b's stages are kept beside it.
-- Flat shift hold -0.4 ps at FF on one endpoint (``m_axi_rdata[139]`` into ``u_cpl_router/data_q[139]``), whose
-  input delay counts from a reference register in a slice of pair 2 while the capturing register is in the west end
-  region. The top's own sign-off passes the path.
-- Hold is thin at FF: +1.1 ps in the slice, +0.6 ps at the top, +0.4 ps flat.
+  rule lies over an SRAM of a slice (572 of 572 in T10) and was seen to fail on a marker moved off them.
+- Core clock insertion 599.7 ps at SS flat against 595 ps (F5). The latest sinks are the release FIFO's gated
+  entries in the east end region: their branch leaves the east tap through the gates' buffer (66.4 ps, its seven
+  gates far apart), the clock gate (53.4 ps) and three tree levels, about 60 ps after the region's free registers.
+  Taking the gates' buffer from the first east tap buffer, or collapsing the first tree level after each gate, are
+  the fixes in view; either needs a rebuild from the trunk stage (runs/top_t10.rst).
+- Flat shift hold -0.04 ps at FF on one endpoint (``rel_tready`` into ``u_rel_fifo/outstanding[0]``), whose input
+  delay counts from a reference register in a slice of pair 2 while the capturing register is in the east end
+  region; F4 had the same class of miss (-0.4 ps). The top's own sign-off passes every hold path (worst +5.1 ps).
+- Hold is thin at FF in the slice (+1.1 ps alone and in every flat instance).
+- The hand-off views in build/handoff were last built from S7 and T9b, not from T10.
 - The release run (`make signoff` from a clean checkout) has not been made, and no release is named. At the stage
-  times of S7 and T8/T9b it takes about 9 hours in sequence (the slice about 2, the top about 4 when its ECO routes
-  at the first try, the two sign-off runs about 2.6 and the flat checks about 0.5).
+  times of S7 and T10 it takes about 10 hours in sequence (the slice about 2, the top about 5 with its ECO's
+  pin-access retries and the hold round, the two sign-off runs about 2.8 and the flat checks about 0.5), more than
+  one working session.
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
-| 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T9b sign-off (T7's floorplan, kept since) |
+| 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T10 sign-off (T7's floorplan, kept since) |
 | Slice outline 10,750 to 11,850 um2 | 11,315 um2 (201.5 x 56.2 um) | S7 sign-off |
-| Setup and hold closed at SS and FF, per level | slice: setup +23.8 ps at SS, hold +1.1 ps at FF (PASS); top: setup +6.3 ps at SS, hold +0.6 ps at FF (OPEN on drc alone) | S7 sign-off, T9b sign-off |
-| Setup and hold closed flat over all eight instances | functional: setup +8.8 ps at SS, hold +0.4 ps at FF; shift: hold -0.4 ps at FF on one top endpoint | F4 |
-| Core clock insertion at most 595 ps | 509.6 to 607.8 ps at SS, 370.8 to 447.6 ps at FF, flat | F4 |
-| Register clock insertion at most 714 ps | 661.3 ps at SS, flat | F4 |
-| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 98.2 ps at SS, 76.8 ps at FF; the slice's own skew 40.3 ps | F4, S7 sign-off |
-| One partition clock-latency budget, each instance within 15 ps | budget 169.0 ps at SS, 109.4 ps at FF (S7); instances 8.9 to 10.9 ps under it at SS, 2.9 to 4.5 ps at FF, flat | S7 final, F4 |
-| Hold buffers under 10% of cell area | slice 3.16%, top 4.60%, chip 3.47% | F4 (`check-cells`) |
-| SLVT at most 35% of cells | 17.44% of the chip's cells | F4 (`check-cells`) |
-| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.34% VDD, 0.37% VSS (S7); top 1.39% VDD, 1.43% VSS (T9b); summed 1.74% and 1.80% | S7 and T9b sign-off, `check-ir-sum` |
-| Clock pin slew at most 60 ps at TT | slice 33.5 ps, top 37.7 ps | S7 and T9b sign-off |
+| Setup and hold closed at SS and FF, per level | slice: setup +23.8 ps at SS, hold +1.1 ps at FF (PASS); top: setup +15.9 ps at SS, hold +5.1 ps at FF (OPEN on drc alone) | S7 sign-off, T10 sign-off |
+| Setup and hold closed flat over all eight instances | functional: setup +2.5 ps at SS, hold +1.1 ps at FF; shift: hold -0.04 ps at FF on one top endpoint | F5 |
+| Core clock insertion at most 595 ps | 505.6 to 599.7 ps at SS, 366.5 to 446.3 ps at FF, flat | F5 |
+| Register clock insertion at most 714 ps | 637.4 ps at SS, flat | F5 |
+| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 94.1 ps at SS, 79.8 ps at FF; the slice's own skew 40.3 ps | F5, S7 sign-off |
+| One partition clock-latency budget, each instance within 15 ps | budget 169.0 ps at SS, 109.4 ps at FF (S7); instances 7.2 to 10.7 ps under it at SS, 1.8 to 4.4 ps at FF, flat | S7 final, F5 |
+| Hold buffers under 10% of cell area | slice 3.16%, top 4.44%, chip 3.44% | F5 (`check-cells`) |
+| SLVT at most 35% of cells | 17.45% of the chip's cells | F5 (`check-cells`) |
+| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.34% VDD, 0.37% VSS (S7); top 1.39% VDD, 1.43% VSS (T10); summed 1.74% and 1.80% | S7 and T10 sign-off, `check-ir-sum` |
+| Clock pin slew at most 60 ps at TT | slice 33.5 ps, top 40.8 ps | S7 and T10 sign-off |
 | Grant to first beat at most 8 cycles, uncontended | 7 cycles on every slice (RTL) | `check_latency` |
-| Workload release rate at least 240 Gb/s | 248.8 Gb/s | bench `workload`, S7 and T9b sign-off |
+| Workload release rate at least 240 Gb/s | 248.8 Gb/s | bench `workload`, S7 and T10 sign-off |
 | Peak release 100% of cycles | 100% | bench `peak` |
 | Scan shift through every chain | passes on the final netlists of S6 with T8 and of S7 with T9 (8 slice chains, 69 top chains) | `check-scan-shift` |
 
@@ -111,15 +116,15 @@ the top's mode files. TNS is 0 wherever WNS is positive.
 |---|---|---|---|---|---|---|---|
 | rob_slice | func | +23.8 | 0 | +25.4 | +113.8 | +1.1 | S7 sign-off |
 | rob_slice | shift | +2712.9 | 0 | +25.4 | +2802.9 | +1.1 | S7 sign-off |
-| rob_top | func | +6.3 | 0 | +21.4 | +188.4 | +0.6 | T9b sign-off |
-| rob_top | shift | +1948.0 | 0 | +21.4 | +2260.6 | +0.6 | T9b sign-off |
-| flat | func | +8.8 (slices +28.1) | 0 | +21.4 | +202.0 | +0.4 | F4 |
-| flat | shift | +1975.6 | 0 | +25.4 | +2279.2 | -0.4 (TNS -0.4, 1 endpoint) | F4 |
+| rob_top | func | +15.9 | 0 | +29.6 | +206.4 | +5.1 | T10 sign-off |
+| rob_top | shift | +1972.5 | 0 | +29.6 | +2284.7 | +5.1 | T10 sign-off |
+| flat | func | +2.5 (slices +28.1) | 0 | +25.4 | +189.2 | +1.1 (top +1.9) | F5 |
+| flat | shift | +1576.6 | 0 | +25.4 | +2024.3 | -0.04 (1 endpoint) | F5 |
 
 | Level | Die (um) | Utilization | Setup WNS / TNS, SS | Hold WNS, FF | Insertion, SS | Run |
 |---|---|---|---|---|---|---|
 | rob_slice | 201.5 x 56.2 | 59.2% | +23.8 / 0 ps | +1.1 ps | 169.0 ps mean (150.6 to 190.9), skew 40.3 ps | S7 sign-off (insertion range from the flow) |
-| rob_top | 933.1 x 186.8 | 59.6% with the slices | +6.3 / 0 ps | +0.6 ps | top registers 539.1 to 607.8 ps | T9b sign-off (insertion from the flow) |
+| rob_top | 933.1 x 186.8 | 59.6% with the slices | +15.9 / 0 ps | +5.1 ps | top registers 523.7 to 599.7 ps | T10 sign-off (insertion from the flow) |
 
 RTL freeze stands: the RTL is that of commit 957a890, unchanged since.
 
