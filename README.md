@@ -33,8 +33,11 @@ The slice's figures come from S7 (commit 7f6b096) and its recorded sign-off run.
 from committed files only: its stages from the clock trunk on with the trunk split of commit cc9a742 and S7's
 views, its ECO with the scripts of commit 2c2e42d, its hold round with those of commit 7f6c344, its final stage and
 recorded sign-off run at commit 867cd1b (with the pending rows of the commit that records it), and the flat checks
-(F5) at the same commit. The release run (`make signoff` from a clean checkout) has not been made; one was started
-beside these runs and had not finished when this was written.
+(F5) at the same commit. The release run (`make signoff` from a clean checkout) has not been made. One was started
+beside these runs in a clean checkout (brought to commit 7f6c344 while its slice was being built): its slice came
+out identical to S7 (the same final netlist, byte for byte), and its top read as T10 through global route (setup
++29.8 ps at SS, hold +8.0 ps at FF, 5,984 hold buffers, the same clock tree figures); it had not finished when this
+was written.
 
 Closed since the first layout:
 
