@@ -68,7 +68,7 @@ Closed since the first layout:
   mutants check still lists it as a survivor; the slice passes that check (26 of 30 and 14 of 20 needed).
 - Scan shift through every chain of the slice and of the flat top passes on the 5:1 layout's final netlists (S6 with
   T8, S7 with T9).
-- The hand-off views (`make handoff`, last rebuilt from S7 and T9b), the interface document's gaps, the
+- The hand-off views (`make handoff`, rebuilt from S7 and T10: 22 files, top GDS 353.1 MB), the interface document's gaps, the
   specification's stale statements.
 
 Open:
@@ -86,7 +86,6 @@ Open:
   delay counts from a reference register in a slice of pair 2 while the capturing register is in the east end
   region; F4 had the same class of miss (-0.4 ps). The top's own sign-off passes every hold path (worst +5.1 ps).
 - Hold is thin at FF in the slice (+1.1 ps alone and in every flat instance).
-- The hand-off views in build/handoff were last built from S7 and T9b, not from T10.
 - The release run (`make signoff` from a clean checkout) has not been made, and no release is named. At the stage
   times of S7 and T10 it takes about 10 hours in sequence (the slice about 2, the top about 5 with its ECO's
   pin-access retries and the hold round, the two sign-off runs about 2.8 and the flat checks about 0.5), more than
