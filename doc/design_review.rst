@@ -147,7 +147,7 @@ trunk with S7's views and a hold round on its routed ECO, and F5 the flat chip b
        trunk than the pair taps, and pairs 0 and 1 still arrive about 30 ps after pairs 2 and 3. T10 splits the
        trunk midway between the half points: in F5 the slices' pins lie within 7.6 ps at SS, skew is 94.1 ps,
        and the core insertion 505.6 to 599.7 ps, still 4.7 ps over, set by the release FIFO's gated entries in
-       the east end region (the gate and the gates' buffer put them about 60 ps after the region's free
+       the east end region (the gate and the gates' buffer put them about 20 ps after the region's free
        registers).
    * - DR-12
      - Frame of 32 bytes at offset 0 on tag 5, whose beat 1 is unneeded. Beat 0 was released and tag 5 freed and

@@ -42,7 +42,7 @@ slice clock pins                   372.6 to 380.2   277.6 to 286.0
 ================================== ================ ================ ============
 
 check-clock fails on the core insertion at SS (599.7 ps, F4: 607.8), set by the release FIFO's gated entries in the
-east end region (see the record of run T10: the gate and the gates' buffer put them about 60 ps after the region's
+east end region (see the record of run T10: the gate and the gates' buffer put them about 20 ps after the region's
 free registers); skew, the register clock and the budget pass, and the slices' clock pins now lie within 7.6 ps at
 SS (F4: 41.1). check-flat fails on the one shift hold endpoint. check-cells passes: hold buffers 3.44% of the
 chip's cell area (top 4.44%, each slice 3.16%), SLVT 17.45% of its cells.

@@ -176,14 +176,30 @@ now). Both corners in one session (the hold figures carry the false ``reg_clk`` 
     clkbuf_1_0__f_clock_gated_69/Y (BUFx12f)  590.7   fanout 8
     clkbuf_leaf_7_clock_gated_69/Y (BUFx16f)  631.9   fanout 20 (ECO-resized)
 
-(derated times of the full clock path; the arrival statistics above take the mean of rise and fall without the
-derate). The region's free registers branch off at ``clock_tap_east_2`` as well, through ``clock_tap_east_3``
-(50.8 ps) and ``clock_registers_east`` (14.1 ps) into a tree of the same depth, and arrive about 60 ps earlier
-(1425.2 - 888.9 = 536.3 ps on the capture side of the same report): the gate's own 53.4 ps and the gates' buffer,
-whose seven gates lie far apart (66.4 ps), make the difference. Taking the gates' buffer from ``clock_tap_east_1``
-(one trunk buffer, about 38 ps at SS in this report) or collapsing the first tree level after each gate (about
-20 ps) are the two fixes in view, estimates from this report and not measured; both change the trunk stage or the
-tree, and need a rebuild from there.
+(late, derated times of the launch clock path; the arrival statistics above take no derate). The region's free
+registers branch off at ``clock_tap_east_2`` as well, through ``clock_tap_east_3`` (50.8 ps) and
+``clock_registers_east`` (14.1 ps) into a tree of the same depth. In flat timing (F5, arrivals midway between early
+and late, each top register's branch found by walking up its clock net in the final database) the branches read:
+
+=============================== ======= ================ ============
+Branch (root)                   Sinks   SS arrival (ps)  Over 595 ps
+=============================== ======= ================ ============
+``clock_registers_east_gates``  1,876   580.6 to 599.7   136
+``clock_registers_east``        1,732   563.5 to 577.1   0
+``clock_gates_west_0`` to ``7`` 3,072   549.1 to 567.3   0
+``clock_registers_pair0`` to 3  3,521   523.4 to 563.2   0
+``clock_registers_west``        406     531.2 to 543.0   0
+slice registers and SRAMs       39,824  505.6 to 561.4   0
+=============================== ======= ================ ============
+
+So the east gated branch arrives about 20 ps after the region's free registers, the gate's own 53.4 ps and the
+long first net of the gates' buffer (66.4 ps, seven gates far apart) against ``clock_tap_east_3`` and
+``clock_registers_east``. The gate branches are fed from the input of each end tap's last buffer. Feeding them one
+trunk buffer earlier (``clock_tap_east_2`` is 38.3 ps in the report above) or collapsing the first tree level
+after each gate (about 20 ps) are the two fixes in view, estimates from this report and not measured. The first
+moves the west gate branches as well (to about 511 to 529 ps, which keeps the skew inside 100 ps), and both shift
+setup and hold between gated and free registers by that much; they change the clock tree stage and need a rebuild
+from there.
 
 Sign-off
 ========

@@ -79,9 +79,10 @@ Open:
   rule lies over an SRAM of a slice (572 of 572 in T10) and was seen to fail on a marker moved off them.
 - Core clock insertion 599.7 ps at SS flat against 595 ps (F5). The latest sinks are the release FIFO's gated
   entries in the east end region: their branch leaves the east tap through the gates' buffer (66.4 ps, its seven
-  gates far apart), the clock gate (53.4 ps) and three tree levels, about 60 ps after the region's free registers.
-  Taking the gates' buffer from the first east tap buffer, or collapsing the first tree level after each gate, are
-  the fixes in view; either needs a rebuild from the trunk stage (runs/top_t10.rst).
+  gates far apart), the clock gate (53.4 ps) and three tree levels, about 20 ps after the region's free registers
+  (flat: 580.6 to 599.7 ps against 563.5 to 577.1 ps).
+  Feeding the gate branches one trunk buffer earlier, or collapsing the first tree level after each gate, are the
+  fixes in view; either needs a rebuild from the clock tree stage (runs/top_t10.rst).
 - Flat shift hold -0.04 ps at FF on one endpoint (``rel_tready`` into ``u_rel_fifo/outstanding[0]``), whose input
   delay counts from a reference register in a slice of pair 2 while the capturing register is in the east end
   region; F4 had the same class of miss (-0.4 ps). The top's own sign-off passes every hold path (worst +5.1 ps).
