@@ -235,3 +235,29 @@ drc                             572 M4.W.3 (tool row) 572 M4.W.3 (tool row)
 Shift hold equals functional hold at every corner. drc is open only on the tool row; the project's
 ``check-drc-sram`` finds every one of the 572 markers over an SRAM of a slice (PASS), and ``check-ir-sum`` sums the
 levels to 1.74% on VDD and 1.80% on VSS (PASS). Flat run F5 on this sign-off's data is in the flat checks record.
+
+Trial: gate branches fed one trunk buffer earlier (T10g)
+========================================================
+
+The first fix in view was tried on T10's placed database at 12 threads, from the clock tree stage, in a scratch
+checkout and build (not adopted, so not in the scripts). The change, in the clock tree stage where each end tap's
+gate branch takes its feed from the input of the tap's last buffer: when that net's driver is itself a tap buffer
+(``clock_tap_*``), the feed becomes that buffer's input net instead, so the branch skips one more trunk buffer::
+
+    flow: gate branch of west fed from the input of clock_tap_west_2
+    flow: gate branch of east fed from the input of clock_tap_east_2
+
+At the clock tree stage's estimate (placement parasitics, slices as pin arrival plus budget), against T10's:
+
+=============================== ===================== =====================
+Branch at SS, estimate (ps)     T10                   T10g
+=============================== ===================== =====================
+``east`` (free registers)       582.4 to 591.4        602.6 to 611.6
+``east_gates``                  594.2 to 608.7        598.6 to 613.1
+Flat insertion, skew            542.6 to 608.7, 66.1  542.6 to 613.1, 70.5
+=============================== ===================== =====================
+
+The east gate branch did not come earlier: its root now hangs on a net far from the gates, whose longer wire ate
+the skipped buffer's 38 ps, and the extra load on ``clock_tap_east_1`` made the region's free registers 20 ps later.
+The trial was stopped at that estimate. The other fix in view, collapsing the first tree level after each gate,
+was not tried.
