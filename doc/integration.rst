@@ -318,9 +318,10 @@ T10 is that rebuild, with the trunk split midway between the half points. Its sl
 of each other at SS (T9b: 41.3 ps), flat skew is 94.1 ps, and the flat core insertion falls to 599.7 ps (F5), still
 4.7 ps over the limit. The latest sinks are now the release FIFO's gated entries in the east end region: their
 branch leaves the east tap through the gates' buffer, whose seven gates lie far apart (66.4 ps at SS), then the
-clock gate (53.4 ps) and three tree levels, and arrives about 20 ps after the region's free registers. The fixes in
-view are to feed the gate branches one trunk buffer earlier, or to collapse the first tree level after each gate;
-either needs a rebuild from the clock tree stage (see the record of run T10).
+clock gate (53.4 ps) and three tree levels, and arrives about 20 ps after the region's free registers. Feeding the
+gate branches one trunk buffer earlier made them no earlier at the clock tree stage's estimate (trial T10g);
+collapsing the first tree level after each gate, the other fix in view, needs a rebuild from the clock tree stage
+(see the record of run T10).
 
 The flat rows of T7 add the slice's routed range before its ECO to each slice's pin arrival, as the top's clock tree
 stage reports them. The FF skew leaves out the ``reg_clk`` registers. With both corners in one session their

@@ -285,4 +285,4 @@ changed the design or the flow are linked below the table.
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g).

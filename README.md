@@ -81,8 +81,9 @@ Open:
   entries in the east end region: their branch leaves the east tap through the gates' buffer (66.4 ps, its seven
   gates far apart), the clock gate (53.4 ps) and three tree levels, about 20 ps after the region's free registers
   (flat: 580.6 to 599.7 ps against 563.5 to 577.1 ps).
-  Feeding the gate branches one trunk buffer earlier, or collapsing the first tree level after each gate, are the
-  fixes in view; either needs a rebuild from the clock tree stage (runs/top_t10.rst).
+  Feeding the gate branches one trunk buffer earlier was tried (T10g) and made them no earlier at the clock tree
+  stage's estimate; collapsing the first tree level after each gate, the other fix in view, needs a rebuild from the
+  clock tree stage (runs/top_t10.rst).
 - Flat shift hold -0.04 ps at FF on one endpoint (``rel_tready`` into ``u_rel_fifo/outstanding[0]``), whose input
   delay counts from a reference register in a slice of pair 2 while the capturing register is in the east end
   region; F4 had the same class of miss (-0.4 ps). The top's own sign-off passes every hold path (worst +5.1 ps).
