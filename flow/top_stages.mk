@@ -150,27 +150,46 @@ $(OUT)/5_4_eco.odb: $(OUT)/5_4_eco.sum
 	done
 	$(call hold_sessions,5_4_eco,extracted,HOLD_SPEF=$(OUT)/5_4_eco.spef HOLD_REPORT_ONLY=1)
 
-# Hold round on the routed ECO, on its extracted parasitics: hold repaired at
-# every corner, then in each mode and corner by the hold sessions, and the new
-# cells legalized and routed as in the ECO. Reported like the ECO.
+# Rounds on the routed top, each recording its input, making its edit, and
+# legalizing and routing the changed cells as the ECO does; $(1) is the
+# round's stage, $(2) its input, $(3) its log's name
 TOP_ECO_HOLD := flow/scripts/top_eco_hold.tcl
+define round_route
+	rm -f $(OUT)/$(1).reroute
+	for attempt in 1 2 3 4; do \
+	  if ECO_STEP=route ROUND_STAGE=$(1) HOLD_ROUND_INPUT=$(2) $(OPENROAD_RUN) -log $(OUT)/$(1).log $(TOP_ECO_HOLD); then break; fi; \
+	  test -s $(OUT)/$(1).reroute || exit 1; \
+	  test $$attempt -lt 4 || exit 1; \
+	  echo "flow: $(3) route $$attempt stopped on a pin without access; running it again"; \
+	done
+endef
+
+# Gate branch round on the routed ECO: the gate branches' buffers moved to
+# their clock gates, which the tree builder had moved to their registers
+gate-roots: $(OUT)/5_4_gates.odb
+$(OUT)/5_4_gates.sum: $(OUT)/5_4_eco.odb $(TOP_ECO_HOLD) $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+	$(call checksum,$(ROUTE_SETTINGS) $(FILL_CELLS))
+$(OUT)/5_4_gates.odb: $(OUT)/5_4_gates.sum
+	ECO_STEP=record ROUND_STAGE=5_4_gates HOLD_ROUND_INPUT=5_4_eco $(OPENROAD_RUN) -log $(OUT)/5_4_gates_record.log $(TOP_ECO_HOLD)
+	ECO_STEP=gates ROUND_STAGE=5_4_gates HOLD_ROUND_INPUT=5_4_eco $(OPENROAD_RUN) -log $(OUT)/5_4_gates_edit.log $(TOP_ECO_HOLD)
+	$(call round_route,5_4_gates,5_4_eco,gate branch round)
+
+# Hold round on the gate branch round, on its extracted parasitics: hold
+# repaired at every corner, then in each mode and corner by the hold
+# sessions, and the new cells legalized and routed as in the ECO. Reported
+# like the ECO.
 HOLD_ROUND_SETTINGS = HOLD_MARGIN_PS=$(HOLD_ROUND_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
 hold-round: $(OUT)/5_5_hold.odb
-$(OUT)/5_5_hold.sum: $(OUT)/5_4_eco.odb $(TOP_ECO_HOLD) $(TOP_HOLD) $(TOP_FENCES) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) \
+$(OUT)/5_5_hold.sum: $(OUT)/5_4_gates.odb $(TOP_ECO_HOLD) $(TOP_HOLD) $(TOP_FENCES) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) \
   $(BLOCK_LIBS_TYPICAL) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
 	$(call checksum,$(HOLD_ROUND_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(HOLD_BUFFER_PERCENT) $(TOP_HOLD_SESSIONS) \
 	  $(ROUTE_SETTINGS) $(FILL_CELLS))
 $(OUT)/5_5_hold.odb: $(OUT)/5_5_hold.sum
-	ECO_STEP=record HOLD_ROUND_INPUT=5_4_eco $(OPENROAD_RUN) -log $(OUT)/5_5_hold_record.log $(TOP_ECO_HOLD)
-	ECO_STEP=repair HOLD_ROUND_INPUT=5_4_eco $(HOLD_ROUND_SETTINGS) $(OPENROAD_RUN) -log $(OUT)/5_5_hold_repair.log $(TOP_ECO_HOLD)
-	$(call hold_sessions,5_5_hold_edit,extracted,HOLD_SPEF=$(OUT)/5_4_eco.spef $(HOLD_ROUND_SETTINGS))
-	rm -f $(OUT)/5_5_hold.reroute
-	for attempt in 1 2 3 4; do \
-	  if ECO_STEP=route HOLD_ROUND_INPUT=5_4_eco $(OPENROAD_RUN) -log $(OUT)/5_5_hold.log $(TOP_ECO_HOLD); then break; fi; \
-	  test -s $(OUT)/5_5_hold.reroute || exit 1; \
-	  test $$attempt -lt 4 || exit 1; \
-	  echo "flow: hold round route $$attempt stopped on a pin without access; running it again"; \
-	done
+	ECO_STEP=record ROUND_STAGE=5_5_hold HOLD_ROUND_INPUT=5_4_gates $(OPENROAD_RUN) -log $(OUT)/5_5_hold_record.log $(TOP_ECO_HOLD)
+	ECO_STEP=repair ROUND_STAGE=5_5_hold HOLD_ROUND_INPUT=5_4_gates $(HOLD_ROUND_SETTINGS) $(OPENROAD_RUN) \
+	  -log $(OUT)/5_5_hold_repair.log $(TOP_ECO_HOLD)
+	$(call hold_sessions,5_5_hold_edit,extracted,HOLD_SPEF=$(OUT)/5_4_gates.spef $(HOLD_ROUND_SETTINGS))
+	$(call round_route,5_5_hold,5_4_gates,hold round)
 	$(call hold_sessions,5_5_hold,extracted,HOLD_SPEF=$(OUT)/5_5_hold.spef HOLD_REPORT_ONLY=1)
 
 # Final database, DEF, netlist and parasitics, with the routed timing

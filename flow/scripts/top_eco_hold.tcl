@@ -1,16 +1,19 @@
-# Routed top hold round on the ECO's extracted parasitics: this script
-# records the input and repairs slew, then hold at every corner, the hold sessions then
-# repair each mode and corner, and this script legalizes and routes the new
-# cells as the ECO does. T10's ECO route left hold at -5.7 ps at FF on one
-# scan hop (u_rel_pad_3 into u_rel_fifo) that its repair had taken to +10 ps
-# on the unrouted input.
+# Rounds on the routed top, each a stage of its own (ROUND_STAGE) on the
+# routed input (HOLD_ROUND_INPUT): this script records the input, makes the
+# round's edit, and legalizes and routes the changed cells as the ECO does.
+# The gate branch round (5_4_gates) moves the gate branches' buffers to their
+# clock gates. The hold round (5_5_hold) repairs slew, then hold at every
+# corner on the input's extracted parasitics, and the hold sessions then
+# repair each mode and corner. T10's ECO route left hold at -5.7 ps at FF on
+# one scan hop (u_rel_pad_3 into u_rel_fifo) that its repair had taken to
+# +10 ps on the unrouted input.
 set ::clock_tree_built 1
 source flow/scripts/load.tcl
 source flow/scripts/clock.tcl
 source flow/scripts/top_fences.tcl
 set step $::env(ECO_STEP)
 set input $::env(HOLD_ROUND_INPUT)
-set stage 5_5_hold
+set stage $::env(ROUND_STAGE)
 set record $out/$stage.input.record
 set reroute_file $out/$stage.reroute
 
@@ -37,6 +40,55 @@ if {$step eq "record"} {
   exit
 }
 
+# Move each gate branch's buffers to the centre of their loads, the cluster
+# buffers first and then the roots, which follow the clusters. The clock tree
+# stage places them at the centre of their clock gates before the tree
+# builder moves each gate to the centre of its registers: T10's east gate
+# branch root stayed 35 um north of its seven gates, at the gates' places
+# before the tree, and 115 um from its feed, and the branch arrived about 20
+# ps after the region's free registers (runs/top_t10.rst). Placed at the
+# gates, it came 20 ps earlier at SS on placement parasitics.
+if {$step eq "gates"} {
+  read_db $out/$input.odb
+  set block [ord::get_db_block]
+  set moved 0
+  foreach pattern {clock_gates_* clock_registers_*_gates} {
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      set loads 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr loads
+      }
+      if {!$loads} {
+        utl::error FLW 190 "gate branch buffer [$inst getName] drives nothing"
+      }
+      set master [$inst getMaster]
+      set x [expr {round($sum_x / $loads - [$master getWidth] / 2.0)}]
+      set y [expr {round($sum_y / $loads - [$master getHeight] / 2.0)}]
+      lassign [$inst getLocation] x0 y0
+      set units [$block getDbUnitsPerMicron]
+      puts [format "flow: %s with %d loads moves %.1f um, from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] $loads \
+        [expr {(abs($x - $x0) + abs($y - $y0)) / double($units)}] [expr {$x0 / double($units)}] \
+        [expr {$y0 / double($units)}] [expr {$x / double($units)}] [expr {$y / double($units)}]]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  if {!$moved} {
+    utl::error FLW 191 "no gate branch buffer found"
+  }
+  write_db $out/${stage}_edit.odb
+  progress "$moved gate branch buffers moved"
+  exit
+}
+
 # Read the slow, fast and typical views
 proc read_three_corners {} {
   suppress_message STA 1212
@@ -53,7 +105,7 @@ proc read_three_corners {} {
 
 # Print the pins over their slew limit at each corner
 proc report_slew_count {name} {
-  set file $::env(OUT_DIR)/5_5_hold.slew.rpt
+  set file $::env(OUT_DIR)/$::stage.slew.rpt
   foreach corner {slow fast typical} {
     report_check_types -max_slew -violators -scenes $corner -digits 1 > $file
     set stream [open $file]
