@@ -178,8 +178,12 @@ ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO
 # Hold margin of the hold round on the routed ECO. The ECO's sessions repair
 # to 10 ps on the unrouted estimate; T10's route then left one scan hop at
 # -5.7 ps at FF. The margin leaves room for flat timing reading a top path
-# worse than the top's own run (F4: -0.4 ps in shift where the top passed).
-export HOLD_ROUND_MARGIN_PS := 5
+# worse than the top's own run: with 5 ps, flat timing of T10 (F5) read
+# -0.04 ps at FF in shift on a top input path whose input delay counts from
+# a slice register, and the slices' registers arrive up to 4.4 ps before
+# their budget at FF in flat timing (F5; F4: -0.4 ps where the top passed).
+# At 10 ps, T10's final would have had 115 endpoints to repair at FF.
+export HOLD_ROUND_MARGIN_PS := 10
 
 # The final stage reads the hold round on the routed ECO. T8's sign-off
 # without the ECO missed setup by 6.0 ps at SS and hold by 1.6 ps at FF, with
