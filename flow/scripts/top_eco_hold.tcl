@@ -319,18 +319,23 @@ if {[llength $unguided]} {
 }
 progress "globally routed"
 
-# Route them in detail; on a pin without access (DRT-1231) name its instance
-# for the next run, as the ECO stage does
+# Route them in detail; on pins without access (DRT-1231) name each one's
+# instance for the next run, as the ECO stage does. Every such pin is named,
+# since the router reports several at once: the release run's ECO stopped on
+# two and its stage named only the first.
 set drc_report $out/$stage.drc.rpt
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
 set text [utl::teeStringEnd]
 if {$failed} {
-  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {[llength $pins]} {
     set stream [open $reroute_file a]
-    puts $stream [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    foreach {match pin} $pins {
+      puts $stream [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
     close $stream
-    utl::error FLW 185 "$pin has no access point; its instance is named in $reroute_file for the next run"
+    utl::error FLW 185 "[expr {[llength $pins] / 2}] pins have no access point; their instances are named in $reroute_file for the next run"
   }
   utl::error FLW 184 "detailed route stopped: $message"
 }
