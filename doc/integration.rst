@@ -229,6 +229,12 @@ by a BUFx16f SLVT at its centre, and the cluster buffers hang on one BUFx16f roo
 the tap's last buffer, one trunk buffer earlier than the registers. The east region's seven gates are one cluster
 on the root alone.
 
+The clock tree stage places these buffers at the centre of their gates as the gates stand before the tree, and the
+tree builder then moves each gate to the centre of its registers. In T10 that left the east root 35 um north of its
+seven gates and the west cluster buffers 18 to 27 um from theirs. The gate branch round on the routed ECO
+(``make LEVEL=rob_top gate-roots``) moves each cluster buffer and then each root to the centre of the pins that it
+drives, legalizes them and routes their nets again; the hold round then repairs on its extracted result.
+
 The register clock is made at the east end. The gate of ``rob_clk_div`` (``u_clk_div.u_gate.u_icg``) is placed
 beside the east tap, 2 um east of it on the spine's centre line. It is fed from that tap through two pads and is
 enabled on every second cycle. Its 561 registers (``rob_regs``) are on a tree below the gate. The same target
@@ -297,6 +303,9 @@ Top, own registers, skew                 76.0             not valid        100  
 Core insertion, flat                     505.6 to 599.7   366.5 to 446.3   595   F5 (T10 with S7)
 Core skew, flat                          94.1             79.8             100   F5 (T10 with S7)
 Register clock insertion, flat           637.4            453.7            714   F5 (T10 with S7)
+Core insertion, flat                     505.7 to 569.2   366.6 to 418.9   595   F6p (T11 with S7), flow extraction
+Core skew, flat                          63.4             52.3             100   F6p (T11 with S7), flow extraction
+Register clock insertion, flat           624.0            441.8            714   F6p (T11 with S7), flow extraction
 ======================================== ================ ================ ===== ==========================
 
 Routed figures are extracted. "Before ECO" is the routed slice ahead of its ECO stage. T8's routed figures come
@@ -322,6 +331,12 @@ clock gate (53.4 ps) and three tree levels, and arrives about 20 ps after the re
 gate branches one trunk buffer earlier made them no earlier at the clock tree stage's estimate (trial T10g);
 collapsing the first tree level after each gate, the other fix in view, needs a rebuild from the clock tree stage
 (see the record of run T10).
+
+The cause turned out to be the placement of the gate branches' buffers (see "Branches of the top"): T10's seven
+east gates lie within 5 um of each other, and their root stood 35 um away. T11, the top of the release run R1, moves
+the buffers to their gates in the gate branch round, and its flat check on the flow's extraction (F6p) reads a core
+insertion of 569.2 ps at SS and a skew of 63.4 ps. T11's sign-off run, on whose data the flat check is to run again,
+has not run yet (see the record of run R1).
 
 The flat rows of T7 add the slice's routed range before its ECO to each slice's pin arrival, as the top's clock tree
 stage reports them. The FF skew leaves out the ``reg_clk`` registers. With both corners in one session their

@@ -282,7 +282,43 @@ changed the design or the flow are linked below the table.
      - not run
      - 53,148 (chip)
 
+   * - R1 slice
+     - rob_slice
+     - release run R1: the slice from its RTL in a clean checkout (S7's final netlist byte for byte); sign-off SIGNOFF PASS, and PASS under the release bars
+     - +23.8
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 5,187
+   * - T11 gate round
+     - rob_top
+     - R1's top: T10's flow to the ECO, then the gate branch round (10 buffers moved to their gates, 12 nets routed again; flow)
+     - +11.4
+     - 0
+     - -1.6 (fast corner alone)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - T11 hold round
+     - rob_top
+     - hold round at a 10 ps margin on the gate round: 208 cells, 408 nets routed again; final stage (flow)
+     - +13.3
+     - 0
+     - +10.0 (fast corner alone)
+     - 0
+     - 0 (router)
+     - 11,661
+   * - F6p
+     - flat
+     - T11's final netlist and the flow's extraction with R1's slice from its sign-off run (T11 not yet signed off); core insertion 569.2 ps, skew 63.4 ps; every flat check passes
+     - +13.8
+     - 0
+     - +1.1
+     - not run
+     - not run
+     - 53,158 (chip)
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1, T11, F6p).

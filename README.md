@@ -8,36 +8,43 @@ eight instances of one hardened slice partition (`rob_slice`, 64 tags and four 1
 
 ![Top level, routed](runs/rob_top_routed.png)
 
-The routed top level of run T10, the specification's 5:1 strip of 933.1 x 186.8 um: eight slices in four mirrored
-pairs (white, with their M6 straps), the spine band between them with the station fences, and the west and east
-regions at the ends. The first layout's picture (run T6, 849.1 x 197.1 um) is runs/rob_top_t6_routed.png.
+The routed top level of T11, the top of the release run R1, the specification's 5:1 strip of 933.1 x 186.8 um:
+eight slices in four mirrored pairs (white, with their M6 straps), the spine band between them with the station
+fences, and the west and east regions at the ends. The first layout's picture (run T6, 849.1 x 197.1 um) is
+runs/rob_top_t6_routed.png.
 
 ## Status
 
-This is not signed off. The slice is SIGNOFF PASS; the top's recorded sign-off run ends SIGNOFF OPEN, with every
-check passing except drc, which is open on a tool item alone; and two of the project's flat checks still fail, the
-core clock insertion by 4.7 ps and one shift hold endpoint by 0.04 ps. No release has been made.
+This is not signed off, and no release is named yet. The slice is SIGNOFF PASS. The top's last recorded sign-off
+(T10) ends SIGNOFF OPEN on a drc tool item alone, and two of the project's flat checks failed on it, the core clock
+insertion by 4.7 ps and one shift hold endpoint by 0.04 ps. The release run R1 (`make signoff` in a clean
+checkout) has built both levels to GDS; its top, T11, is T10's flow with a new gate branch round and a wider hold
+margin, and its flat checks on the flow's extraction now pass the core insertion (569.2 ps at SS) and every
+functional path. T11's recorded sign-off run and the rest of R1 are still to run.
 
-- rob_slice (run S7): **SIGNOFF PASS**, 28 checks passing, setup +23.8 ps at SS and hold +1.1 ps at FF
-  (runs/slice_s7.rst). Under the release bars (`signoff run --release`) S7's build also ends SIGNOFF PASS, with
-  every recorded figure agreeing.
-- rob_top (run T10, with S7's slices): **SIGNOFF OPEN**, 28 checks passing, setup +15.9 ps at SS, hold +5.1 ps at
+- rob_slice (S7, and R1's slice, which is S7 again byte for byte): **SIGNOFF PASS**, 28 checks passing, setup
+  +23.8 ps at SS and hold +1.1 ps at FF (runs/slice_s7.rst, runs/release_r1.rst). Under the release bars
+  (`signoff run --release`) S7's build and R1's each end SIGNOFF PASS.
+- rob_top, T10 (with S7's slices): **SIGNOFF OPEN**, 28 checks passing, setup +15.9 ps at SS, hold +5.1 ps at
   FF, no data pin over the slew limit, levels passing. drc is open on the 572 M4.W.3 markers that the top's drc
-  finds over the SRAMs inside the slices, a tool item (below), tried again in this run with the same result
-  (runs/top_t10.rst).
-- Flat over all eight instances (run F5, T10 with S7): functional setup +2.5 ps at SS and hold +1.1 ps at FF, but
-  shift hold -0.04 ps at FF on one top input path, and the core clock insertion reaches 599.7 ps at SS against
-  595 ps (runs/own_checks.rst).
+  finds over the SRAMs inside the slices, a tool item (below) (runs/top_t10.rst).
+- rob_top, T11 (R1's top; flow figures, not signed off): setup +13.3 ps at SS, hold +10.0 ps at FF in the
+  one-corner session and +8.0 ps in shift, no data pin over the slew limit, 4.12% hold buffers
+  (runs/release_r1.rst).
+- Flat over all eight instances, F5 (T10 with S7, sign-off extraction): functional setup +2.5 ps at SS and hold
+  +1.1 ps at FF, but shift hold -0.04 ps at FF on one top input path, and the core clock insertion 599.7 ps at SS
+  against 595 ps (runs/own_checks.rst).
+- Flat, F6p (T11 with R1's slice; the top's parasitics from the flow's final extraction, whose rules sign-off also
+  uses, since T11's sign-off has not run): every project flat check passes: functional setup +13.8 ps
+  at SS and hold +1.1 ps at FF (slices; top +2.2), shift hold +1.1 ps at FF (top +1.2), core insertion 505.7 to
+  569.2 ps at SS and 366.6 to 418.9 ps at FF, skew 63.4 ps at SS and 52.3 ps at FF, hold buffers 3.46% of the
+  chip's cell area (runs/release_r1.rst).
 
-The slice's figures come from S7 (commit 7f6b096) and its recorded sign-off run. The top's come from T10, built
-from committed files only: its stages from the clock trunk on with the trunk split of commit cc9a742 and S7's
-views, its ECO with the scripts of commit 2c2e42d, its hold round with those of commit 7f6c344, its final stage and
-recorded sign-off run at commit 867cd1b (with the pending rows of the commit that records it), and the flat checks
-(F5) at the same commit. The release run (`make signoff` from a clean checkout) has not been made. One was started
-beside these runs in a clean checkout (brought to commit 7f6c344 while its slice was being built): its slice came
-out identical to S7 (the same final netlist, byte for byte), and its top read as T10 through global route (setup
-+29.8 ps at SS, hold +8.0 ps at FF, 5,984 hold buffers, the same clock tree figures); it had not finished when this
-was written.
+The slice's figures come from S7 (commit 7f6b096) and its recorded sign-off run; R1's slice, built at commit
+e60aef4, gives the same. T10's come from its stages built from committed files (runs/top_t10.rst), its final stage
+and recorded sign-off run at commit 867cd1b, and F5 at the same commit. T11's come from R1: its stages up to the
+ECO with the flow of commit 05b9e39 (T10's), its gate branch round, hold round and final stage at commit e55e59d,
+and F6p at that commit.
 
 Closed since the first layout:
 
@@ -77,34 +84,44 @@ Open:
   cells, while the slice's own drc, which passes on the same GDS, treats them as black boxes. This is a tool item in
   signoff/pending, and the project's `check-drc-sram` stands in for the rule: it passes when every marker of the
   rule lies over an SRAM of a slice (572 of 572 in T10) and was seen to fail on a marker moved off them.
-- Core clock insertion 599.7 ps at SS flat against 595 ps (F5). The latest sinks are the release FIFO's gated
-  entries in the east end region: their branch leaves the east tap through the gates' buffer (66.4 ps, its seven
-  gates far apart), the clock gate (53.4 ps) and three tree levels, about 20 ps after the region's free registers
-  (flat: 580.6 to 599.7 ps against 563.5 to 577.1 ps).
-  Feeding the gate branches one trunk buffer earlier was tried (T10g) and made them no earlier at the clock tree
-  stage's estimate; collapsing the first tree level after each gate, the other fix in view, needs a rebuild from the
-  clock tree stage (runs/top_t10.rst).
-- Flat shift hold -0.04 ps at FF on one endpoint (``rel_tready`` into ``u_rel_fifo/outstanding[0]``), whose input
-  delay counts from a reference register in a slice of pair 2 while the capturing register is in the east end
-  region; F4 had the same class of miss (-0.4 ps). The top's own sign-off passes every hold path (worst +5.1 ps).
+- Core clock insertion, to be confirmed on sign-off's data: 599.7 ps at SS flat against 595 ps in F5 (T10), and
+  569.2 ps in F6p (T11). The cause was the placement of the gate branches' buffers: the clock tree stage places them
+  at their clock gates, and the tree builder then moves each gate to its registers, which left T10's east gate root
+  35 um from its seven gates (T10's record had read them as far apart; they lie within 5 um of each other). The gate
+  branch round moves the buffers to their gates on the routed database (runs/release_r1.rst); the clock tree stage
+  itself still places them at the gates' earlier places, so a rebuild from that stage keeps needing the round until
+  the tree stage is changed.
+- Flat shift hold: -0.04 ps at FF on one endpoint in F5 (``rel_tready`` into ``u_rel_fifo/outstanding[0]``, whose
+  input delay counts from a reference register in a slice of pair 2 while the capturing register is in the east end
+  region; F4: -0.4 ps). T11's hold round repairs to 10 ps instead of 5, and F6p reads +1.2 ps at FF on the top's
+  worst shift path (``m_axi_rdata[212]`` into ``u_cpl_router/data_q[212]``, another input path timed from a slice
+  register; +8.0 ps in the top's own shift session) and +1.1 ps over the chip: passing, with little room, and to be
+  confirmed on sign-off's data.
 - Hold is thin at FF in the slice (+1.1 ps alone and in every flat instance).
-- The release run (`make signoff` from a clean checkout) has not been made, and no release is named. At the stage
-  times of S7 and T10 it takes about 10 hours in sequence (the slice about 2, the top about 5 with its ECO's
-  pin-access retries and the hold round, the two sign-off runs about 2.8 and the flat checks about 0.5), more than
-  one working session.
+- The release run R1 has still to run the top's recorded sign-off (about 2 h 20 min at 12 cores; it was started on
+  T11 and stopped at the end of this working session) and the project's checks; the release is named once it has.
+- `make signoff` runs each level's make from a make whose level is the slice, so the top's make inherits the
+  slice's settings that the top's file leaves unset (20 of them, such as ``PLACE_DENSITY``). No script of the top
+  reads them, and R1's top through global route read as T10's, built by the top's make alone; but they enter the
+  checksums of the top's stages, so a top built by one make is rebuilt by the other from its clock tree stage. The
+  fix (each level's make started without the other level's settings) waits until R1 is done, since it rebuilds R1's
+  top.
+- The ECO stage names only the first pin without access when its route stops on several (R1's ECO stopped on two
+  in its first attempt and took four attempts, as T10's did); the rounds after it name every such pin. The ECO stage
+  is changed after R1 for the same reason as above.
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
 | 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T10 sign-off (T7's floorplan, kept since) |
 | Slice outline 10,750 to 11,850 um2 | 11,315 um2 (201.5 x 56.2 um) | S7 sign-off |
 | Setup and hold closed at SS and FF, per level | slice: setup +23.8 ps at SS, hold +1.1 ps at FF (PASS); top: setup +15.9 ps at SS, hold +5.1 ps at FF (OPEN on drc alone) | S7 sign-off, T10 sign-off |
-| Setup and hold closed flat over all eight instances | functional: setup +2.5 ps at SS, hold +1.1 ps at FF; shift: hold -0.04 ps at FF on one top endpoint | F5 |
-| Core clock insertion at most 595 ps | 505.6 to 599.7 ps at SS, 366.5 to 446.3 ps at FF, flat | F5 |
-| Register clock insertion at most 714 ps | 637.4 ps at SS, flat | F5 |
-| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 94.1 ps at SS, 79.8 ps at FF; the slice's own skew 40.3 ps | F5, S7 sign-off |
-| One partition clock-latency budget, each instance within 15 ps | budget 169.0 ps at SS, 109.4 ps at FF (S7); instances 7.2 to 10.7 ps under it at SS, 1.8 to 4.4 ps at FF, flat | S7 final, F5 |
-| Hold buffers under 10% of cell area | slice 3.16%, top 4.44%, chip 3.44% | F5 (`check-cells`) |
-| SLVT at most 35% of cells | 17.45% of the chip's cells | F5 (`check-cells`) |
+| Setup and hold closed flat over all eight instances | F5: functional setup +2.5 ps at SS, hold +1.1 ps at FF; shift hold -0.04 ps at FF on one top endpoint. F6p: functional setup +13.8 ps at SS, hold +1.1 ps at FF; shift hold +1.1 ps at FF (top +1.2) | F5; F6p (flow extraction) |
+| Core clock insertion at most 595 ps | F5: 505.6 to 599.7 ps at SS, 366.5 to 446.3 ps at FF. F6p: 505.7 to 569.2 ps at SS, 366.6 to 418.9 ps at FF | F5; F6p (flow extraction) |
+| Register clock insertion at most 714 ps | 637.4 ps at SS (F5); 624.0 ps (F6p) | F5; F6p |
+| Skew at most 100 ps over every core flop and SRAM clock pin, flat | F5: 94.1 ps at SS, 79.8 ps at FF; F6p: 63.4 and 52.3 ps; the slice's own skew 40.3 ps | F5, F6p, S7 sign-off |
+| One partition clock-latency budget, each instance within 15 ps | budget 169.0 ps at SS, 109.4 ps at FF (S7); instances 7.2 to 10.7 ps under it at SS, 1.8 to 4.4 ps at FF, flat (F5 and F6p alike) | S7 final, F5, F6p |
+| Hold buffers under 10% of cell area | slice 3.16%, top 4.44%, chip 3.44% (F5); top 4.53%, chip 3.46% (F6p) | F5, F6p (`check-cells`) |
+| SLVT at most 35% of cells | 17.45% of the chip's cells (F5 and F6p) | F5, F6p (`check-cells`) |
 | Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.34% VDD, 0.37% VSS (S7); top 1.39% VDD, 1.43% VSS (T10); summed 1.74% and 1.80% | S7 and T10 sign-off, `check-ir-sum` |
 | Clock pin slew at most 60 ps at TT | slice 33.5 ps, top 40.8 ps | S7 and T10 sign-off |
 | Grant to first beat at most 8 cycles, uncontended | 7 cycles on every slice (RTL) | `check_latency` |
@@ -114,7 +131,8 @@ Open:
 
 Timing in each mode, in ps, from each level's sign-off run (register and port paths, against the port budgets)
 and from the project's flat check, which times the whole chip with all eight slice instances in one session from
-the top's mode files. TNS is 0 wherever WNS is positive.
+the top's mode files. TNS is 0 wherever WNS is positive. T11's rows come from the flow's own sessions and F6p's
+from the flat check on the flow's extraction; neither is a sign-off run.
 
 | Level | Mode | Setup WNS, SS | Setup TNS, SS | Hold WNS, SS | Setup WNS, FF | Hold WNS, FF | Run |
 |---|---|---|---|---|---|---|---|
@@ -124,6 +142,10 @@ the top's mode files. TNS is 0 wherever WNS is positive.
 | rob_top | shift | +1972.5 | 0 | +29.6 | +2284.7 | +5.1 | T10 sign-off |
 | flat | func | +2.5 (slices +28.1) | 0 | +25.4 | +189.2 | +1.1 (top +1.9) | F5 |
 | flat | shift | +1576.6 | 0 | +25.4 | +2024.3 | -0.04 (1 endpoint) | F5 |
+| rob_top (T11, flow) | func | +13.3 | 0 | +32.9 | +197.6 | +10.0 | R1 hold round, one-corner sessions |
+| rob_top (T11, flow) | shift | +1973.3 | 0 | +32.9 | +2289.8 | +8.0 | R1 hold round, shift sessions |
+| flat | func | +13.8 (slices +28.1) | 0 | +25.4 | +200.1 | +1.1 (top +2.2) | F6p (flow extraction) |
+| flat | shift | +1559.3 | 0 | +25.4 | +2005.8 | +1.1 (top +1.2) | F6p (flow extraction) |
 
 | Level | Die (um) | Utilization | Setup WNS / TNS, SS | Hold WNS, FF | Insertion, SS | Run |
 |---|---|---|---|---|---|---|
@@ -162,8 +184,9 @@ from `$FLOW_HOME/platforms/asap7` at run time.
 | `make LEVEL=rob_slice all-stages` | the slice from synthesis to GDS, views and picture (`make LEVEL=rob_slice abstract` writes the top's view of it once it is placed) |
 | `make LEVEL=rob_slice eco` | the ECO stage on the routed slice, which the final stage reads (`FINAL_INPUT`; see runs/slice_s7.rst) |
 | `make LEVEL=rob_top eco` | the ECO stage on the routed top (see runs/top_t9.rst) |
-| `make LEVEL=rob_top hold-round` | the slew and hold round on the routed ECO, which the final stage reads (`FINAL_INPUT`; see runs/top_t10.rst) |
-| `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill eco hold-round final gds`), reading the slice's views |
+| `make LEVEL=rob_top gate-roots` | the gate branch round on the routed ECO: each gate branch's buffers moved to the clock gates that they drive, and their nets routed again |
+| `make LEVEL=rob_top hold-round` | the slew and hold round on the gate branch round, which the final stage reads (`FINAL_INPUT`; see runs/top_t10.rst) |
+| `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill eco gate-roots hold-round final gds`), reading the slice's views |
 | `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) in build/handoff, with a manifest; see the integration notes |
 | `make signoff` | both levels built to GDS (the slice first), the whole recorded sign-off run of each level, then the project's own checks |
 | `make -j2 signoff-own` | the project's flat checks: timing, clock, cell shares and IR sum (see the flat checks guide in doc/) |
