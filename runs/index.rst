@@ -311,7 +311,7 @@ changed the design or the flow are linked below the table.
      - 11,661
    * - F6p
      - flat
-     - T11's final netlist and the flow's extraction with R1's slice from its sign-off run (T11 not yet signed off); core insertion 569.2 ps, skew 63.4 ps; every flat check passes
+     - T11's final netlist and the flow's extraction with R1's slice from its sign-off run (T11 not yet signed off); core insertion 569.2 ps, skew 63.4 ps; the flat timing, clock and cell checks pass (IR sum and drc-over-SRAM not run)
      - +13.8
      - 0
      - +1.1

@@ -19,8 +19,8 @@ This is not signed off, and no release is named yet. The slice is SIGNOFF PASS. 
 (T10) ends SIGNOFF OPEN on a drc tool item alone, and two of the project's flat checks failed on it, the core clock
 insertion by 4.7 ps and one shift hold endpoint by 0.04 ps. The release run R1 (`make signoff` in a clean
 checkout) has built both levels to GDS; its top, T11, is T10's flow with a new gate branch round and a wider hold
-margin, and its flat checks on the flow's extraction now pass the core insertion (569.2 ps at SS) and every
-functional path. T11's recorded sign-off run and the rest of R1 are still to run.
+margin, and the project's flat timing and clock checks on the flow's extraction now pass it, with a core
+insertion of 569.2 ps at SS and shift hold of +1.1 ps at FF. T11's recorded sign-off run and the rest of R1 are still to run.
 
 - rob_slice (S7, and R1's slice, which is S7 again byte for byte): **SIGNOFF PASS**, 28 checks passing, setup
   +23.8 ps at SS and hold +1.1 ps at FF (runs/slice_s7.rst, runs/release_r1.rst). Under the release bars
@@ -35,7 +35,8 @@ functional path. T11's recorded sign-off run and the rest of R1 are still to run
   +1.1 ps at FF, but shift hold -0.04 ps at FF on one top input path, and the core clock insertion 599.7 ps at SS
   against 595 ps (runs/own_checks.rst).
 - Flat, F6p (T11 with R1's slice; the top's parasitics from the flow's final extraction, whose rules sign-off also
-  uses, since T11's sign-off has not run): every project flat check passes: functional setup +13.8 ps
+  uses, since T11's sign-off has not run): the flat timing, clock and cell checks pass (the IR sum and
+  drc-over-SRAM checks need T11's sign-off reports and were not run): functional setup +13.8 ps
   at SS and hold +1.1 ps at FF (slices; top +2.2), shift hold +1.1 ps at FF (top +1.2), core insertion 505.7 to
   569.2 ps at SS and 366.6 to 418.9 ps at FF, skew 63.4 ps at SS and 52.3 ps at FF, hold buffers 3.46% of the
   chip's cell area (runs/release_r1.rst).
