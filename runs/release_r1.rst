@@ -165,5 +165,7 @@ The top's worst shift hold path at FF is now ``m_axi_rdata[212]`` into ``u_cpl_r
 input path timed from a slice register's clock, which the top's own shift session reads at +8.0 ps or more; the
 functional setup path is again ``u_core_rst_east`` to ``req_ready``, an output budget.
 
-Still to run in R1: T11's recorded sign-off (started after the final stage and stopped at the end of this working
-session, before it finished), the project's checks on its output, and the release.
+Still to run in R1: T11's recorded sign-off, the project's checks on its output, and the release. The sign-off run
+was started after the final stage and stopped after 39 minutes, at the end of a working session; by then it had
+printed PASS for lock, design, size, structure, equiv, bench, coverage, rtl, gatesim, mutants, placement and lvs,
+and its timing, drc and the other checks had not finished. It is no sign-off and is not recorded.

@@ -99,8 +99,10 @@ Open:
   register; +8.0 ps in the top's own shift session) and +1.1 ps over the chip: passing, with little room, and to be
   confirmed on sign-off's data.
 - Hold is thin at FF in the slice (+1.1 ps alone and in every flat instance).
-- The release run R1 has still to run the top's recorded sign-off (about 2 h 20 min at 12 cores; it was started on
-  T11 and stopped at the end of this working session) and the project's checks; the release is named once it has.
+- The release run R1 has still to run the top's recorded sign-off (about 2 h 20 min at 12 cores) and the project's
+  checks; the release is named once it has. A sign-off run on T11 was started and stopped after 39 minutes, at the
+  end of a working session, with lock, design, size, structure, equiv, bench, coverage, rtl, gatesim, mutants,
+  placement and lvs passed and the rest unfinished (runs/release_r1.rst).
 - `make signoff` runs each level's make from a make whose level is the slice, so the top's make inherits the
   slice's settings that the top's file leaves unset (20 of them, such as ``PLACE_DENSITY``). No script of the top
   reads them, and R1's top through global route read as T10's, built by the top's make alone; but they enter the
