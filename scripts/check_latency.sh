@@ -33,14 +33,22 @@ while read -r file; do
   [ -f "$file" ] || fail "missing RTL file $file"
   files+=("$file")
 done < <(jq -r '.files[]' "$design_json")
+# A macro is an SRAM with a model of its own, or a hardened partition whose
+# module is in the RTL files, which is simulated from that RTL
 models=()
+partitions=()
 while read -r macro; do
   model=$root/rtl/models/$macro.v
-  [ -f "$model" ] || fail "missing SRAM model $model"
-  models+=("$model")
+  if [ -f "$model" ]; then
+    models+=("$model")
+  elif grep -qE "^[[:space:]]*module[[:space:]]+$macro\b" "${files[@]}"; then
+    partitions+=("$macro")
+  else
+    fail "macro $macro has no model $model and no module in the RTL files"
+  fi
 done < <(jq -r '.macros[]?' "$design_json")
 [ ${#files[@]} -gt 0 ] || fail "no RTL files in $design_json"
-echo "latency: ${#files[@]} RTL files and ${#models[@]} SRAM models from $design_json"
+echo "latency: ${#files[@]} RTL files, ${#models[@]} SRAM models and ${#partitions[@]} partitions from their RTL (${partitions[*]}) from $design_json"
 
 rm -rf "$out"
 mkdir -p "$out"
