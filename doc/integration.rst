@@ -306,6 +306,9 @@ Register clock insertion, flat           637.4            453.7            714  
 Core insertion, flat                     505.7 to 569.2   366.6 to 418.9   595   F6p (T11 with S7), flow extraction
 Core skew, flat                          63.4             52.3             100   F6p (T11 with S7), flow extraction
 Register clock insertion, flat           624.0            441.8            714   F6p (T11 with S7), flow extraction
+Core insertion, flat                     505.7 to 569.2   366.6 to 418.9   595   F6 (T11 with S7), sign-off
+Core skew, flat                          63.4             52.3             100   F6 (T11 with S7), sign-off
+Register clock insertion, flat           624.0            441.8            714   F6 (T11 with S7), sign-off
 ======================================== ================ ================ ===== ==========================
 
 Routed figures are extracted. "Before ECO" is the routed slice ahead of its ECO stage. T8's routed figures come
@@ -335,8 +338,8 @@ collapsing the first tree level after each gate, the other fix in view, needs a 
 The cause turned out to be the placement of the gate branches' buffers (see "Branches of the top"): T10's seven
 east gates lie within 5 um of each other, and their root stood 35 um away. T11, the top of the release run R1, moves
 the buffers to their gates in the gate branch round, and its flat check on the flow's extraction (F6p) reads a core
-insertion of 569.2 ps at SS and a skew of 63.4 ps. T11's sign-off run, on whose data the flat check is to run again,
-has not run yet (see the record of run R1).
+insertion of 569.2 ps at SS and a skew of 63.4 ps. On T11's sign-off data (F6, release 1.0) the flat check reads
+the same figures and passes (see the record of run R1).
 
 The flat rows of T7 add the slice's routed range before its ECO to each slice's pin arrival, as the top's clock tree
 stage reports them. The FF skew leaves out the ``reg_clk`` registers. With both corners in one session their
@@ -382,7 +385,8 @@ The figures come from the final stage of each slice run, which reads its own ext
 of runs T7 to T9 were balanced against S5's figures (their clock tree stages read 169.8 ps and 111.5 ps), which S6
 keeps within 0.2 ps and S7 within 0.8 and 2.1 ps. Flat, the instances of T8 with S6 lay 8.5 to 10.5 ps under S6's
 budget at SS (run F3), those of T9b with S7 lay 8.9 to 10.9 ps under S7's budget at SS and 2.9 to 4.5 ps under
-it at FF (run F4), and those of T10 with S7 lie 7.2 to 10.7 ps under it at SS and 1.8 to 4.4 ps at FF (run F5). In
+it at FF (run F4), and those of T10 with S7 lie 7.2 to 10.7 ps under it at SS and 1.8 to 4.4 ps at FF (run F5), as do those of T11
+with S7, the release 1.0 design (run F6). In
 the previous pass
 (budget 197.0 ps at SS and 116.4 ps at FF from S4) the instances lay 7.7 to 11.8 ps under the budget at SS and 1.6
 to 4.5 ps under it at FF. Expect them under the budget by about that much, because the budget includes the delay
@@ -442,7 +446,9 @@ estimate) the registers of each pair's branch arrive at most 31.9 ps ahead of th
 pair 0 at FF) and at most 24.6 ps after them (pair 2 at SS), inside the 41 ps that the allowances cover. On the
 routed strip, flat timing of T9b with S7 (run F4) reads every slice instance exactly as the slice alone (hold
 +1.1 ps at FF, +25.4 ps at SS, in both modes), and the top's functional hold at +0.4 ps at FF; that of T10 with S7
-(run F5) reads the slices the same way and the top's functional hold at +1.9 ps at FF.
+(run F5) reads the slices the same way and the top's functional hold at +1.9 ps at FF, and that of T11 with S7
+(run F6, release 1.0) the slices the same way again, the top's functional hold at +2.2 ps and its shift hold at
++1.2 ps at FF.
 
 Hand-off views
 ==============

@@ -318,8 +318,26 @@ changed the design or the flow are linked below the table.
      - not run
      - not run
      - 53,158 (chip)
+   * - T11 sign-off
+     - rob_top
+     - recorded sign-off of R1's top (release 1.0): SIGNOFF OPEN, 28 passed, open on the drc tool item alone (572 M4.W.3 markers over the slices' SRAMs)
+     - +13.3
+     - 0
+     - +10.0
+     - 0
+     - 572 (M4.W.3, tool item)
+     - 11,661
+   * - F6
+     - flat
+     - T11 and R1's slice from their sign-off runs: every project check passes (flat timing, clock, cells, IR sum 1.74% / 1.80%, drc over SRAM, latency, four-state, scan shift, mutant 17); core insertion 569.2 ps, skew 63.4 ps
+     - +13.8
+     - 0
+     - +1.1
+     - not run
+     - 572 (all over SRAMs)
+     - 53,158 (chip)
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1, T11, F6p).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6).

@@ -1,6 +1,6 @@
-=====================================
-Release run R1 and top T11 (so far)
-=====================================
+===================================================
+Release run R1: release 1.0, top T11, flat check F6
+===================================================
 
 R1 is ``make signoff`` in a clean clone of the repository, in a build folder of its own. It began at commit
 e60aef4 and was brought forward by ``git pull`` between stages, so that each stage ran on the committed files of
@@ -9,7 +9,9 @@ its time: the slice on e60aef4 (the commits up to 7f6c344 changed no input of it
 round, the hold round and the final stage on e55e59d. A stage is rebuilt when its inputs' content changes, not their
 dates, so a pull that leaves a stage's inputs alone keeps it. The run was stopped once at the end of a working
 session, inside the top's ECO, and picked up again from that stage. The slice's recorded sign-off ran beside the
-top's ECO, not after the top as ``make signoff`` orders it.
+top's ECO, not after the top as ``make signoff`` orders it. The top's recorded sign-off ran at e55e59d; the clone
+was then pulled to commit da26710, which changes only two of the project's checks (no input of a stage), for the
+project's checks that ``make signoff`` runs last.
 
 Picking the run up with a make of the top level alone (``make LEVEL=rob_top all-stages``) found the clock tree
 stage's inputs changed, and that make was stopped in its first second, before the stage wrote anything but its log
@@ -165,7 +167,118 @@ The top's worst shift hold path at FF is now ``m_axi_rdata[212]`` into ``u_cpl_r
 input path timed from a slice register's clock, which the top's own shift session reads at +8.0 ps or more; the
 functional setup path is again ``u_core_rst_east`` to ``req_ready``, an output budget.
 
-Still to run in R1: T11's recorded sign-off, the project's checks on its output, and the release. The sign-off run
-was started after the final stage and stopped after 39 minutes, at the end of a working session; by then it had
-printed PASS for lock, design, size, structure, equiv, bench, coverage, rtl, gatesim, mutants, placement and lvs,
-and its timing, drc and the other checks had not finished. It is no sign-off and is not recorded.
+Top sign-off
+============
+
+``signoff run signoff/rob_top.toml -j 12 --record`` on T11, in the release clone at commit e55e59d (2 h 24 min, beside
+the project's checks below). The drc check reads the same 572 M4.W.3 markers as on T8, T9b and T10, every one over
+an SRAM inside a slice; its pending row is a tool item and was tried again here. Every other check passes::
+
+    OPEN  drc          3 of 4 items passed, 4022 s
+            fail rule/M4.W.3: 572 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (710.10, 14.90) in rob_top, ... [open: tool: ...]
+    PASS  electrical   13 of 13 items passed, 4066 s
+    PASS  slack        36 of 36 items passed, 4081 s
+    PASS  ir           2 of 2 items passed, 6260 s
+    PASS  lvs          7 of 7 items passed, 6541 s
+    figures: ... die_area_um2=1.7434e+05 core_area_um2=1.7185e+05 cell_area_um2=11661 wire_length_um=1.9276e+06 power_mw=471.98 period_ns=0.8889 setup_slack_ns=0.013292 hold_slack_ns=0.009997 timed_endpoints=51137 ... die_aspect_ratio=4.9942
+    SIGNOFF OPEN rob_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its slack items, in ps, against T10's sign-off:
+
+=============================== ===================== =====================
+rob_top sign-off (ps)           T10                   T11 (R1)
+=============================== ===================== =====================
+Setup, functional, SS           +15.9                 +13.3 (rel_tready into a release FIFO gate's enable)
+Setup, functional, FF           +206.4                +197.7
+Hold, functional, SS            +29.6                 +32.9
+Hold, functional, FF            +5.1                  +10.0 (into u_rel_fifo/read_ptr[1] SI)
+Setup, shift, SS / FF           +1972.5 / +2284.7     +1970.0 / +2282.8
+Hold, shift, FF                 +5.1                  +10.0
+Worst data slew, SS             under 320             290.7 (port_scan_out_49/A)
+Clock pin slew, TT              40.8                  40.8
+IR drop VDD / VSS               1.39% / 1.43%         1.39% / 1.43%
+Power, TT, workload             472.0 mW              472.0 mW
+=============================== ===================== =====================
+
+The top signs off on every check but the drc tool item, as T10 did. Against T10, hold at FF gained 4.9 ps (the hold
+round's wider margin) and setup at SS lost 2.6 ps. T11's worst setup path runs from the input ``rel_tready`` into
+the enable of a release FIFO entry's clock gate; the gate round put those gates' clock root beside them, which
+brings their clock earlier and so shortens the time an input has to reach them. The recorded figures are in
+runs/signoff.csv.
+
+Flat checks on sign-off data (F6)
+=================================
+
+``make -k signoff-own check-latency check-fourstate`` and ``make -k check-scan-shift check-mutant-17`` in the
+release clone, on the two sign-off runs' netlists and parasitics (the flat sessions ran at commit e55e59d, the rest
+at commit da26710, which changes only the latency and four-state checks; see below). F6 reads exactly as F6p did,
+since the flow's final extraction and sign-off's use the same rules: the flat timing, clock and cell figures in the
+table above stand for F6 too. Every check passes::
+
+    check-flat: PASS
+    check-clock: PASS
+    check_cells: PASS
+    check_ir_sum: VDD       0.3421     1.3947   1.7368    12.15     3.00
+    check_ir_sum: VSS       0.3701     1.4334   1.8035    12.59     3.00
+    check_ir_sum: PASS
+    check_drc_sram: 572 M4.W.3 markers, 572 over an SRAM, 0 elsewhere
+    check_drc_sram: PASS
+    PASS latency: grant to first beat at most 7 cycles on 11 rings (limit 8)
+    PASS fourstate: no unknown control output in 430 cycles after reset
+    SCAN SHIFT PASS (slice: 8 chains; flat top: 69 chains)
+    check-mutant-17: PASS (pin A: no output of rob_release_ptr changes under any inputs from a start of zeros, proved by PDR in 85 s)
+
+Flat timing per group, from build/checks/flat/<mode>_<corner>.timing.txt (WNS in ps; TNS is 0 and no endpoint fails
+in any group; the slice row gives the worst of the eight instances, which read alike within 0.1 ps except in shift
+setup):
+
+============== ===================== ===================== ====================== ======================
+Group          func SS, setup / hold func FF, setup / hold shift SS, setup / hold shift FF, setup / hold
+============== ===================== ===================== ====================== ======================
+u_slice_0 to 7 +28.1 / +25.4         +341.3 / +1.1         +2236.0 / +25.4        +2551.5 / +1.1
+rob_top        +13.8 / +32.9         +200.1 / +2.2         +1559.3 / +32.9        +2005.8 / +1.2
+all            +13.8 / +25.4         +200.1 / +1.1         +1559.3 / +25.4        +2005.8 / +1.1
+============== ===================== ===================== ====================== ======================
+
+The latency and four-state checks had stopped on their inputs since commit 240fc4e, which listed the slice as a
+macro of the top's design file: both looked for an SRAM model of every macro, found none for the slice, and failed
+before building (``FAIL latency: missing SRAM model .../rtl/models/rob_slice.v``). The README's latency figure of
+7 cycles came from the check's run before that commit. Commit da26710 takes a macro whose module is in the RTL files
+from its RTL, and still stops on a macro with neither a model nor a module (seen on a copy of the design file with
+an unknown macro). On the frozen RTL the check reads 7 cycles again.
+
+Hand-off views
+==============
+
+``make handoff`` in the release clone, from R1's final databases (each built at commit e55e59d), wrote 22 files and
+its manifest in build/handoff:
+
+==================================== ========================= ====================================================
+File                                 Bytes                     Made by
+==================================== ========================= ====================================================
+rob_slice.gds                        71,032,678                copy of the slice's final GDS
+rob_slice.lef                        111,678                   the slice's abstract, the one the top was built from
+rob_slice.v                          7,252,330                 the slice's final netlist
+rob_slice_slow.lib, _typical, _fast  589,949; 589,369; 589,454 write_timing_model, one corner a session
+rob_slice_slow.spef, _typical, _fast 79,382,155 each           the slice's final extraction (one set of rules)
+rob_slice.func.sdc, .shift.sdc       2,607; 1,810              the mode files with their reference registers named
+rob_top.gds                          353,239,640               copy of the top's final GDS
+rob_top.lef                          163,744                   write_abstract_lef on the top's final database
+rob_top.v                            10,498,843                the top's final netlist
+rob_top_slow.lib, _typical, _fast    724,018; 722,714; 722,144 write_timing_model, one corner a session
+rob_top_slow.spef, _typical, _fast   195,602,923 each          the top's final extraction (one set of rules)
+rob_top.func.sdc, .shift.sdc         5,476; 2,268              the mode files with their reference registers named
+==================================== ========================= ====================================================
+
+Release verdicts
+================
+
+=========== ================================================ ==============================================
+Level       Recorded sign-off (``--record``)                 Release bars (``--release``)
+=========== ================================================ ==============================================
+rob_slice   SIGNOFF PASS, 28 passed                          SIGNOFF PASS, 29 passed
+rob_top     SIGNOFF OPEN, 28 passed, open: drc (tool item)   not run: the top does not pass
+=========== ================================================ ==============================================
+
+Release 1.0 is named on these results: the slice signed off, the top open on the drc tool item alone, and every
+project check passing on the flat design. The design as a whole is not signed off.
