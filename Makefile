@@ -129,18 +129,25 @@ ci-design:
 	$(SIGNOFF) run signoff/rob_top.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES)
 
 ci-flow:
-	$(MAKE) LEVEL=rob_slice validate placed
-	$(MAKE) LEVEL=rob_slice check-floorplan early abstract
-	$(MAKE) LEVEL=rob_top validate synth early
-	$(MAKE) LEVEL=rob_top floorplan check-floorplan
+	$(LEVEL_MAKE) LEVEL=rob_slice validate placed
+	$(LEVEL_MAKE) LEVEL=rob_slice check-floorplan early abstract
+	$(LEVEL_MAKE) LEVEL=rob_top validate synth early
+	$(LEVEL_MAKE) LEVEL=rob_top floorplan check-floorplan
+
+# The make of one level for another level's make: without the settings that
+# either level's file sets, since a make exports its own level's settings
+# and the other level's make would inherit those that its file leaves unset
+LEVEL_SETTINGS := $(sort $(shell sed -n 's/^\(export \)\{0,1\}\([A-Z][A-Z0-9_]*\) *[:?+]\{0,1\}=.*/\2/p' \
+  flow/rob_slice.mk flow/rob_top.mk))
+LEVEL_MAKE = env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE)
 
 # Sign-off: each level built to GDS, the slice first and its ECO included,
 # the whole recorded run of each level, then the project's own checks on the
 # flat design
 .PHONY: signoff
 signoff:
-	$(MAKE) LEVEL=rob_slice all-stages
-	$(MAKE) LEVEL=rob_top all-stages
+	$(LEVEL_MAKE) LEVEL=rob_slice all-stages
+	$(LEVEL_MAKE) LEVEL=rob_top all-stages
 	status=0; \
 	  $(SIGNOFF) run signoff/rob_slice.toml -j $(THREADS) --record || status=1; \
 	  $(SIGNOFF) run signoff/rob_top.toml -j $(THREADS) --record || status=1; \

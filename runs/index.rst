@@ -336,8 +336,17 @@ changed the design or the flow are linked below the table.
      - not run
      - 572 (all over SRAMs)
      - 53,158 (chip)
+   * - T12 route
+     - rob_top
+     - after release 1.0: the flow's three changes (level makes apart, ECO names every pin, gate branch buffers placed again after the tree); flat insertion estimate at the tree 594.1 ps (T11 608.7); routed with 0 violations; ECO and later not run yet
+     - +30.6 (global route, slow session)
+     - 0
+     - +7.9 (shift, FF)
+     - 0
+     - 0 (router)
+     - 11,523 (global route)
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, in progress).

@@ -59,6 +59,7 @@ set root_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
 set gate_root_master [$db findMaster $::env(GATE_BRANCH_BUFFER)]
 set branch_nets {}
 set branches {}
+set gate_groups {}
 proc place_at_centre {inst iterms} {
   set sum_x 0.0
   set sum_y 0.0
@@ -117,6 +118,8 @@ foreach name $taps {
     set size $::env(GATE_CLUSTER_SIZE)
     set clusters [expr {int(ceil([llength $sorted] / double($size)))}]
     set root($group) [add_driver $gate_root_master clock_registers_$group $feed {}]
+    set cluster_buffers($group) {}
+    lappend gate_groups $group
     set cluster_pins {}
     for {set k 0} {$k < $clusters} {incr k} {
       set members [lmap pair [lrange $sorted [expr {$k * $size}] [expr {($k + 1) * $size - 1}]] {lindex $pair 0}]
@@ -130,6 +133,7 @@ foreach name $taps {
       }
       set buffer [add_driver $gate_root_master clock_gates_${name}_$k [[$root($group) findITerm Y] getNet] $members]
       place_at_centre $buffer $members
+      lappend cluster_buffers($group) $buffer
       lappend cluster_pins [$buffer findITerm A]
     }
     place_at_centre $root($group) $cluster_pins
@@ -162,6 +166,33 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none -dont_use_dummy_load
 progress "trees built"
+
+# The tree builder moves each clock gate to the centre of its registers, so
+# the gate branches' buffers stood where the gates had been (T10's east gate
+# root 35 um from its seven gates). Place each cluster buffer again at the
+# centre of the gates that it drives, then each root at the centre of what
+# it drives, ahead of legalization.
+proc driven_pins {inst} {
+  set output [$inst findITerm Y]
+  lmap iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} continue
+    set iterm
+  }
+}
+proc distance_um {location inst} {
+  lassign $location x0 y0
+  lassign [$inst getLocation] x1 y1
+  expr {hypot($x1 - $x0, $y1 - $y0) / [$::block getDbUnitsPerMicron]}
+}
+foreach group $gate_groups {
+  set moves {}
+  foreach buffer [concat $cluster_buffers($group) [list $root($group)]] {
+    set location [$buffer getLocation]
+    place_at_centre $buffer [driven_pins $buffer]
+    lappend moves [format %.1f [distance_um $location $buffer]]
+  }
+  puts "flow: gate branch $group placed again at its loads, moves in um: $moves"
+}
 fit_zones_to_fences
 legalize_in_fences
 connect_supplies

@@ -493,20 +493,24 @@ if {[llength $unguided]} {
 }
 progress "globally routed"
 
-# Route them in detail. The router can stop on a pin of an untouched net that
-# has lost its access point beside the changed cells (DRT-1231). The step then
-# names that pin's instance in a file and stops, and make runs it again with
-# the nets of every named instance routed again too.
+# Route them in detail. The router can stop on pins of untouched nets that
+# have lost their access points beside the changed cells (DRT-1231), and
+# names several at once. The step then names each such pin's instance in a
+# file and stops, and make runs it again with the nets of every named
+# instance routed again too.
 set drc_report $out/5_4_eco.drc.rpt
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
 set text [utl::teeStringEnd]
 if {$failed} {
-  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {[llength $pins]} {
     set stream [open $out/5_4_eco.reroute a]
-    puts $stream [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    foreach {match pin} $pins {
+      puts $stream [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
     close $stream
-    utl::error FLW 85 "$pin has no access point; its instance is named in $out/5_4_eco.reroute for the next run"
+    utl::error FLW 85 "[expr {[llength $pins] / 2}] pins have no access point; their instances are named in $out/5_4_eco.reroute for the next run"
   }
   utl::error FLW 84 "detailed route stopped: $message"
 }

@@ -85,6 +85,14 @@ Open:
   shift timing (+1.2 ps): passing, with little room.
 - `signoff run --release` has not run on the top, since its recorded run does not pass.
 
+After release 1.0, three changes to the flow rebuild the top from its clock tree stage: each level's make starts
+without the other level's settings (`make signoff` had passed the slice's to the top's make, which entered the
+checksums of the top's stages), the ECO stage names every pin without access in a stopped route, and the clock tree
+stage places the gate branches' buffers again at their gates after the tree builder has moved the gates. T12, the
+top built with them, is in progress and not signed off: its clock tree stage estimates the latest sink 14.6 ps
+earlier than T11's (594.1 against 608.7 ps), and it has been routed with no violation; its ECO and later stages have
+not run (runs/top_t12.rst). The release's figures above stand; a `make signoff` of this commit builds T12, not T11.
+
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
 | 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T11 sign-off (T7's floorplan, kept since) |
