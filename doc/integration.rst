@@ -233,7 +233,10 @@ The clock tree stage places these buffers at the centre of their gates as the ga
 tree builder then moves each gate to the centre of its registers. In T10 that left the east root 35 um north of its
 seven gates and the west cluster buffers 18 to 27 um from theirs. The gate branch round on the routed ECO
 (``make LEVEL=rob_top gate-roots``) moves each cluster buffer and then each root to the centre of the pins that it
-drives, legalizes them and routes their nets again; the hold round then repairs on its extracted result.
+drives, legalizes them and routes their nets again; the hold round then repairs on its extracted result. That is
+the flow of release 1.0 (T11). After the release, the clock tree stage itself places the buffers again at their
+gates once the tree builder has moved them, ahead of legalization (T12: the east root moved 35.3 um, the west
+cluster buffers 13.8 to 23.7 um), so that the gate branch round finds them in place.
 
 The register clock is made at the east end. The gate of ``rob_clk_div`` (``u_clk_div.u_gate.u_icg``) is placed
 beside the east tap, 2 um east of it on the spine's centre line. It is fed from that tap through two pads and is

@@ -183,6 +183,15 @@ an SRAM inside a slice; its pending row is a tool item and was tried again here.
     figures: ... die_area_um2=1.7434e+05 core_area_um2=1.7185e+05 cell_area_um2=11661 wire_length_um=1.9276e+06 power_mw=471.98 period_ns=0.8889 setup_slack_ns=0.013292 hold_slack_ns=0.009997 timed_endpoints=51137 ... die_aspect_ratio=4.9942
     SIGNOFF OPEN rob_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
 
+The M4.W.3 markers were read again against the deck and the layouts. The rule flags M4 edges running north-south
+that are 48, 96, ... 480 nm long, even multiples of M4's 24 nm minimum width. Each marker is such an edge of one of
+the slice's via pads onto the SRAMs' M4 supply bars: the slice's grid connects M5 to those bars with
+``via4_5_216_96`` (M4 pad 0.216 x 0.096 um), the bars' own height in the kit's SRAM LEF (0.096 um, itself an even
+multiple). The slice's drc takes the SRAMs as black boxes and so does not read the pads; the top's drc reads the
+SRAMs as the kit's empty cells and reads them alone. A pad 0.120 um tall (five times the minimum) is expected to meet the rule
+at the top while still covering the bar; that change to the slice's grid is the next attempt on this item. It
+rebuilds the slice from its grid stage and the top's GDS, and was not started in this run.
+
 Its slack items, in ps, against T10's sign-off:
 
 =============================== ===================== =====================
@@ -280,5 +289,6 @@ rob_slice   SIGNOFF PASS, 28 passed                          SIGNOFF PASS, 29 pa
 rob_top     SIGNOFF OPEN, 28 passed, open: drc (tool item)   not run: the top does not pass
 =========== ================================================ ==============================================
 
-Release 1.0 is named on these results: the slice signed off, the top open on the drc tool item alone, and every
+The release bars allow nothing open, so the top, open on its drc item, was not run under them. Release 1.0 is named
+on these results: the slice signed off, the top open on the drc tool item alone, and every
 project check passing on the flat design. The design as a whole is not signed off.

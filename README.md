@@ -79,11 +79,13 @@ Open:
   those SRAMs as the kit's empty cells, while the slice's own drc, which passes on the same GDS, treats them as
   black boxes. This is a tool item in signoff/pending, tried again in R1 with the same result, and the project's
   `check-drc-sram` stands in for the rule: it passes when every marker of the rule lies over an SRAM of a slice
-  (572 of 572 in T11) and was seen to fail on a marker moved off them. Until it clears, the top is not SIGNOFF PASS
-  and the design is not signed off.
+  (572 of 572 in T11) and was seen to fail on a marker moved off them. Each marker is an edge of one of the slice's
+  via pads onto the SRAMs' M4 supply bars, 0.096 um tall like the bars in the kit's LEF, an even multiple of M4's
+  minimum width, which the rule forbids; pads 0.120 um tall in the slice's grid are the next attempt
+  (runs/release_r1.rst). Until it clears, the top is not SIGNOFF PASS and the design is not signed off.
 - Hold is thin at FF in the slice (+1.1 ps alone and in every flat instance) and on the top's input paths in flat
   shift timing (+1.2 ps): passing, with little room.
-- `signoff run --release` has not run on the top, since its recorded run does not pass.
+- `signoff run --release` has not run on the top: its bars allow nothing open, and the recorded run has the drc item open.
 
 After release 1.0, three changes to the flow rebuild the top from its clock tree stage: each level's make starts
 without the other level's settings (`make signoff` had passed the slice's to the top's make, which entered the
