@@ -194,7 +194,7 @@ $(OUT)/5_5_hold.odb: $(OUT)/5_5_hold.sum
 
 # Final database, DEF, netlist and parasitics, with the routed timing
 final: $(OUT)/6_final.odb
-$(OUT)/6_final.sum: $(OUT)/$(FINAL_INPUT).odb flow/scripts/final.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+$(OUT)/6_final.sum: $(OUT)/$(FINAL_INPUT).odb flow/scripts/final.tcl flow/scripts/sram_pads.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
 	$(call checksum,)
 $(OUT)/6_final.odb: $(OUT)/6_final.sum
 	$(OPENROAD_RUN) -log $(OUT)/6_final.log flow/scripts/final.tcl

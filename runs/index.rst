@@ -345,8 +345,17 @@ changed the design or the flow are linked below the table.
      - 0
      - 0 (router)
      - 11,523 (global route)
+   * - S8 trial
+     - rob_slice, rob_top
+     - after release 1.0: the slice's final stage grows 1,056 via pads onto the SRAMs' bars to 0.120 um; drc and LVS alone on S8 and on T11 streamed with S8's GDS: all PASS, 0 M4.W.3 markers (T11: 572)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (sign-off drc, both levels)
+     - 5,187 (slice, unchanged)
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, in progress).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, in progress), :doc:`m4_pads` (S8 trial).

@@ -7,6 +7,10 @@ read_libraries
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# Grow the grid's via pads onto the SRAMs' supply bars
+source flow/scripts/sram_pads.tcl
+grow_sram_pads
+
 # Write the database and the DEF ahead of extraction, which drops the
 # router's patches
 write_db $out/6_final.odb

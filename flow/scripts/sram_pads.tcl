@@ -1,0 +1,75 @@
+# Grid vias onto the SRAMs' M4 supply bars: M4 pads of an odd multiple of
+# M4's minimum width. The grid's vias onto the bars take the bars' own height
+# (0.096 um, four times the minimum), which the M4.W.3 rule forbids. The top's
+# drc reads the SRAMs inside the slices as empty cells, so it reads these pads
+# alone, while the slice's drc takes the SRAMs as black boxes. Each such pad
+# gets an M4 rectangle of the same width on the same net, grown north and
+# south to the next odd multiple. Levels without SRAMs of their own change
+# nothing.
+proc grow_sram_pads {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set m4 [$tech findLayer M4]
+  set step [$m4 getWidth]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [$inst getBBox]
+    }
+  }
+  set grown 0
+  set heights {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      set pads {}
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} continue
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne $m4} continue
+          set x1 [expr {$x + [$box xMin]}]
+          set x2 [expr {$x + [$box xMax]}]
+          set y1 [expr {$y + [$box yMin]}]
+          set y2 [expr {$y + [$box yMax]}]
+          set height [expr {$y2 - $y1}]
+          if {$height % $step != 0 || ($height / $step) % 2 != 0} continue
+          set over ""
+          foreach sram $srams {
+            if {$x1 >= [$sram xMin] && $x2 <= [$sram xMax] && $y1 >= [$sram yMin] && $y2 <= [$sram yMax]} {
+              set over $sram
+              break
+            }
+          }
+          if {$over eq ""} continue
+          # Half a step north and south, or a whole step inward on a bar at
+          # the SRAM's edge, so that the pad stays inside the SRAM: the slice's
+          # drc cuts a pad at the SRAM's edge into a bend (M4.AUX.3)
+          set south [expr {$y1 - $step / 2}]
+          set north [expr {$y2 + $step / 2}]
+          if {$south < [$over yMin]} {
+            set south $y1
+            set north [expr {$y2 + $step}]
+          } elseif {$north > [$over yMax]} {
+            set south [expr {$y1 - $step}]
+            set north $y2
+          }
+          lappend pads [list $x1 $south $x2 $north]
+          dict incr heights $height
+        }
+      }
+      foreach pad $pads {
+        odb::dbSBox_create $swire $m4 {*}$pad STRIPE
+        incr grown
+      }
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  set message "flow: [llength $srams] SRAMs, $grown M4 pads grown to an odd multiple of [format %.3f [expr {$step / double($units)}]] um"
+  dict for {height count} $heights {
+    append message [format ", %d of them %.3f um tall" $count [expr {$height / double($units)}]]
+  }
+  puts $message
+}

@@ -77,12 +77,12 @@ Open:
 
 - The top's M4.W.3 markers over the SRAMs inside the slices (572 in T8, T9b, T10 and T11): the top's drc reads
   those SRAMs as the kit's empty cells, while the slice's own drc, which passes on the same GDS, treats them as
-  black boxes. This is a tool item in signoff/pending, tried again in R1 with the same result, and the project's
-  `check-drc-sram` stands in for the rule: it passes when every marker of the rule lies over an SRAM of a slice
+  black boxes. In release 1.0 this was a tool item in signoff/pending, tried again in R1 with the same result, and
+  the project's `check-drc-sram` stood in for the rule: it passes when every marker of the rule lies over an SRAM of a slice
   (572 of 572 in T11) and was seen to fail on a marker moved off them. Each marker is an edge of one of the slice's
   via pads onto the SRAMs' M4 supply bars, 0.096 um tall like the bars in the kit's LEF, an even multiple of M4's
-  minimum width, which the rule forbids; pads 0.120 um tall in the slice's grid are the next attempt
-  (runs/release_r1.rst). Until it clears, the top is not SIGNOFF PASS and the design is not signed off.
+  minimum width, which the rule forbids. Release 1.0's top stays SIGNOFF OPEN on it, and the design is not signed
+  off; the fix after the release (below) passes the top's drc in a trial and awaits its sign-off runs.
 - Hold is thin at FF in the slice (+1.1 ps alone and in every flat instance) and on the top's input paths in flat
   shift timing (+1.2 ps): passing, with little room.
 - `signoff run --release` has not run on the top: its bars allow nothing open, and the recorded run has the drc item open.
@@ -94,6 +94,13 @@ stage places the gate branches' buffers again at their gates after the tree buil
 top built with them, is in progress and not signed off: its clock tree stage estimates the latest sink 14.6 ps
 earlier than T11's (594.1 against 608.7 ps), and it has been routed with no violation; its ECO and later stages have
 not run (runs/top_t12.rst). The release's figures above stand; a `make signoff` of this commit builds T12, not T11.
+
+A fourth change after the release mends the M4.W.3 item (runs/m4_pads.rst): the slice's final stage grows the grid's
+via pads onto the SRAMs' supply bars from 0.096 to 0.120 um (1,056 pads; netlist and abstract unchanged). On that
+slice, S8, sign-off's drc and LVS pass; T11's layout streamed with S8's GDS passes the top's drc (0 M4.W.3 markers in
+the same 358 windows, no other rule changed) and LVS. Those are runs of the two checks alone, not sign-offs, and the
+pending row is removed. S8's full sign-off and a top built on its views are next; its views differ from S7's by at
+most 0.012 ps, so the top's ECO and later stages run again on them.
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
@@ -136,7 +143,8 @@ Earlier runs' figures (T10, F5 and before) are in runs/index.rst and the run rec
 
 RTL freeze stands: the RTL is that of commit 957a890, unchanged since.
 
-signoff/pending lists each open sign-off item with its figure.
+signoff/pending lists each open sign-off item with its figure; since the M4.W.3 fix it holds none, and release 1.0's
+row is in the release commit.
 
 ## Layout of the repository
 
