@@ -189,8 +189,8 @@ the slice's via pads onto the SRAMs' M4 supply bars: the slice's grid connects M
 ``via4_5_216_96`` (M4 pad 0.216 x 0.096 um), the bars' own height in the kit's SRAM LEF (0.096 um, itself an even
 multiple). The slice's drc takes the SRAMs as black boxes and so does not read the pads; the top's drc reads the
 SRAMs as the kit's empty cells and reads them alone. A pad 0.120 um tall (five times the minimum) is expected to meet the rule
-at the top while still covering the bar; that change to the slice's grid is the next attempt on this item. It
-rebuilds the slice from its grid stage and the top's GDS, and was not started in this run.
+at the top while still covering the bar; that change, made in the slice's final stage after this run, is recorded
+in the M4.W.3 pads record (runs/m4_pads.rst).
 
 Its slack items, in ps, against T10's sign-off:
 

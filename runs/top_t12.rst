@@ -66,5 +66,9 @@ The stage's two-corner session reads setup +6.5 ps at SS against T11's +29.8 ps;
 which loads the slow corner alone as sign-off does, reads +30.6 ps. That two-corner figure has not been traced yet.
 Detailed route ended with 0 violations in 61 minutes (T11: 72).
 
-Not run yet: the ECO, the gate branch round, the hold round, the final stage and T12's sign-off. The release's
+The ECO stopped three times on a pin without access (DRT-1231), each time on one pin, each named for the next
+attempt (``u_ar_arb/g_queue[5].g_entry[2].value[29]``, ``u_rel_fifo/g_entry[6].value[80]`` and ``[82]``, D pins);
+its fourth attempt was running when this was written. Not run yet: the rest of the ECO, the gate branch round, the
+hold round, the final stage and T12's sign-off. Since the slice's final stage changed after T12's route (the M4.W.3
+pads), T12's ECO and later stages run again on the new slice's views. The release's
 figures (T11) stand until T12 has been signed off.
