@@ -170,8 +170,11 @@ export ECO_HOLD_MARGIN_PS := 10
 export ECO_SPLIT_BUFFER := BUFx6f_ASAP7_75t_L
 export ECO_REPEATER_SPACING_UM := 100
 # Instances whose nets route again with the changed ones: the router found no
-# access to a pin of this flop beside the ECO's cells on T8 (DRT-1231)
-export ECO_REROUTE_INSTANCES := u_ar_arb/g_queue[4].g_entry[2].value[28]$$_DFF_P_
+# access to a pin of these flops beside the ECO's cells (DRT-1231), the first
+# on T8 and the other three on T12
+export ECO_REROUTE_INSTANCES := u_ar_arb/g_queue[4].g_entry[2].value[28]$$_DFF_P_ \
+  u_ar_arb/g_queue[5].g_entry[2].value[29]$$_DFF_P_ u_rel_fifo/g_entry[6].value[80]$$_DFF_P_ \
+  u_rel_fifo/g_entry[6].value[82]$$_DFF_P_
 ECO_SETTINGS = $(ECO_DATA_SLEW_PS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_ARRIVAL_PS) \
   $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SPLIT_BUFFER) $(ECO_REPEATER_SPACING_UM) $(ECO_REROUTE_INSTANCES)
 
