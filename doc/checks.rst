@@ -5,7 +5,8 @@ Enschede-ROB flat checks
 Enschede-ROB is signed off level by level: the ``signoff`` command times the slice partition alone and times the
 top with each of its eight slice instances replaced by the slice's Liberty view. Several targets of the
 specification exist only for the assembled chip, so four scripts of the project measure them on the final data of
-both levels, and a fifth stands in for one drc rule at the top. Each script prints the files that it reads, its
+both levels. A fifth stood in for one drc rule at the top in release 1.0 and is no longer run by ``signoff-own``
+(see below). Each script prints the files that it reads, its
 figures and a PASS or FAIL, and it fails on a miss as well as on anything it cannot read, such as a missing file,
 a missing report section or an unparsed line.
 
@@ -16,7 +17,7 @@ Run the checks after sign-off has written both levels' layouts, parasitics and r
 
     make -j2 signoff-own
 
-``signoff-own`` runs the five targets below and lets each reach its verdict even when another fails. The flat
+``signoff-own`` runs the first four targets below and lets each reach its verdict even when another fails. The flat
 sessions hold about 5 GB each, and at most two run at once whatever ``-j`` you give, because the shift sessions
 wait for the functional ones. Results go to ``build/checks/``.
 
@@ -27,7 +28,7 @@ check-flat     ``scripts/flat_timing.tcl``    setup and hold slack at least 0 at
 check-clock    ``scripts/check_clock.tcl``    core insertion 595 ps, register clock 714 ps, skew 100 ps, budget 15 ps
 check-cells    ``scripts/check_cells.tcl``    hold buffers under 10% of cell area, SLVT at most 35% of cells
 check-ir-sum   ``scripts/check_ir_sum.tcl``   static IR drop of both levels summed, at most 3% per rail
-check-drc-sram ``scripts/check_drc_sram.py``  every M4.W.3 marker of the top's drc lies over an SRAM of a slice
+check-drc-sram ``scripts/check_drc_sram.py``  every M4.W.3 marker of the top's drc lies over an SRAM of a slice (release 1.0)
 ============== ============================== =======================================================================
 
 The inputs default to sign-off's output, and you can point each at other data on the make command line.
@@ -47,7 +48,11 @@ Variable             Default                                              Conten
 The top's drc reads the SRAMs inside the slices as the kit's empty cells, so the slices' vias onto the SRAMs' M4
 supply bars stand alone there and break M4.W.3, while the slice's own drc, which passes on the same GDS, takes
 the SRAMs as black boxes. ``check-drc-sram`` reads the top's drc markers and both levels' final DEFs from their
-sign-off runs, and fails on a marker of that rule outside every SRAM footprint or on none at all.
+sign-off runs, and fails on a marker of that rule outside every SRAM footprint or on none at all. It stood in for
+the rule while the rule was an open sign-off item in release 1.0. The markers were the edges of the slice's via
+pads onto the SRAMs' bars, 0.096 um tall, an even multiple of M4's minimum width; the slice's final stage now grows
+them to 0.120 um, sign-off's own drc judges the rule at the top and passes, and the check, which would fail on no
+marker at all, is left out of ``signoff-own``. ``make check-drc-sram`` still runs it on a layout that has markers.
 
 The Liberty files are the kit's NLDM libraries of the corner (``SLOW_LIBS`` or ``FAST_LIBS`` of ``flow/kit.mk``)
 and the SRAM's view, and ``scripts/checks.mk`` must therefore be included after ``flow/kit.mk``.

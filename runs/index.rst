@@ -338,7 +338,7 @@ changed the design or the flow are linked below the table.
      - 53,158 (chip)
    * - T12 route
      - rob_top
-     - after release 1.0: the flow's three changes (level makes apart, ECO names every pin, gate branch buffers placed again after the tree); flat insertion estimate at the tree 594.1 ps (T11 608.7); routed with 0 violations; ECO and later not run yet
+     - after release 1.0: the flow's three changes (level makes apart, ECO names every pin, gate branch buffers placed again after the tree); flat insertion estimate at the tree 594.1 ps (T11 608.7); routed with 0 violations; its ECO and later stages are the row T12 final
      - +30.6 (global route, slow session)
      - 0
      - +7.9 (shift, FF)
@@ -354,8 +354,26 @@ changed the design or the flow are linked below the table.
      - not run
      - 0 (sign-off drc, both levels)
      - 5,187 (slice, unchanged)
+   * - S8 sign-off
+     - rob_slice
+     - recorded sign-off of S8: SIGNOFF PASS, 28 passed, every recorded figure equal to S7's; release bars SIGNOFF PASS, 29 passed
+     - +23.8
+     - 0
+     - +1.1 (FF)
+     - not run
+     - 0 (sign-off drc)
+     - 5,187
+   * - T12 final
+     - rob_top
+     - T12's ECO, gate branch round, hold round and final stage on S8's views; latest top register 572.7 ps at SS (flow); sign-off's timing and deck groups alone: timing (setup +12.1 ps SS, hold +10.0 ps FF, slews, clocks) PASS, drc and lvs PASS; flat F7t (check-flat, check-clock, check-cells) PASS; not a sign-off
+     - +12.1 (hold round, slow session)
+     - 0
+     - +10.0 (FF, func and shift)
+     - 0
+     - 0 (router); 0 (sign-off drc, 358 windows)
+     - 11,917
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, in progress), :doc:`m4_pads` (S8 trial).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12 and its trial checks), :doc:`m4_pads` (S8 trial and S8's sign-off).

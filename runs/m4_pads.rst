@@ -72,3 +72,18 @@ The deck ran on the same 358 windows as T11's sign-off, and the 572 M4.W.3 marke
 rules that sign-off does not judge are as many as in T11's run (347,287). The pending row is removed. This is a
 trial on a hand-streamed GDS, not a sign-off: S8's whole sign-off run, and a top built on S8's views (T12) with its
 own, are still to run.
+
+S8's recorded sign-off
+======================
+
+S8 was built at commit bf5ce43, whose slice stages are those of the commits after it, so the slice's make at later
+commits finds every stage up to date. ``signoff run signoff/rob_slice.toml -j 3 --record`` on it, beside the top's
+ECO::
+
+    PASS  drc          3 of 3 items passed, 2921 s
+    PASS  lvs          7 of 7 items passed, 180 s
+    figures: bench_cycles=27665 bench_release_gbps=248.76 bench_release_beat_pct=100 synth_cells=40404 die_area_um2=11315 core_area_um2=10763 cell_area_um2=5187.2 wire_length_um=2.9288e+05 power_mw=53.89 period_ns=0.8889 setup_slack_ns=0.023829 hold_slack_ns=0.001116 timed_endpoints=21236 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS rob_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every recorded figure equals S7's (runs/signoff.csv did not change): setup +23.8 ps at SS, hold +1.1 ps at FF,
+power 53.9 mW at TT.

@@ -2,9 +2,11 @@
 Top T12: the flow changes after release 1.0
 ============================================
 
-T12 is the top built with three changes to the flow made after release 1.0, from the release's slice (S7) and from
-the release top's stages up to detailed placement, which the changes leave alone. It is in progress: the figures
-below reach the detailed route, and nothing of T12 is signed off.
+T12 is the top built with three changes to the flow made after release 1.0, from the release top's stages up to
+detailed placement, which the changes leave alone. Its stages up to the detailed route read the release's slice
+(S7), whose abstract S8 keeps byte for byte; its ECO and every stage after it read S8's views (runs/m4_pads.rst).
+It has been built to GDS, and sign-off's timing and deck checks have run on it alone (below); its whole recorded
+sign-off run has not.
 
 Changes
 =======
@@ -62,13 +64,155 @@ Shift hold WNS, FF              +8.1                  +7.9
 Hold buffers, after shift       5,987 (3.78%)         5,483 (3.47%)
 =============================== ===================== =====================
 
-The stage's two-corner session reads setup +6.5 ps at SS against T11's +29.8 ps; the one-corner slow session,
-which loads the slow corner alone as sign-off does, reads +30.6 ps. That two-corner figure has not been traced yet.
+The stage's two-corner session reads setup +6.5 ps at SS against T11's +29.8 ps, and its one-corner slow session
++30.6 ps. Traced after the route: the slow session's log reads +6.5 ps before its own repair as well, on the same
+endpoint (``u_rel_fifo/g_entry[5].u_gate.u_icg/ENA``, a clock gate's enable), and its repair then resized three
+cells and added two buffers on five endpoints (+30.6 ps). The two figures are of the database before and after
+that repair, not two corners mixed. The session of the shift mode runs after it and added 19 hold buffers; a trial
+session on the stage's written database (scripts/trials/grt_corners.tcl) reads the functional setup at SS
+-8.4 ps with the slow corner alone and -6.7 ps with both, worst on ``rel_tready`` through one of those buffers
+(``u_rel_fifo/hold18378``, 45.5 ps) into the same gate. The shift session repairs hold against the shift mode's
+constraints only, so it cannot see what its buffers cost the functional mode; the miss is reported only by the next
+stage's sessions. The routed stages report every mode and corner after their last edit, and the ECO's first
+reading on the extracted route was -8.4 ps (TNS -29.8 ps), which its repair took to +10.6 ps.
 Detailed route ended with 0 violations in 61 minutes (T11: 72).
 
-The ECO stopped three times on a pin without access (DRT-1231), each time on one pin, each named for the next
-attempt (``u_ar_arb/g_queue[5].g_entry[2].value[29]``, ``u_rel_fifo/g_entry[6].value[80]`` and ``[82]``, D pins);
-its fourth attempt was running when this was written. Not run yet: the rest of the ECO, the gate branch round, the
-hold round, the final stage and T12's sign-off. Since the slice's final stage changed after T12's route (the M4.W.3
-pads), T12's ECO and later stages run again on the new slice's views. The release's
-figures (T11) stand until T12 has been signed off.
+ECO on S8's views
+=================
+
+The slice's final stage changed after T12's route (the M4.W.3 pads, runs/m4_pads.rst), so T12's ECO and every stage
+after it ran again on S8's views, at commit c14ef32, which names ahead the three pins without access that T12's
+first ECO attempts had stopped on. The ECO's repair step, on the extracted route::
+
+    flow: 5_4_eco_before slow setup WNS -8.4 ps TNS -29.8 ps, hold WNS 23.4 ps
+    flow: 5_4_eco_before fast setup WNS 187.3 ps TNS 0.0 ps, hold WNS 2.0 ps
+    flow: 5_4_eco_before slow 128 pins over 300.0 ps, worst 1082.1 ps at u_slice_4/scan_in[1]
+    flow: stage_ring\[2\] split, its load 430.2 um away behind 4 repeaters
+    flow: stage_ring\[6\] split, its load 256.4 um away behind 2 repeaters
+    flow: 5_4_eco_repaired slow setup WNS 10.6 ps TNS 0.0 ps, hold WNS 27.8 ps
+    flow: 5_4_eco_repaired fast setup WNS 192.6 ps TNS 0.0 ps, hold WNS 10.0 ps
+
+Its route stopped once more on a pin without access (DRT-1231 in the second iteration, 31 minutes in, on the SI pin
+of ``u_ar_arb/g_queue[0].g_entry[7].value[28]``), and the second attempt, with that flop's nets routed again too
+(2,314 nets), ended with 0 violations in 41 minutes. The routed ECO, one session a corner and mode::
+
+    flow: 5_4_eco fast fast setup WNS 194.6 ps, hold WNS 7.6 ps TNS 0.0 ps
+    flow: 5_4_eco slow slow setup WNS 11.9 ps, hold WNS 28.1 ps TNS 0.0 ps
+    flow: 5_4_eco shift slow setup WNS 2013.6 ps, hold WNS 29.7 ps TNS 0.0 ps
+    flow: 5_4_eco shift fast setup WNS 2325.8 ps, hold WNS 8.6 ps TNS 0.0 ps
+    flow: 5979 hold buffers of 435.9 um2, 3.75% of 11607.8 um2 of cells
+
+The gate branch round moved its ten buffers by 0.0 to 0.9 um (R1's round moved them up to 35 um; the clock tree
+stage now places them), and its 12 nets routed with 0 violations in 29 minutes.
+
+The hold round on the gate branch round, on its extracted route::
+
+    flow: 5_5_hold_before slow setup WNS 11.9 ps TNS 0.0 ps, hold WNS 26.9 ps
+    flow: 5_5_hold_before fast setup WNS 190.3 ps TNS 0.0 ps, hold WNS 7.3 ps
+    flow: 5_5_hold_before slow 1 pins over the slew limit, worst 305.3 ps at u_rel_fifo/out_data_q[96]$_DFFE_PP_/SI
+    flow: hold repaired with 74 new cells at 492 s
+    flow: 5_5_hold_edit_before shift fast setup WNS 2321.1 ps, hold WNS 8.4 ps TNS 0.0 ps
+    flow: hold repaired with 34 new cells at 188 s
+
+149 instances new, resized or moved, 286 nets routed again with 0 violations in 32 minutes. The routed round, one
+session a corner and mode::
+
+    flow: 5_5_hold slow no pin over the slew limit
+    flow: 5_5_hold fast fast setup WNS 190.2 ps, hold WNS 10.0 ps TNS 0.0 ps
+    flow: 5_5_hold slow slow setup WNS 12.1 ps, hold WNS 29.3 ps TNS 0.0 ps
+    flow: 5_5_hold shift slow setup WNS 2009.6 ps, hold WNS 29.8 ps TNS 0.0 ps
+    flow: 5_5_hold shift fast setup WNS 2321.1 ps, hold WNS 10.0 ps TNS 0.0 ps
+    flow: 6087 hold buffers of 443.7 um2, 3.82% of 11618.6 um2 of cells
+
+T11's routed hold round read +13.3 ps at SS and +10.0 ps at FF in the same sessions, with 6,588 hold buffers (4.12%;
+see the record of run R1): T12 has 501 fewer.
+
+Final stage
+===========
+
+The final stage read the hold round's database and S8's views and merged S8's GDS. Both corners in one session (its
+hold figures carry the false ``reg_clk`` latency of a two-corner session, as in T7 to T11; the one-corner sessions
+above and sign-off are the hold figures)::
+
+    flow: 6_final slow setup WNS 12.1 ps TNS 0.0 ps, hold WNS -29.2 ps
+    flow: 6087 hold buffers of 443.7 um2, 3.82% of 11618.6 um2 of cells
+    flow: clock arrival slow   flop   11168    556.4    531.7    572.7     41.1      7.8
+    flow: clock arrival slow   sram       8    379.7    377.1    385.1      8.0      3.1
+    flow: clock arrival fast   flop   11168    407.4    375.6    522.0    146.4     27.1
+    flow: 77623 cells of 11917.4 um2 and macros of 90518.2 um2 in a core of 171849.9 um2: 59.6% utilization
+
+(Columns: count, mean, earliest, latest, spread, standard deviation, in ps; the ``sram`` rows are the slices'
+clock pins.) T11's final stage read 569.2 ps for the latest top register at SS, a spread of 45.3 ps and the slices'
+pins at 371.3 to 379.1 ps, with 6,588 hold buffers and 11,959.5 um2 of cells. T12's latest register is 3.5 ps later
+and the spread 4.2 ps smaller; the tree stage's earlier estimate of a 14.6 ps gain (above) was T11's before its gate
+branch round moved the same buffers on the routed database. T12's slice pins arrive 6 ps later (377.1 to 385.1 ps).
+The picture is runs/rob_top_t12_routed.png.
+
+Flat checks on T12 and S8 (F7t)
+===============================
+
+``make -k -j2 check-flat check-clock check-cells TOP_SIGNOFF=build/signoff_t12_timing`` read T12's final netlist and
+parasitics from the timing group's run below and S8's from its recorded sign-off. ``check-ir-sum`` did not run, since
+T12's drop has not been analysed (its ``ir`` check has not run). Every check that ran passed:
+
+=================================== ===================== =====================
+Flat check                          F6 (T11 and S7)       F7t (T12 and S8)
+=================================== ===================== =====================
+Func setup WNS, SS                  +13.8 (slices +28.1)  +12.1 (slices +28.1)
+Func hold WNS, FF                   +1.1 (top +2.2)       +1.1 (top +5.0)
+Shift setup WNS, SS                 +1559.3               +1539.8
+Shift hold WNS, FF                  +1.1 (top +1.2)       +1.1 (top +3.9)
+Core insertion, SS                  505.7 to 569.2        511.6 to 572.7
+Core insertion, FF                  366.6 to 418.9        370.2 to 419.8
+Core skew, SS / FF                  63.4 / 52.3           61.1 / 49.6
+Register clock insertion, SS        624.0                 624.0
+Instances under the budget, SS      7.2 to 10.7           7.1 to 10.6
+Instances under the budget, FF      1.8 to 4.4            1.8 to 4.3
+Hold buffers (chip, top, slice)     3.46%, 4.53%, 3.16%   3.38%, 4.19%, 3.16%
+SLVT share of cells                 17.45%                17.45%
+=================================== ===================== =====================
+
+(ps; limits: slack at least 0, core insertion 595 ps, register clock 714 ps, skew 100 ps, budget 15 ps, hold buffers
+under 10%, SLVT at most 35%.) The top's hold on its input paths in shift mode, F6's thinnest top figure, rises from
++1.2 to +3.9 ps at FF; the slices' +1.1 ps at FF is the slice's own and unchanged. F7t is a trial: its top data
+come from a run of sign-off's timing group alone, not from a recorded sign-off.
+
+Sign-off's timing and deck groups on T12
+========================================
+
+``signoff run signoff/rob_top.toml --only timing -j 8 --out build/signoff_t12_timing`` and, beside it,
+``--only decks -j 6 --out build/signoff_t12_decks``, at commit c14ef32 on T12's final data and S8's views::
+
+    PASS  parasitics   3 of 3 items passed, 2202 s
+    PASS  electrical   13 of 13 items passed, 2202 s
+    PASS  slack        36 of 36 items passed, 2204 s
+    PASS  corners      11 of 11 items passed, 2204 s
+    PASS  exceptions   3 of 3 items passed, 3332 s
+    PASS  constrained  19 of 19 items passed, 3332 s
+    PASS  clocks       13 of 13 items passed, 3332 s
+    PASS  sdc          20 of 20 items passed, 3333 s
+    figures: period_ns=0.8889 setup_slack_ns=0.012123 hold_slack_ns=0.01003 timed_endpoints=51137 exceptions=9 excepted_endpoints=170 max_delays_ns=5.8889
+    PASS  lvs          7 of 7 items passed, 1218 s
+    PASS  drc          3 of 3 items passed, 4587 s
+            note: the deck ran on 358 of the die's 1786 windows; --seed draws others
+            note: 347393 markers lie in 18 rules that stock blocks break too, and are not judged
+
+=============================== ===================== =====================
+Top sign-off figure (ps)        T11 (recorded, R1)    T12 (groups alone)
+=============================== ===================== =====================
+Setup WNS, func, SS             +13.3                 +12.1
+Hold WNS, func, FF              +10.0                 +10.0
+Hold WNS, func, SS              +32.9                 +29.3
+Setup WNS, func, FF             +197.7                +190.2
+Setup WNS, shift, SS / FF       +1970.0 / +2282.8     +2006.3 / +2314.0
+Hold WNS, shift, FF             +10.0                 +10.0
+Worst data pin slew             290.7                 246.6
+Worst clock pin slew, TT        40.8                  39.3
+drc                             open (572 M4.W.3)     PASS (0 M4.W.3)
+lvs                             PASS                  PASS
+=============================== ===================== =====================
+
+T12's worst setup path at SS is ``u_drr/grant_q[0]`` to ``u_drr/grant_q[7]``; its worst hold at FF is a scan hop in
+``u_rel_pad_3``, held at the hold round's 10 ps margin. Not run on T12: the source checks (lock, design, bench,
+coverage, mutants), gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir,
+levels, goals and record; the recorded run runs them all.

@@ -73,10 +73,12 @@ check-cells: $(TOP_NETLIST) $(SLICE_NETLIST)
 check-ir-sum:
 	@IR_REPORTS="$(IR_REPORTS)" IR_OUT=$(CHECKS_OUT)/ir $(TCLSH) scripts/check_ir_sum.tcl
 
-# The top's M4.W.3 markers, which its drc finds on the slices' vias onto the
-# SRAMs' supply bars (the SRAMs are empty cells in the GDS), must all lie over
-# an SRAM. This stands in for that rule until the top's drc reads the SRAMs
-# inside the slices as the slice's drc does.
+# The top's M4.W.3 markers, which its drc found on the slices' via pads onto
+# the SRAMs' supply bars, must all lie over an SRAM. This stood in for that
+# rule in release 1.0, while the rule was an open sign-off item. The slice's
+# final stage now grows those pads to an odd multiple of the rule's width, so
+# sign-off's own drc judges the rule and passes, and this check, which fails
+# when it finds no marker, is no longer part of signoff-own.
 SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 check-drc-sram:
 	@python3 scripts/check_drc_sram.py M4.W.3 $(TOP_SIGNOFF)/drc/violations.txt $(TOP_SIGNOFF)/layout/final.def \
@@ -84,7 +86,7 @@ check-drc-sram:
 
 # Every check, each to its verdict even when another fails
 signoff-own:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k -j2 check-flat check-clock check-cells check-ir-sum check-drc-sram
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k -j2 check-flat check-clock check-cells check-ir-sum
 
 # Slice mutant survivor 17, proved equivalent by PDR. MUTANT_PORT=B inverts
 # pin B of the same multiplexer instead, a mutant that the check must reject.

@@ -15,22 +15,24 @@ runs/rob_top_t6_routed.png.
 
 ## Status
 
-**Release 1.0.** The release run R1 is `make signoff` in a clean checkout, recorded in runs/release_r1.rst; this
-README's figures come from it. **The design is not signed off**: the slice is SIGNOFF PASS, and the top is SIGNOFF
-OPEN on one drc item, a tool item (below), with every other sign-off check and every project check passing.
+**Release 1.0** (commit 63d0a94) is the release run R1, `make signoff` in a clean checkout (runs/release_r1.rst):
+its slice passed and its top was SIGNOFF OPEN on one drc rule, M4.W.3. Since then the slice's final stage mends that
+rule (S8), and the top has been built again on S8's views with the flow changes made after the release (T12).
+**The design is not signed off yet**: S8 is SIGNOFF PASS in its recorded run, and T12 has passed sign-off's timing
+group (setup +12.1 ps at SS, hold +10.0 ps at FF), drc and lvs in runs of those checks alone, and the project's flat
+timing, clock and cell checks on T12 and S8 (F7t). T12's whole recorded sign-off run, the flat IR sum on it and the
+RTL checks (latency, four-state, scan shift, mutant 17) of this commit have not run.
 
 | Level | Recorded sign-off | Release bars (`signoff run --release`) |
 |---|---|---|
-| rob_slice (S7; R1 rebuilt it byte for byte) | **SIGNOFF PASS**, 28 passed | SIGNOFF PASS, 29 passed |
-| rob_top (T11, R1's top) | **SIGNOFF OPEN**, 28 passed, open: drc (572 M4.W.3 markers over the slices' SRAMs, a tool item) | not run, since the top does not pass |
-| flat, all eight instances (F6) | the project's checks: timing, clock, cells, IR sum, drc over SRAM, latency, four-state, scan shift, mutant 17: all PASS | |
+| rob_slice (S8) | **SIGNOFF PASS**, 28 passed; every recorded figure equals S7's | SIGNOFF PASS, 29 passed |
+| rob_top (T12, on S8) | not run yet; trials: timing group PASS (8 checks), drc PASS (0 M4.W.3), lvs PASS; flat timing, clock and cell checks PASS (F7t) | not run |
+| rob_top (T11, release 1.0, on S7) | SIGNOFF OPEN, 28 passed, open: drc (572 M4.W.3 markers, which S8 removes) | not run |
+| flat, all eight instances | F7t (T12 and S8, trial): flat timing, clock and cells PASS; IR sum not run. F6 (T11 and S7): every project check PASS | |
 
-Where the figures come from: R1's slice was built at commit e60aef4 and is S7 (commit 7f6b096) again byte for byte;
-R1's top, T11, was built with the flow of commit 05b9e39 up to its ECO and of commit e55e59d from its gate branch
-round on. The slice's recorded sign-off ran beside the top's ECO; the top's recorded sign-off, F6's flat sessions
-and the hand-off views ran at commit e55e59d, and the latency, four-state, scan shift and mutant checks at commit
-da26710, which changed only the first two of them. No commit after e55e59d up to the release changes an input of
-a stage.
+Where the figures come from: S8 was built at commit bf5ce43 and T12 up to its detailed route at commit 05d88d1, whose
+stage inputs are those of this commit; T12's ECO and later stages ran at commit c14ef32 on S8's views, as did T12's group runs, F7t and S8's run under the
+release bars; S8's recorded run ran at commit 99175ff with c14ef32's one change, a setting of the top's ECO. The figures of T11 and F6 below are release 1.0's (R1).
 
 Closed since the first layout:
 
@@ -75,38 +77,58 @@ Closed since the first layout:
 
 Open:
 
-- The top's M4.W.3 markers over the SRAMs inside the slices (572 in T8, T9b, T10 and T11): the top's drc reads
-  those SRAMs as the kit's empty cells, while the slice's own drc, which passes on the same GDS, treats them as
-  black boxes. In release 1.0 this was a tool item in signoff/pending, tried again in R1 with the same result, and
-  the project's `check-drc-sram` stood in for the rule: it passes when every marker of the rule lies over an SRAM of a slice
-  (572 of 572 in T11) and was seen to fail on a marker moved off them. Each marker is an edge of one of the slice's
-  via pads onto the SRAMs' M4 supply bars, 0.096 um tall like the bars in the kit's LEF, an even multiple of M4's
-  minimum width, which the rule forbids. Release 1.0's top stays SIGNOFF OPEN on it, and the design is not signed
-  off; the fix after the release (below) passes the top's drc in a trial and awaits its sign-off runs.
-- Hold is thin at FF in the slice (+1.1 ps alone and in every flat instance) and on the top's input paths in flat
-  shift timing (+1.2 ps): passing, with little room.
-- `signoff run --release` has not run on the top: its bars allow nothing open, and the recorded run has the drc item open.
+- The design is not signed off. Release 1.0's top (T11) is SIGNOFF OPEN on M4.W.3: each of its 572 markers was an
+  edge of one of the slice's via pads onto the SRAMs' M4 supply bars, 0.096 um tall like the bars in the kit's LEF,
+  an even multiple of M4's minimum width, which the rule forbids. The slice's final stage now grows those pads to
+  0.120 um (S8, below). T12, the top on S8, has passed sign-off's timing and deck groups in runs of those groups
+  alone (timing, drc and lvs), and the flat timing, clock and cell checks; its whole recorded sign-off run,
+  `signoff run --release` on it, and the flat IR sum on T12 and S8 are still to run. That recorded run takes about
+  2.4 hours at the top.
+- The top's stages from placement to the detailed route read the slice's timing views, but their checksums do not
+  list them (only the ECO, the hold round and the final stage do). T12's stages up to its fill were therefore built
+  on S7's views and kept when S8's views came in (they differ by at most 0.012 ps); a clean checkout builds those
+  stages on S8's views, and its top may differ from T12 in places. Listing the views in those checksums rebuilds the
+  top from its placement, about six hours; it has not been done.
+- Hold is thin at FF in the slice (+1.1 ps alone and in every flat instance of F6) and on the top's input paths in
+  flat shift timing (+1.2 ps in F6): passing, with little room.
+- The shift mode's hold sessions repair hold against the shift constraints alone, so their buffers can take
+  functional setup below zero, which only the next stage's sessions report (T12's global route: 19 buffers, -8.4 ps
+  at SS on ``rel_tready``, repaired by the ECO; runs/top_t12.rst). The routed stages report every mode and corner
+  after their last edit, so no routed result carries such a miss unseen.
+- The top's ECO route still stops on pins without access (DRT-1231) that it has not seen before: T12's stopped once
+  more on a fourth pin after three were named ahead, and took 72 minutes in two attempts.
 
 After release 1.0, three changes to the flow rebuild the top from its clock tree stage: each level's make starts
 without the other level's settings (`make signoff` had passed the slice's to the top's make, which entered the
 checksums of the top's stages), the ECO stage names every pin without access in a stopped route, and the clock tree
-stage places the gate branches' buffers again at their gates after the tree builder has moved the gates. T12, the
-top built with them, is in progress and not signed off: its clock tree stage estimates the latest sink 14.6 ps
-earlier than T11's (594.1 against 608.7 ps), and it has been routed with no violation; its ECO and later stages have
-not run (runs/top_t12.rst). The release's figures above stand; a `make signoff` of this commit builds T12, not T11.
+stage places the gate branches' buffers again at their gates after the tree builder has moved the gates. A fourth
+mends the M4.W.3 item (runs/m4_pads.rst): the slice's final stage grows the grid's via pads onto the SRAMs' supply
+bars from 0.096 to 0.120 um (1,056 pads; netlist and abstract unchanged). That slice is S8: its recorded sign-off
+is SIGNOFF PASS (28 passed) with every recorded figure equal to S7's, and it passes the release bars (29 passed).
 
-A fourth change after the release mends the M4.W.3 item (runs/m4_pads.rst): the slice's final stage grows the grid's
-via pads onto the SRAMs' supply bars from 0.096 to 0.120 um (1,056 pads; netlist and abstract unchanged). On that
-slice, S8, sign-off's drc and LVS pass; T11's layout streamed with S8's GDS passes the top's drc (0 M4.W.3 markers in
-the same 358 windows, no other rule changed) and LVS. Those are runs of the two checks alone, not sign-offs, and the
-pending row is removed. S8's full sign-off and a top built on its views are next; its views differ from S7's by at
-most 0.012 ps, so the top's ECO and later stages run again on them.
+T12 is the top built with all four (runs/top_t12.rst): to the detailed route on S7's views, then its ECO, gate
+branch round, hold round and final stage on S8's. Its routed hold round reads setup +12.1 ps at SS and hold +10.0 ps
+at FF in one-corner sessions (T11: +13.3 and +10.0), shift hold +10.0 ps at FF, no pin over the slew limit, and
+6,087 hold buffers, 3.82% of the top's cells (T11: 6,588, 4.12%); its final stage reads the latest top register at
+572.7 ps at SS (T11: 569.2 ps) with a spread of 41.1 ps (T11: 45.3). Sign-off's groups run on T12 alone:
+
+| Check (T12, group runs) | Result | T11 recorded |
+|---|---|---|
+| timing: slack, clocks, electrical, sdc, constrained, exceptions, corners, parasitics | PASS: setup +12.1 ps at SS, hold +10.0 ps at FF (+29.3 at SS), shift setup +2006.3 ps at SS, shift hold +10.0 ps at FF, worst data slew 246.6 ps, clock pin slew 39.3 ps at TT | setup +13.3, hold +10.0, slew 290.7, clock slew 40.8 |
+| drc | PASS on the same 358 windows, 0 M4.W.3 markers | open, 572 M4.W.3 |
+| lvs | PASS | PASS |
+| flat F7t: check-flat, check-clock, check-cells on T12 and S8 | PASS: func setup +12.1 ps at SS, hold +1.1 ps at FF (top +5.0), shift hold +1.1 (top +3.9), core insertion 511.6 to 572.7 ps at SS, skew 61.1 ps, hold buffers 3.38% of the chip | F6: +13.8, +1.1 (top +2.2), +1.1 (top +1.2), 505.7 to 569.2, 63.4, 3.46% |
+
+These are runs of those groups, not a sign-off. The release's figures below (T11, F6) stand until T12's recorded
+run. In a build that holds S8 and T12, `make signoff` of this commit rebuilds no stage and runs both levels'
+recorded runs and the project's checks; in a clean checkout it builds both levels first (see the second item
+above).
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
 | 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T11 sign-off (T7's floorplan, kept since) |
-| Slice outline 10,750 to 11,850 um2 | 11,315 um2 (201.5 x 56.2 um) | S7 and R1 sign-off |
-| Setup and hold closed at SS and FF, per level | slice: setup +23.8 ps at SS, hold +1.1 ps at FF (PASS); top: setup +13.3 ps at SS, hold +10.0 ps at FF (OPEN on drc alone) | S7 and R1 sign-off, T11 sign-off |
+| Slice outline 10,750 to 11,850 um2 | 11,315 um2 (201.5 x 56.2 um) | S7, R1 and S8 sign-off |
+| Setup and hold closed at SS and FF, per level | slice: setup +23.8 ps at SS, hold +1.1 ps at FF (PASS); top: setup +13.3 ps at SS, hold +10.0 ps at FF (OPEN on drc alone) | S7, R1 and S8 sign-off, T11 sign-off |
 | Setup and hold closed flat over all eight instances | functional setup +13.8 ps at SS, hold +1.1 ps at FF (top +2.2); shift hold +1.1 ps at FF (top +1.2) | F6 |
 | Core clock insertion at most 595 ps | 505.7 to 569.2 ps at SS, 366.6 to 418.9 ps at FF | F6 |
 | Register clock insertion at most 714 ps | 624.0 ps at SS, 441.8 ps at FF | F6 |
@@ -127,8 +149,8 @@ from the top's mode files and the two sign-off runs' netlists and parasitics. TN
 
 | Level | Mode | Setup WNS, SS | Setup TNS, SS | Hold WNS, SS | Setup WNS, FF | Hold WNS, FF | Run |
 |---|---|---|---|---|---|---|---|
-| rob_slice | func | +23.8 | 0 | +25.4 | +113.8 | +1.1 | S7 and R1 sign-off |
-| rob_slice | shift | +2712.9 | 0 | +25.4 | +2802.9 | +1.1 | S7 and R1 sign-off |
+| rob_slice | func | +23.8 | 0 | +25.4 | +113.8 | +1.1 | S7, R1 and S8 sign-off |
+| rob_slice | shift | +2712.9 | 0 | +25.4 | +2802.9 | +1.1 | S7, R1 and S8 sign-off |
 | rob_top | func | +13.3 | 0 | +32.9 | +197.7 | +10.0 | T11 sign-off |
 | rob_top | shift | +1970.0 | 0 | +32.9 | +2282.8 | +10.0 | T11 sign-off |
 | flat | func | +13.8 (slices +28.1) | 0 | +25.4 | +200.1 | +1.1 (top +2.2) | F6 |
@@ -136,7 +158,7 @@ from the top's mode files and the two sign-off runs' netlists and parasitics. TN
 
 | Level | Die (um) | Utilization | Setup WNS / TNS, SS | Hold WNS, FF | Clock insertion, SS | Power, TT | Run |
 |---|---|---|---|---|---|---|---|
-| rob_slice | 201.5 x 56.2 | 59.2% | +23.8 / 0 ps | +1.1 ps | 169.0 ps mean (150.6 to 190.9), skew 40.3 ps | 53.9 mW | S7 and R1 sign-off (insertion from the flow) |
+| rob_slice | 201.5 x 56.2 | 59.2% | +23.8 / 0 ps | +1.1 ps | 169.0 ps mean (150.6 to 190.9), skew 40.3 ps | 53.9 mW | S7, R1 and S8 sign-off (insertion from the flow) |
 | rob_top | 933.1 x 186.8 | 59.6% with the slices | +13.3 / 0 ps | +10.0 ps | flat core 505.7 to 569.2 ps, skew 63.4 ps | 472.0 mW with the slices | T11 sign-off, F6 |
 
 Earlier runs' figures (T10, F5 and before) are in runs/index.rst and the run records.
@@ -179,7 +201,7 @@ from `$FLOW_HOME/platforms/asap7` at run time.
 | `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill eco gate-roots hold-round final gds`), reading the slice's views |
 | `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) in build/handoff, with a manifest; see the integration notes |
 | `make signoff` | both levels built to GDS (the slice first), the whole recorded sign-off run of each level, then the project's own checks |
-| `make signoff-own` | the project's flat checks, two at a time: timing, clock, cell shares, IR sum, and the top's M4.W.3 markers over the slices' SRAMs (see the flat checks guide in doc/) |
+| `make signoff-own` | the project's flat checks, two at a time: timing, clock, cell shares and IR sum (see the flat checks guide in doc/; `make check-drc-sram`, release 1.0's stand-in for the top's M4.W.3 rule, is no longer among them) |
 | `make check-mutant-17` | the equivalence proof of the slice's mutant survivor 17 (SymbiYosys, PDR); `MUTANT_PORT=B` runs it on a mutant it must reject |
 | `make model` | the Murphi models (outside CI) |
 | `scripts/check_latency.sh`, `scripts/check_fourstate.sh` | grant-to-beat latency and four-state control checks |
