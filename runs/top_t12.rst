@@ -70,8 +70,9 @@ endpoint (``u_rel_fifo/g_entry[5].u_gate.u_icg/ENA``, a clock gate's enable), an
 cells and added two buffers on five endpoints (+30.6 ps). The two figures are of the database before and after
 that repair, not two corners mixed. The session of the shift mode runs after it and added 19 hold buffers; a trial
 session on the stage's written database (scripts/trials/grt_corners.tcl) reads the functional setup at SS
--8.4 ps with the slow corner alone and -6.7 ps with both, worst on ``rel_tready`` through one of those buffers
-(``u_rel_fifo/hold18378``, 45.5 ps) into the same gate. The shift session repairs hold against the shift mode's
+-8.4 ps with the slow corner alone and -6.7 ps with both (S8's views loaded; they differ from S7's by at most
+0.012 ps). The slow session's worst path runs from ``rel_tready`` through one of those buffers
+(``u_rel_fifo/hold18378``, 45.5 ps, the first of the last 19 hold buffers by number) into the same gate. The shift session repairs hold against the shift mode's
 constraints only, so it cannot see what its buffers cost the functional mode; the miss is reported only by the next
 stage's sessions. The routed stages report every mode and corner after their last edit, and the ECO's first
 reading on the extracted route was -8.4 ps (TNS -29.8 ps), which its repair took to +10.6 ps.
