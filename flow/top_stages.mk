@@ -9,6 +9,10 @@ TOP_PDN_SETTINGS = $(TOP_M7_PITCH) $(TOP_M89_PITCH) $(TOP_M89_WIDTH) $(BUMP_PITC
 TOP_TRUNK_SETTINGS = $(TRUNK_BUFFER) $(TRUNK_SPACING) $(TRUNK_NDR_LAYERS)
 TOP_CTS_SETTINGS = $(CTS_SETTINGS) $(CLOCK_PAD_BUFFER) $(GATE_BRANCH_BUFFER) $(GATE_CLUSTER_SIZE) $(SLICE_CLOCK_PIN)
 TOP_FENCES := flow/scripts/top_fences.tcl
+# The slice's timing views of both corners, which every stage that times the
+# design reads (load.tcl, read_libraries): listed in those stages' checksums,
+# so that new views rebuild them
+TOP_BLOCK_VIEWS = $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST)
 
 # Floorplan: outline, slices on the grid, fences, pins, rows and taps
 floorplan: $(OUT)/2_1_floorplan.odb
@@ -34,14 +38,14 @@ $(OUT)/2_3_pdn.odb: $(OUT)/2_3_pdn.sum
 
 # Clock trunk along the spine
 trunk: $(OUT)/2_4_clock_trunk.odb
-$(OUT)/2_4_clock_trunk.sum: $(OUT)/2_3_pdn.odb flow/scripts/top_clock.tcl $(STAGE_COMMON) FORCE
+$(OUT)/2_4_clock_trunk.sum: $(OUT)/2_3_pdn.odb flow/scripts/top_clock.tcl $(TOP_BLOCK_VIEWS) $(STAGE_COMMON) FORCE
 	$(call checksum,$(TOP_TRUNK_SETTINGS))
 $(OUT)/2_4_clock_trunk.odb: $(OUT)/2_4_clock_trunk.sum
 	$(OPENROAD_RUN) -log $(OUT)/2_4_clock_trunk.log flow/scripts/top_clock.tcl
 
 # Global placement with the fences lifted
 global: $(OUT)/3_1_global.odb
-$(OUT)/3_1_global.sum: $(OUT)/2_4_clock_trunk.odb flow/scripts/top_place.tcl $(TOP_FENCES) $(STAGE_COMMON) FORCE
+$(OUT)/3_1_global.sum: $(OUT)/2_4_clock_trunk.odb flow/scripts/top_place.tcl $(TOP_FENCES) $(TOP_BLOCK_VIEWS) $(STAGE_COMMON) FORCE
 	$(call checksum,$(TOP_PLACE_DENSITY) $(TOP_SCAN_EAST_CHAINS) $(TOP_SIGNAL_WIRE_LAYER))
 $(OUT)/3_1_global.odb: $(OUT)/3_1_global.sum
 	$(OPENROAD_RUN) -log $(OUT)/3_1_global.log flow/scripts/top_place.tcl
@@ -55,14 +59,14 @@ $(OUT)/3_2_stitch.odb: $(OUT)/3_2_stitch.sum
 
 # Legal placement inside the fences
 legal: $(OUT)/3_3_legal.odb
-$(OUT)/3_3_legal.sum: $(OUT)/3_2_stitch.odb flow/scripts/top_legalize.tcl $(TOP_FENCES) $(STAGE_COMMON) FORCE
+$(OUT)/3_3_legal.sum: $(OUT)/3_2_stitch.odb flow/scripts/top_legalize.tcl $(TOP_FENCES) $(TOP_BLOCK_VIEWS) $(STAGE_COMMON) FORCE
 	$(call checksum,$(TOP_PLACE_DENSITY) $(TOP_END_DENSITY))
 $(OUT)/3_3_legal.odb: $(OUT)/3_3_legal.sum
 	$(OPENROAD_RUN) -log $(OUT)/3_3_legal.log flow/scripts/top_legalize.tcl
 
 # Port buffers, then repair with ideal clocks
 repair: $(OUT)/3_4_repair.odb
-$(OUT)/3_4_repair.sum: $(OUT)/3_3_legal.odb flow/scripts/top_repair.tcl $(TOP_FENCES) $(STAGE_COMMON) FORCE
+$(OUT)/3_4_repair.sum: $(OUT)/3_3_legal.odb flow/scripts/top_repair.tcl $(TOP_FENCES) $(TOP_BLOCK_VIEWS) $(STAGE_COMMON) FORCE
 	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(FANOUT_TREE_NETS) $(FANOUT_TREE_SIZE) $(FANOUT_TREE_BUFFERS) \
 	  $(TOP_PORT_BUFFER) $(REPAIR_DONT_USE))
 $(OUT)/3_4_repair.odb: $(OUT)/3_4_repair.sum
@@ -70,7 +74,7 @@ $(OUT)/3_4_repair.odb: $(OUT)/3_4_repair.sum
 
 # Clock tree below the trunk's taps, balanced to the slices' latency
 cts: $(OUT)/4_1_cts.odb
-$(OUT)/4_1_cts.sum: $(OUT)/3_4_repair.odb flow/scripts/top_cts.tcl $(SLICE_CLOCK_LATENCY) $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+$(OUT)/4_1_cts.sum: $(OUT)/3_4_repair.odb flow/scripts/top_cts.tcl $(SLICE_CLOCK_LATENCY) $(TOP_FENCES) $(TOP_BLOCK_VIEWS) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
 	$(call checksum,$(TOP_CTS_SETTINGS))
 $(OUT)/4_1_cts.odb: $(OUT)/4_1_cts.sum
 	$(OPENROAD_RUN) -log $(OUT)/4_1_cts.log flow/scripts/top_cts.tcl
@@ -87,7 +91,7 @@ endef
 
 # Repair against the built tree, then hold in each mode and corner
 cts-repair: $(OUT)/4_2_cts_repair.odb
-$(OUT)/4_2_cts_repair.sum: $(OUT)/4_1_cts.odb flow/scripts/top_cts_repair.tcl $(TOP_HOLD) $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+$(OUT)/4_2_cts_repair.sum: $(OUT)/4_1_cts.odb flow/scripts/top_cts_repair.tcl $(TOP_HOLD) $(TOP_FENCES) $(TOP_BLOCK_VIEWS) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
 	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(HOLD_SETTINGS) $(TOP_HOLD_SESSIONS))
 $(OUT)/4_2_cts_repair.odb: $(OUT)/4_2_cts_repair.sum
 	$(OPENROAD_RUN) -log $(OUT)/4_2_cts_repair.log flow/scripts/top_cts_repair.tcl
@@ -95,7 +99,7 @@ $(OUT)/4_2_cts_repair.odb: $(OUT)/4_2_cts_repair.sum
 
 # Tie cells by their loads, and the pair taps at single width
 ties: $(OUT)/5_0_ties.odb
-$(OUT)/5_0_ties.sum: $(OUT)/4_2_cts_repair.odb flow/scripts/top_ties.tcl $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+$(OUT)/5_0_ties.sum: $(OUT)/4_2_cts_repair.odb flow/scripts/top_ties.tcl $(TOP_FENCES) $(TOP_BLOCK_VIEWS) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
 	$(call checksum,$(TIE_LOW) $(TIE_HIGH))
 $(OUT)/5_0_ties.odb: $(OUT)/5_0_ties.sum
 	$(OPENROAD_RUN) -log $(OUT)/5_0_ties.log flow/scripts/top_ties.tcl
@@ -103,7 +107,7 @@ $(OUT)/5_0_ties.odb: $(OUT)/5_0_ties.sum
 # Global route, with repair on the routes' parasitics, then hold in each mode
 # and corner
 grt: $(OUT)/5_1_grt.odb
-$(OUT)/5_1_grt.sum: $(OUT)/5_0_ties.odb flow/scripts/top_grt.tcl $(TOP_HOLD) $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
+$(OUT)/5_1_grt.sum: $(OUT)/5_0_ties.odb flow/scripts/top_grt.tcl $(TOP_HOLD) $(TOP_FENCES) $(TOP_BLOCK_VIEWS) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
 	$(call checksum,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PERCENT) $(HOLD_SETTINGS) $(TOP_HOLD_SESSIONS) $(ROUTE_SETTINGS) \
 	  $(TOP_CONGESTION_ROUNDS))
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.sum
