@@ -141,6 +141,12 @@ export CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
 # The buffers of the end regions' gate branches, and the gates a buffer drives
 export GATE_BRANCH_BUFFER := BUFx16f_ASAP7_75t_SL
 export GATE_CLUSTER_SIZE := 8
+# The gate branch round moves a buffer only when it stands further than this
+# from the centre of its loads. T11's round moved buffers 13.8 to 35.3 um;
+# since the clock tree stage places them, T12's moved 0.0 to 0.9 um, and the
+# route of those moves drew the one wire that T12's sign-off routing check
+# failed on (runs/top_t12.rst)
+export GATE_MOVE_MIN_UM := 2.0
 
 # Routing and fill
 # The first global route of the top overflowed by one or two tracks a gcell

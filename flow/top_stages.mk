@@ -172,7 +172,7 @@ endef
 # their clock gates, which the tree builder had moved to their registers
 gate-roots: $(OUT)/5_4_gates.odb
 $(OUT)/5_4_gates.sum: $(OUT)/5_4_eco.odb $(TOP_ECO_HOLD) $(TOP_FENCES) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
-	$(call checksum,$(ROUTE_SETTINGS) $(FILL_CELLS))
+	$(call checksum,$(ROUTE_SETTINGS) $(FILL_CELLS) $(GATE_MOVE_MIN_UM))
 $(OUT)/5_4_gates.odb: $(OUT)/5_4_gates.sum
 	ECO_STEP=record ROUND_STAGE=5_4_gates HOLD_ROUND_INPUT=5_4_eco $(OPENROAD_RUN) -log $(OUT)/5_4_gates_record.log $(TOP_ECO_HOLD)
 	ECO_STEP=gates ROUND_STAGE=5_4_gates HOLD_ROUND_INPUT=5_4_eco $(OPENROAD_RUN) -log $(OUT)/5_4_gates_edit.log $(TOP_ECO_HOLD)

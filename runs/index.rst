@@ -372,8 +372,35 @@ changed the design or the flow are linked below the table.
      - 0
      - 0 (router); 0 (sign-off drc, 358 windows)
      - 11,917
+   * - S8 sign-off (2)
+     - rob_slice
+     - recorded sign-off of S8 again at commit 0623844, beside T12's: SIGNOFF PASS, 28 passed, every recorded figure unchanged
+     - +23.8
+     - 0
+     - +1.1 (FF)
+     - not run
+     - 0 (sign-off drc)
+     - 5,187
+   * - T12 sign-off
+     - rob_top
+     - recorded sign-off of T12 at commit 0623844: SIGNOFF FAIL, 28 passed, failed: routing (1 M6 spacing marker between clock_tap_west_2_net and core_clk, drawn by the gate branch round); drc PASS (0 M4.W.3), IR 1.39% / 1.43%, 471.9 mW
+     - +12.1
+     - 0
+     - +10.0 (FF)
+     - not run
+     - 1 (sign-off routing, M6 spacing); 0 (sign-off drc, 358 windows)
+     - 11,619
+   * - F7
+     - flat
+     - project checks on T12's and S8's recorded sign-off data: check-flat, check-clock, check-cells, check-ir-sum all PASS; core insertion 511.6 to 572.7 ps at SS, skew 61.1 ps, IR sum 1.74% / 1.80%
+     - +12.1
+     - 0
+     - +1.1 (FF; top +5.0)
+     - not run
+     - not run
+     - 53,116 (chip)
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12 and its trial checks), :doc:`m4_pads` (S8 trial and S8's sign-off).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, its trial checks, its recorded sign-off with S8's, and F7), :doc:`m4_pads` (S8 trial and S8's sign-off).

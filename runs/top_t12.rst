@@ -5,8 +5,9 @@ Top T12: the flow changes after release 1.0
 T12 is the top built with three changes to the flow made after release 1.0, from the release top's stages up to
 detailed placement, which the changes leave alone. Its stages up to the detailed route read the release's slice
 (S7), whose abstract S8 keeps byte for byte; its ECO and every stage after it read S8's views (runs/m4_pads.rst).
-It has been built to GDS, and sign-off's timing and deck checks have run on it alone (below); its whole recorded
-sign-off run has not.
+It has been built to GDS. Sign-off's timing and deck checks ran on it alone first (below), and then its whole
+recorded sign-off run, which fails on one routing marker: a wire that the gate branch round drew 0.032 um from the
+clock input's trunk wire on M6 (last section).
 
 Changes
 =======
@@ -217,3 +218,109 @@ T12's worst setup path at SS is ``u_drr/grant_q[0]`` to ``u_drr/grant_q[7]``; it
 ``u_rel_pad_3``, held at the hold round's 10 ps margin. Not run on T12: the source checks (lock, design, bench,
 coverage, mutants), gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir,
 levels, goals and record; the recorded run runs them all.
+
+Recorded sign-off of S8 and T12 (commit 0623844)
+================================================
+
+In this machine's build folder, which holds S8 and T12 with every stage up to date (``make LEVEL=rob_slice
+all-stages`` and ``make LEVEL=rob_top all-stages`` each rebuilt nothing), ``make signoff``'s parts ran by hand at
+commit 0623844, the two levels side by side rather than one after the other: ``signoff run signoff/rob_slice.toml
+-j 3 --record`` (about 40 minutes) beside ``signoff run signoff/rob_top.toml -j 12 --record`` (2 h 16 min), then
+the RTL checks, the flat checks and the IR sum (``make -k check-latency check-fourstate check-scan-shift
+check-mutant-17``, ``make -k -j2 check-flat check-clock check-cells``, ``make check-ir-sum``). This is not a run
+from a clean checkout.
+
+The slice::
+
+    figures: ... die_area_um2=11315 ... power_mw=53.89 period_ns=0.8889 setup_slack_ns=0.023829 hold_slack_ns=0.001116 timed_endpoints=21236 ...
+    SIGNOFF PASS rob_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every recorded figure equals S8's first recorded run and S7's (runs/signoff.csv is unchanged for the slice).
+
+The top::
+
+    PASS  ir           2 of 2 items passed, 4452 s
+    PASS  slack        36 of 36 items passed, 4850 s
+    PASS  drc          3 of 3 items passed, 4994 s
+    PASS  clocks       13 of 13 items passed, 6220 s
+    FAIL  routing      5 of 6 items passed, 8151 s
+            fail rules/Metal_Spacing/M6: 1 in .../routing/violations.txt: clock_tap_west_2_net and core_clk at 23.340 92.912 um
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... cell_area_um2=11619 wire_length_um=1.9262e+06 power_mw=471.88 period_ns=0.8889 setup_slack_ns=0.012123 hold_slack_ns=0.01003 timed_endpoints=51137 exceptions=9 excepted_endpoints=170 max_delays_ns=5.8889 die_aspect_ratio=4.9942
+    SIGNOFF FAIL rob_top (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: lock, size, design, structure, equiv, bench, coverage, rtl, crossings, gatesim,
+placement, mutants, power, grid, lvs, macros, ir, parasitics, electrical, slack, corners, drc, exceptions,
+constrained, clocks, sdc, levels and goals. The figures of the timing checks equal those of the timing group run
+above (setup +12.1 ps at SS, hold +10.0 ps at FF, hold +29.3 ps at SS, shift setup +2006.3 ps at SS, worst data slew
+246.6 ps at FF, clock pin slew 39.3 ps at TT, port skew of core_clk 18.8 ps at SS against 44.4 ps); drc passes on
+the same 358 windows with 0 M4.W.3 markers; IR drop 1.39% on VDD and 1.43% on VSS against 2.5%; power 471.9 mW at
+TT on the workload (431.1 mW of it the eight slices).
+
+Project checks (F7) and the RTL checks
+--------------------------------------
+
+F7 is ``make -k -j2 check-flat check-clock check-cells`` and ``make check-ir-sum`` on the two recorded runs' netlists,
+parasitics and reports. Every figure of check-flat, check-clock and check-cells equals F7t's (table above: the top's
+data are the same T12 final data), and every check passes. The IR sum::
+
+    check_ir_sum: VDD       0.3421     1.3947   1.7368    12.15     3.00
+    check_ir_sum: VSS       0.3701     1.4334   1.8035    12.59     3.00
+    check_ir_sum: PASS
+
+The RTL checks at commit 0623844 (``make -k check-latency check-fourstate check-scan-shift check-mutant-17``) all
+pass: grant to first beat 7 cycles on every slice (limit 8); four-state check passes (no unknown control output in 430 cycles after reset, 0 unknown values at the slice boundaries); scan shift through the
+slice's 8 chains (29 s) and the flat top's 69 chains (707 s) on S8's and T12's final netlists; mutant 17 proved
+equivalent by PDR in 91 s.
+
+The routing marker
+------------------
+
+The two wires, from the sign-off run's DEF of the nets (``routing/nets.def``; units of 1 nm): ``core_clk`` runs from
+the clock port on M6 at y = 93.008 um, 0.160 um wide (the trunk's non-default rule, five times M6's width), to the
+clock pad buffer at x = 90.6 um. ``clock_tap_west_2_net``, a tap net of the trunk with the same rule, runs along M4
+at y = 92.4 to 92.9 um below it and, at x = 23.05 to 23.63 um, hops up to M6 and down again::
+
+    NEW M5 ( 23052 92816 ) ( 23052 92892 )
+    NEW M6 ( 23052 92816 80 ) ( 23628 92816 80 )
+    NEW M5 ( 23628 92412 ) ( 23628 92816 )
+
+That 0.160 um wide M6 piece ends at y = 92.896 um, and ``core_clk``'s wire begins at 92.928 um: 0.032 um apart,
+where the LEF's spacing table asks 0.072 um between wires wider than 0.033 um (and the rule itself 0.064 um).
+
+Which stage drew it: the M6 points of the two nets' wires in each stage's database (OpenROAD's wire decoder)::
+
+    5_2_route  clock_tap_west_2_net  no M6
+    5_3_fill   clock_tap_west_2_net  no M6
+    5_4_eco    clock_tap_west_2_net  no M6 (the net was routed again: 197 -> 203 wire codes)
+    5_4_gates  clock_tap_west_2_net  M6 (23052 92892) (23052 92816) (23628 92816)
+    5_5_hold   clock_tap_west_2_net  the same (routed again: 233 -> 240 codes)
+    6_final    clock_tap_west_2_net  the same
+
+``core_clk``'s M6 wire is the same in every stage. The gate branch round drew the hop when it routed the tap net
+again, since the round had moved the west gate branch's buffers by 0.0 to 0.9 um and so changed the pins of the
+net; the hold round routed the net again and drew the same hop. Each round's detailed route ended with 0
+violations, and the router's own check (``drt::check_drc`` over the box from (20, 90) to (27, 96) um of
+6_final.odb) reports none there either: the router does not see this pair of wires as a spacing miss, so a round
+that routes a trunk net again can leave one. T11's rounds, with other pins, left none.
+
+Fix in the flow (the commit that adds this section): the gate branch round moves a buffer only when it stands more than
+``GATE_MOVE_MIN_UM`` (2.0 um) from the centre of its loads, and a round in which no instance and no net's pins
+changed writes its input again without routing anything. The clock tree stage places the buffers at their gates,
+so T12's moves of at most 0.9 um changed each branch's wire by at most that length, and cost a route of the
+trunk's tap net. On T12's ECO, the changed round (trial, 3 threads, in a folder of its own)::
+
+    flow: clock_gates_west_0 with 8 loads stays, 0.8 um from the centre of its loads
+    ...
+    flow: clock_registers_east_gates with 7 loads stays, 0.9 um from the centre of its loads
+    flow: 0 of 10 gate branch buffers moved at 49 s
+    flow: 0 instances new, resized or moved
+    flow: nothing changed; the input's wiring stands
+    flow: 5_4_gates written at 169 s
+
+Its database is byte for byte the ECO's (T12's round wrote its database at 1,893 s, after a route of 12 nets).
+
+The hold round still routes the nets of every cell that it adds or changes, trunk nets among them when a clock pin
+changes, so the weakness stays for it; it is listed in the README.

@@ -47,11 +47,17 @@ if {$step eq "record"} {
 # branch root stayed 35 um north of its seven gates, at the gates' places
 # before the tree, and 115 um from its feed, and the branch arrived about 20
 # ps after the region's free registers (runs/top_t10.rst). Placed at the
-# gates, it came 20 ps earlier at SS on placement parasitics.
+# gates, it came 20 ps earlier at SS on placement parasitics. Since the clock
+# tree stage places them so, a buffer moves only when it stands further than
+# GATE_MOVE_MIN_UM from that centre: a smaller move gains nothing that counts
+# and costs a route of its nets (runs/top_t12.rst).
 if {$step eq "gates"} {
   read_db $out/$input.odb
   set block [ord::get_db_block]
+  set found 0
   set moved 0
+  set units [$block getDbUnitsPerMicron]
+  set threshold [expr {$::env(GATE_MOVE_MIN_UM) * $units}]
   foreach pattern {clock_gates_* clock_registers_*_gates} {
     foreach inst [$block getInsts] {
       if {![string match $pattern [$inst getName]]} continue
@@ -72,20 +78,26 @@ if {$step eq "gates"} {
       set x [expr {round($sum_x / $loads - [$master getWidth] / 2.0)}]
       set y [expr {round($sum_y / $loads - [$master getHeight] / 2.0)}]
       lassign [$inst getLocation] x0 y0
-      set units [$block getDbUnitsPerMicron]
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      incr found
+      if {$distance <= $threshold} {
+        puts [format "flow: %s with %d loads stays, %.1f um from the centre of its loads" [$inst getName] $loads \
+          [expr {$distance / double($units)}]]
+        continue
+      }
       puts [format "flow: %s with %d loads moves %.1f um, from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] $loads \
-        [expr {(abs($x - $x0) + abs($y - $y0)) / double($units)}] [expr {$x0 / double($units)}] \
+        [expr {$distance / double($units)}] [expr {$x0 / double($units)}] \
         [expr {$y0 / double($units)}] [expr {$x / double($units)}] [expr {$y / double($units)}]]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       incr moved
     }
   }
-  if {!$moved} {
+  if {!$found} {
     utl::error FLW 191 "no gate branch buffer found"
   }
   write_db $out/${stage}_edit.odb
-  progress "$moved gate branch buffers moved"
+  progress "$moved of $found gate branch buffers moved"
   exit
 }
 
@@ -188,8 +200,6 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
-remove_fillers
-global_route -start_incremental
 
 # Find the new, resized and moved instances
 set changed {}
@@ -206,6 +216,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts "flow: [llength $changed] instances new, resized or moved"
+
+# With no instance changed, no net whose pins changed and no instance named
+# for a new route, the input's wiring stands and is written again as it is
+set pins_changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    incr pins_changed
+  }
+}
+set unchanged [expr {[llength $changed] == 0 && $pins_changed == 0 && ![file exists $reroute_file]}]
+if {$unchanged} {
+  puts "flow: nothing changed; the input's wiring stands"
+} else {
+remove_fillers
+global_route -start_incremental
 
 # Legalize only the changed instances inside their fences, every other one
 # held in place
@@ -340,10 +367,12 @@ if {$failed} {
   utl::error FLW 184 "detailed route stopped: $message"
 }
 progress "routed"
+}
+# (end of the route of the changed nets)
 
 # Count the violations and the signal nets without a wire
 set violations 0
-if {[file exists $drc_report]} {
+if {!$unchanged && [file exists $drc_report]} {
   set stream [open $drc_report]
   foreach line [split [read $stream] \n] {
     if {[string match {violation type:*} [string trim $line]]} {
@@ -361,8 +390,17 @@ foreach net [$block getNets] {
 }
 puts "flow: [llength $unrouted] signal nets without a wire"
 
-# Fill again and write the database
-filler_placement $::env(FILL_CELLS)
+# Fill again and write the database. An unchanged round's input keeps its
+# fill, unless the round's repair step removed it
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    incr fillers
+  }
+}
+if {!$unchanged || !$fillers} {
+  filler_placement $::env(FILL_CELLS)
+}
 check_placement -verbose
 connect_supplies
 write_stage $stage
