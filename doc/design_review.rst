@@ -13,7 +13,10 @@ of the sign-off command and of the project's own scripts on the layout, named as
 routed top with the slices of run S4, and F2 is the flat chip built from both. On the 5:1 strip, T8 is the routed top
 with the slices of run S6, and F3 the flat chip built from both. S7 is the slice that passes sign-off, T9b the top's
 routed ECO on T8 with S7's slices, and F4 the flat chip built from T9b and S7. T10 is the top rebuilt from its clock
-trunk with S7's views and a hold round on its routed ECO, and F5 the flat chip built from T10 and S7.
+trunk with S7's views and a hold round on its routed ECO, and F5 the flat chip built from T10 and S7. S8 is S7 with
+the via pads onto the SRAMs' supply bars grown to an odd multiple of M4's minimum width, T12 the top built on S8's
+views with the flow of release 1.0 and its three later changes, and F7 the flat chip built from the recorded sign-off
+runs of T12 and S8.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +54,9 @@ trunk with S7's views and a hold round on its routed ECO, and F5 the flat chip b
      - Passes. Latency is 7 cycles on every slice. Sign-off timing of T9b meets setup at SS (+6.3 ps, worst path
        from ``rel_tready`` into the release FIFO's clock gate) and hold at FF (+0.6 ps), and flat timing of F4
        meets functional setup (+8.8 ps) and hold (+0.4 ps); T10's sign-off meets them at +15.9 ps and +5.1 ps,
-       and flat timing of F5 at +2.5 ps and +1.1 ps. The hops have not been timed as a group of their own.
+       and flat timing of F5 at +2.5 ps and +1.1 ps. T12's recorded sign-off meets them at +12.1 ps at SS and
+       +10.0 ps at FF, and flat timing of F7 at +12.1 ps and +1.1 ps. The hops have not been timed as a group of
+       their own.
    * - DR-4
      - With 48 tags a tag held for 1 us plus about 15 ns, carrying about 62 useful bytes, gives about 190 Gb/s. A
        fabric latency of 0.9 to 1.0 us overstated the rate by up to 3%.
@@ -84,14 +89,15 @@ trunk with S7's views and a hold round on its routed ECO, and F5 the flat chip b
      - The port is ``reg_clk_phase``, a ``core_clk`` output with the 45% budget.
      - sign-off timing at the top
      - Passes. The port is constrained at 400.1 ps (45%), and sign-off timing of T9b passes its slack check in
-       both modes at every corner (setup +6.3 ps at SS over all endpoints), as does T10's (+15.9 ps).
+       both modes at every corner (setup +6.3 ps at SS over all endpoints), as do T10's (+15.9 ps) and T12's
+       recorded sign-off (+12.1 ps).
    * - DR-8
      - With ``test_mode`` holding the register clock gate's SE at 1, the timer passes no clock edge, so the
        register-domain flops and their chain were neither timed nor repaired in the flow's shift analysis.
      - medium
      - The flow's constraints leave ``test_mode`` and ``scan_en`` free. Only the sign-off mode files set them.
      - the project's scan shift simulation, sign-off timing in shift mode
-     - Open. The scan shift simulation passes on the final netlists of T6 and S4 (69 and 8 chains, the
+     - Passes. The scan shift simulation passes on the final netlists of T6 and S4 (69 and 8 chains, the
        ``reg_clk`` chain 68 included). Shift-mode timing now reaches the register-clock flops and fails hold
        on 62 paths from the ``s_axil`` inputs into ``u_regs``: -99.6 ps at SS in sign-off (T6), -104.1 ps
        flat (F2). The flow now repairs hold under the shift mode's constraints. T8's sign-off holds the shift
@@ -101,7 +107,10 @@ trunk with S7's views and a hold round on its routed ECO, and F5 the flat chip b
        misses it at FF by 0.4 ps on one path from ``m_axi_rdata[139]`` into ``u_cpl_router``. T10's sign-off
        holds it at +5.1 ps at FF; flat timing (F5), which from this run also times the scan inputs behind
        clock gates, misses it at FF by 0.04 ps on one path from ``rel_tready`` into ``u_rel_fifo``. The scan
-       shift simulation passes on the 5:1 strip's final netlists (S6 with T8, S7 with T9).
+       shift simulation passes on the 5:1 strip's final netlists (S6 with T8, S7 with T9). T12's recorded sign-off
+       holds the shift mode at every corner (+10.0 ps at FF), flat timing of F7 holds it over the chip (+1.1 ps at
+       FF, the slices' own; the top's paths +3.9 ps), and the scan shift simulation passes on the final netlists
+       of S8 and T12 (8 and 69 chains).
    * - DR-9
      - At 1.3 to 2 W/mm2, bumps fed at one point each on a 50 um grid gave about 2.2 to 3.4% IR drop at the top
        alone, over its share.
@@ -115,7 +124,8 @@ trunk with S7's views and a hold round on its routed ECO, and F5 the flat chip b
        slices' pin centre lines). With the grid fixed, T8's sign-off reads 1.40% on VDD and 1.44% on VSS at
        the top and S6's 0.37% at the slice, within their shares, and the project's sum reads 1.74% on VDD and
        1.81% on VSS against 3%. T9b with S7 reads 1.39% and 1.43% at the top, 0.34% and 0.37% at the slice,
-       and a sum of 1.74% and 1.80%. Passes.
+       and a sum of 1.74% and 1.80%. T12's recorded sign-off with S8 reads the same (1.39% and 1.43% at the
+       top, 0.34% and 0.37% at the slice, summed 1.74% and 1.80% in F7). Passes.
    * - DR-10
      - The slice's minimum input delay assumed stations clocked at the slice's mean arrival. Stations on a short
        branch launch 30 to 53 ps early at FF and miss hold by up to 16 ps on about 400 inputs of each slice, in
@@ -127,7 +137,7 @@ trunk with S7's views and a hold round on its routed ECO, and F5 the flat chip b
      - Passes for the slice ports: in flat timing of F3 no instance misses hold at an input or output path,
        and each instance's only misses (-9.3 ps at FF) are its own six scan inputs, as in the slice alone
        (S6). In F4 (T9b with S7) and F5 (T10 with S7) every instance meets hold (+1.1 ps at FF), as the slice
-       alone. The minimum delays were not derived again for the 5:1 strip.
+       alone, as in F7 (T12 with S8). The minimum delays were not derived again for the 5:1 strip.
    * - DR-11
      - M7 runs north-south, so the trunk must use M6. 750 um of repeated M6 plus branches gives about 400 ps with
        RVT buffers, not 330 ps, leaving about 45 ps to the 595 ps limit.
@@ -135,7 +145,7 @@ trunk with S7's views and a hold round on its routed ECO, and F5 the flat chip b
      - Trunk on double-width M6, M7 for short legs only, LVT or SLVT trunk buffers, top budget 350 ps, slice
        figure from its measured tree.
      - the project's insertion, skew and latency-budget script on the flat layout
-     - Passed in F2 on the first layout. Fails on the 5:1 strip (F3): core insertion 514.4 to 625.3 ps and
+     - Passes. Passed in F2 on the first layout. Failed on the 5:1 strip (F3): core insertion 514.4 to 625.3 ps and
        skew 110.9 ps at SS, against 595 and 100 ps. The latest sinks are the slices' registers below leaf nets
        that detailed routing took round (213 ps below the pin), and the slices of pairs 0 and 1 are clocked 33
        to 37 ps after those of pairs 2 and 3, since the trunk splits at the die's centre. The top's own
@@ -148,7 +158,9 @@ trunk with S7's views and a hold round on its routed ECO, and F5 the flat chip b
        trunk midway between the half points: in F5 the slices' pins lie within 7.6 ps at SS, skew is 94.1 ps,
        and the core insertion 505.6 to 599.7 ps, still 4.7 ps over, set by the release FIFO's gated entries in
        the east end region (the gate and the gates' buffer put them about 20 ps after the region's free
-       registers).
+       registers). The gate branch buffers now stand at their gates: F7 (T12 with S8) reads a core insertion of
+       511.6 to 572.7 ps at SS and a skew of 61.1 ps, register clock insertion 624.0 ps, and every instance 7.1
+       to 10.6 ps under the partition budget at SS.
    * - DR-12
      - Frame of 32 bytes at offset 0 on tag 5, whose beat 1 is unneeded. Beat 0 was released and tag 5 freed and
        reused while beat 1 of the old read was still outstanding. The late beat then wrote slot 11 of the new read
@@ -172,10 +184,11 @@ trunk with S7's views and a hold round on its routed ECO, and F5 the flat chip b
      - Shift sign-off sets only ``scan_en`` = 1 and leaves ``test_mode`` free. The shift constraints define no
        ``reg_clk``.
      - sign-off timing in shift mode, the project's scan shift simulation
-     - Open. The ``reg_clk`` chain shifts in the scan simulation of T6, and shift-mode sign-off times the
+     - Passes. The ``reg_clk`` chain shifts in the scan simulation of T6, and shift-mode sign-off times the
        register-clock flops and fails hold on 62 paths into them from the ``s_axil`` inputs (-99.6 ps at SS,
        T6). The flow now repairs them, and T9b's sign-off holds the shift mode at every corner. The ``reg_clk``
-       chain shifts in the scan simulation of S7 with T9 too. Open only for the flat shift hold miss of DR-8.
+       chain shifts in the scan simulation of S7 with T9 and of S8 with T12 too. The flat shift hold miss of
+       DR-8 is gone since F6 (F7: +1.1 ps at FF).
    * - DR-15
      - A read that returned RRESP = SLVERR had its data released as a good frame, with nothing at the stream to
        mark it.
@@ -200,9 +213,8 @@ Open rows
 =========
 
 The bench runs, the Murphi models and the latency check cover DR-1 to DR-6, DR-12, DR-13, DR-15 and DR-16, and
-all pass. The covers that need the layout ran on the 5:1 strip as runs S7, T9b, T10 and their sign-off, and the
-flat chips F4 and F5. DR-3, DR-7, DR-9 and DR-10 pass there. Three rows are still open:
-
-* DR-8 and DR-14: shift-mode hold at FF, -0.04 ps flat on one path (F5; F4: -0.4 ps); T10's sign-off holds it
-  (+5.1 ps), and the scan shift simulation passes on the new layout.
-* DR-11: the flat core insertion (599.7 ps at SS, F5; F4: 607.8 ps); the skew (94.1 ps) passes.
+all pass (the latency check and the scan shift simulation ran again at commit 0623844). The covers that need the
+layout ran last on S8 and T12 in their recorded sign-off runs and in the flat chip F7, and DR-3, DR-7 to DR-11 and
+DR-14 pass there: shift-mode hold +10.0 ps at FF in T12's sign-off and +1.1 ps flat (F7), IR summed 1.74% and
+1.80%, core insertion 511.6 to 572.7 ps at SS with a skew of 61.1 ps (F7). No row is open. T12's recorded
+sign-off fails on one routing marker, which no row of this review covers (README and the record of T12).

@@ -102,7 +102,8 @@ to 45,370 cells of its own (6,318 um2), against the estimates of 24,000 and 16,0
 counts them without buffers and ties (36,142 and 41,698) against 1.5 times the planned counts in the
 specification's limits, 48,000 for the slice and 32,000 for the top. The top therefore keeps about 13% below its
 bound of 48,000. After layout, with buffers, the clock trees, hold buffers and taps, the slice holds 44,035 cells of
-5,245 um2 (run S7) and the top 78,093 cells of 11,914 um2 of its own (run T9), fill left out.
+5,245 um2 (run S7, kept by S8) and the top 77,623 cells of 11,917 um2 of its own (run T12's final stage), fill left
+out.
 
 Parameters
 ----------

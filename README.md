@@ -6,33 +6,38 @@ order, in SRAM slots, and releases each ring's bytes in order on a 256-bit AXI4-
 a byte-based deficit round-robin over 32 rings. It is built in ASAP7 at 1.125 GHz as a top level (`rob_top`) with
 eight instances of one hardened slice partition (`rob_slice`, 64 tags and four 128x64 SRAMs each).
 
-![Top level, routed](runs/rob_top_routed.png)
+![Top level, routed](runs/rob_top_t12_routed.png)
 
-The routed top level of release 1.0 (run T11), the specification's 5:1 strip of 933.1 x 186.8 um: eight slices in
-four mirrored pairs (white, with their M6 straps), the spine band between them with the station fences, and the
-west and east regions at the ends. The first layout's picture (run T6, 849.1 x 197.1 um) is
+The routed top level T12, the specification's 5:1 strip of 933.1 x 186.8 um: eight slices in four mirrored pairs
+(white, with their M6 straps), the spine band between them with the station fences, and the west and east regions
+at the ends. Release 1.0's top (T11) is runs/rob_top_routed.png, the first layout's (T6, 849.1 x 197.1 um)
 runs/rob_top_t6_routed.png.
 
 ## Status
 
-**Release 1.0** (commit 63d0a94) is the release run R1, `make signoff` in a clean checkout (runs/release_r1.rst):
-its slice passed and its top was SIGNOFF OPEN on one drc rule, M4.W.3. Since then the slice's final stage mends that
-rule (S8), and the top has been built again on S8's views with the flow changes made after the release (T12).
-**The design is not signed off yet**: S8 is SIGNOFF PASS in its recorded run, and T12 has passed sign-off's timing
-group (setup +12.1 ps at SS, hold +10.0 ps at FF), drc and lvs in runs of those checks alone, and the project's flat
-timing, clock and cell checks on T12 and S8 (F7t). T12's whole recorded sign-off run, the flat IR sum on it and the
-RTL checks (latency, four-state, scan shift, mutant 17) of this commit have not run.
+**The design is not signed off.** The slice (S8) is SIGNOFF PASS. The top built on it (T12) fails one sign-off
+check, routing, on one marker: a 0.160 um wide M6 piece of a clock trunk tap net that the flow's gate branch round
+drew 0.032 um from the clock input's trunk wire, where the LEF asks 0.072 um (runs/top_t12.rst). Every other check
+of the top's recorded run passes (28), and so does every project check run at commit 0623844: the flat timing,
+clock, cell and IR checks on both sign-off runs' data (F7), the latency, four-state and scan shift checks and the
+proof of mutant 17. The router's own check does not see that wire pair, so only sign-off found it. The flow now leaves the gate
+branch round's buffers where the clock tree stage put them unless they stand more than 2 um from their loads, and a
+round with nothing to change routes nothing. With that change and the view checksums (below), the top is being
+rebuilt from its clock trunk (T13); T13 has no figures here yet and has not been signed off.
 
 | Level | Recorded sign-off | Release bars (`signoff run --release`) |
 |---|---|---|
-| rob_slice (S8) | **SIGNOFF PASS**, 28 passed; every recorded figure equals S7's | SIGNOFF PASS, 29 passed |
-| rob_top (T12, on S8) | not run yet; trials: timing group PASS (8 checks), drc PASS (0 M4.W.3), lvs PASS; flat timing, clock and cell checks PASS (F7t) | not run |
+| rob_slice (S8) | **SIGNOFF PASS**, 28 passed (run twice, every recorded figure equal to S7's) | SIGNOFF PASS, 29 passed |
+| rob_top (T12, on S8) | **SIGNOFF FAIL**, 28 passed; failed: routing (1 M6 spacing marker, `clock_tap_west_2_net` beside `core_clk`) | not run |
 | rob_top (T11, release 1.0, on S7) | SIGNOFF OPEN, 28 passed, open: drc (572 M4.W.3 markers, which S8 removes) | not run |
-| flat, all eight instances | F7t (T12 and S8, trial): flat timing, clock and cells PASS; IR sum not run. F6 (T11 and S7): every project check PASS | |
+| flat, all eight instances (F7: T12 and S8) | every project check PASS: check-flat, check-clock, check-cells, check-ir-sum | |
 
-Where the figures come from: S8 was built at commit bf5ce43 and T12 up to its detailed route at commit 05d88d1, whose
-stage inputs are those of this commit; T12's ECO and later stages ran at commit c14ef32 on S8's views, as did T12's group runs, F7t and S8's run under the
-release bars; S8's recorded run ran at commit 99175ff with c14ef32's one change, a setting of the top's ECO. The figures of T11 and F6 below are release 1.0's (R1).
+Where the figures come from: S8 was built at commit bf5ce43 and T12 up to its detailed route at commit 05d88d1 on
+S7's views (the two slices' views differ by at most 0.012 ps), its ECO and later stages at commit c14ef32 on S8's
+views. The recorded sign-off runs of both levels, F7, and the RTL checks ran at commit 0623844 in a build that held
+S8 and T12 with every stage up to date; they are `make signoff`'s parts run by hand, the two levels side by side,
+not a run from a clean checkout (runs/top_t12.rst). T11's and F6's figures are release 1.0's (R1,
+runs/release_r1.rst).
 
 Closed since the first layout:
 
@@ -70,27 +75,30 @@ Closed since the first layout:
   macro of the top's design file and so sent both checks looking for an SRAM model of it. They now simulate a macro
   whose module is in the RTL from its RTL, and stop on a macro with neither (seen failing on a copy of the design
   file with an unknown macro). The latency figure below was measured again on the frozen RTL.
-- Scan shift through every chain of the slice (8) and of the flat top (69) passes on R1's final netlists.
+- Scan shift through every chain of the slice (8) and of the flat top (69) passes on R1's final netlists and on
+  those of S8 and T12.
+- M4.W.3, release 1.0's one open sign-off item (572 markers at the edges of the slice's via pads onto the SRAMs'
+  M4 supply bars, 0.096 um tall, an even multiple of M4's minimum width): the slice's final stage grows the pads to
+  0.120 um (S8, runs/m4_pads.rst), and T12's recorded sign-off passes drc with 0 M4.W.3 markers.
+- The top's stages from the clock trunk to global route read the slice's timing views but did not list them in
+  their checksums, so T12's stages up to its fill kept S7's views when S8's came in. They list them since commit
+  31cb743; in a build that holds T12 the top is then rebuilt from its clock trunk.
 - The hand-off views: `make handoff` in R1's clean checkout wrote all 22 files from the final databases (top GDS
   353.2 MB; list in runs/release_r1.rst), and the interface document's gaps and the specification's stale statements
   are closed.
 
 Open:
 
-- The design is not signed off. Release 1.0's top (T11) is SIGNOFF OPEN on M4.W.3: each of its 572 markers was an
-  edge of one of the slice's via pads onto the SRAMs' M4 supply bars, 0.096 um tall like the bars in the kit's LEF,
-  an even multiple of M4's minimum width, which the rule forbids. The slice's final stage now grows those pads to
-  0.120 um (S8, below). T12, the top on S8, has passed sign-off's timing and deck groups in runs of those groups
-  alone (timing, drc and lvs), and the flat timing, clock and cell checks; its whole recorded sign-off run,
-  `signoff run --release` on it, and the flat IR sum on T12 and S8 are still to run. That recorded run takes about
-  2.4 hours at the top.
-- The top's stages from placement to the detailed route read the slice's timing views, but their checksums do not
-  list them (only the ECO, the hold round and the final stage do). T12's stages up to its fill were therefore built
-  on S7's views and kept when S8's views came in (they differ by at most 0.012 ps); a clean checkout builds those
-  stages on S8's views, and its top may differ from T12 in places. Listing the views in those checksums rebuilds the
-  top from its placement, about six hours; it has not been done.
-- Hold is thin at FF in the slice (+1.1 ps alone and in every flat instance of F6) and on the top's input paths in
-  flat shift timing (+1.2 ps in F6): passing, with little room.
+- The top is not signed off: T12 fails sign-off's routing check on one M6 spacing marker (above). Its cause is
+  traced to the gate branch round's route, and the flow changed there; T13, the top built with that change and
+  with the view checksums, is being built from its clock trunk and has not reached its ECO. Its recorded sign-off,
+  and then `make signoff` from a clean checkout, are next.
+- The router's detailed route and its own check (`drt::check_drc`) do not see a spacing miss between a wide wire of
+  the trunk's non-default rule that a round draws and one that was already there. The gate branch round no longer
+  routes when nothing needs to move, but the hold round and the ECO route again every net whose pins they change,
+  trunk nets included, and can leave such a miss that only sign-off's routing check finds.
+- `signoff run --release` has not run on T12.
+- Hold is thin at FF in the slice (+1.1 ps alone and in every flat instance of F7): passing, with little room.
 - The shift mode's hold sessions repair hold against the shift constraints alone, so their buffers can take
   functional setup below zero, which only the next stage's sessions report (T12's global route: 19 buffers, -8.4 ps
   at SS on ``rel_tready``, repaired by the ECO; runs/top_t12.rst). The routed stages report every mode and corner
@@ -98,75 +106,65 @@ Open:
 - The top's ECO route still stops on pins without access (DRT-1231) that it has not seen before: T12's stopped once
   more on a fourth pin after three were named ahead, and took 72 minutes in two attempts.
 
-After release 1.0, three changes to the flow rebuild the top from its clock tree stage: each level's make starts
-without the other level's settings (`make signoff` had passed the slice's to the top's make, which entered the
-checksums of the top's stages), the ECO stage names every pin without access in a stopped route, and the clock tree
-stage places the gate branches' buffers again at their gates after the tree builder has moved the gates. A fourth
-mends the M4.W.3 item (runs/m4_pads.rst): the slice's final stage grows the grid's via pads onto the SRAMs' supply
-bars from 0.096 to 0.120 um (1,056 pads; netlist and abstract unchanged). That slice is S8: its recorded sign-off
-is SIGNOFF PASS (28 passed) with every recorded figure equal to S7's, and it passes the release bars (29 passed).
+T12's recorded sign-off and the flat check F7 against the release's:
 
-T12 is the top built with all four (runs/top_t12.rst): to the detailed route on S7's views, then its ECO, gate
-branch round, hold round and final stage on S8's. Its routed hold round reads setup +12.1 ps at SS and hold +10.0 ps
-at FF in one-corner sessions (T11: +13.3 and +10.0), shift hold +10.0 ps at FF, no pin over the slew limit, and
-6,087 hold buffers, 3.82% of the top's cells (T11: 6,588, 4.12%); its final stage reads the latest top register at
-572.7 ps at SS (T11: 569.2 ps) with a spread of 41.1 ps (T11: 45.3). Sign-off's groups run on T12 alone:
-
-| Check (T12, group runs) | Result | T11 recorded |
+| Check | T12 recorded (S8), F7 | T11 recorded (R1), F6 |
 |---|---|---|
-| timing: slack, clocks, electrical, sdc, constrained, exceptions, corners, parasitics | PASS: setup +12.1 ps at SS, hold +10.0 ps at FF (+29.3 at SS), shift setup +2006.3 ps at SS, shift hold +10.0 ps at FF, worst data slew 246.6 ps, clock pin slew 39.3 ps at TT | setup +13.3, hold +10.0, slew 290.7, clock slew 40.8 |
-| drc | PASS on the same 358 windows, 0 M4.W.3 markers | open, 572 M4.W.3 |
-| lvs | PASS | PASS |
-| flat F7t: check-flat, check-clock, check-cells on T12 and S8 | PASS: func setup +12.1 ps at SS, hold +1.1 ps at FF (top +5.0), shift hold +1.1 (top +3.9), core insertion 511.6 to 572.7 ps at SS, skew 61.1 ps, hold buffers 3.38% of the chip | F6: +13.8, +1.1 (top +2.2), +1.1 (top +1.2), 505.7 to 569.2, 63.4, 3.46% |
-
-These are runs of those groups, not a sign-off. The release's figures below (T11, F6) stand until T12's recorded
-run. In a build that holds S8 and T12, `make signoff` of this commit rebuilds no stage and runs both levels'
-recorded runs and the project's checks; in a clean checkout it builds both levels first (see the second item
-above).
+| Top setup WNS, SS / hold WNS, FF | +12.1 / +10.0 ps (u_drr/grant_q[0] to grant_q[7]; a scan hop in u_rel_pad_3) | +13.3 / +10.0 ps |
+| Top worst data slew, clock pin slew at TT | 246.6 ps, 39.3 ps | 290.7 ps, 40.8 ps |
+| Top drc, lvs, routing | drc PASS (0 M4.W.3), lvs PASS, routing FAIL (1 M6 spacing) | drc open (572 M4.W.3), lvs PASS, routing PASS |
+| Top IR drop, VDD / VSS | 1.39% / 1.43% | 1.39% / 1.43% |
+| Top power at TT (workload) | 471.9 mW, 431.1 mW of it the slices | 472.0 mW |
+| Flat func setup SS / hold FF | +12.1 (slices +28.1) / +1.1 ps (top +5.0) | +13.8 / +1.1 (top +2.2) |
+| Flat shift hold FF | +1.1 ps (top +3.9) | +1.1 (top +1.2) |
+| Flat core insertion SS, skew | 511.6 to 572.7 ps, 61.1 ps | 505.7 to 569.2 ps, 63.4 ps |
+| Hold buffers (chip, top, slice) | 3.38%, 4.19%, 3.16% | 3.46%, 4.53%, 3.16% |
+| IR sum VDD / VSS | 1.74% / 1.80% | 1.74% / 1.80% |
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
-| 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T11 sign-off (T7's floorplan, kept since) |
-| Slice outline 10,750 to 11,850 um2 | 11,315 um2 (201.5 x 56.2 um) | S7, R1 and S8 sign-off |
-| Setup and hold closed at SS and FF, per level | slice: setup +23.8 ps at SS, hold +1.1 ps at FF (PASS); top: setup +13.3 ps at SS, hold +10.0 ps at FF (OPEN on drc alone) | S7, R1 and S8 sign-off, T11 sign-off |
-| Setup and hold closed flat over all eight instances | functional setup +13.8 ps at SS, hold +1.1 ps at FF (top +2.2); shift hold +1.1 ps at FF (top +1.2) | F6 |
-| Core clock insertion at most 595 ps | 505.7 to 569.2 ps at SS, 366.6 to 418.9 ps at FF | F6 |
-| Register clock insertion at most 714 ps | 624.0 ps at SS, 441.8 ps at FF | F6 |
-| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 63.4 ps at SS, 52.3 ps at FF; the slice's own skew 40.3 ps | F6, S7 sign-off |
-| One partition clock-latency budget, each instance within 15 ps | budget 169.0 ps at SS, 109.4 ps at FF (S7); instances 7.2 to 10.7 ps under it at SS, 1.8 to 4.4 ps at FF, flat | S7 final, F6 |
-| Hold buffers under 10% of cell area | slice 3.16%, top 4.53%, chip 3.46% | F6 (`check-cells`) |
-| SLVT at most 35% of cells | 17.45% of the chip's cells | F6 (`check-cells`) |
-| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.34% VDD, 0.37% VSS; top 1.39% VDD, 1.43% VSS; summed 1.74% and 1.80% | S7 and T11 sign-off, F6 (`check-ir-sum`) |
-| Clock pin slew at most 60 ps at TT | slice 33.5 ps, top 40.8 ps | S7 and T11 sign-off |
-| Grant to first beat at most 8 cycles, uncontended | 7 cycles on every slice (RTL) | `check_latency` in R1 |
-| Workload release rate at least 240 Gb/s | 248.8 Gb/s | bench `workload`, S7 and T11 sign-off |
-| Peak release 100% of cycles | 100% | bench `peak`, S7 and T11 sign-off |
-| Scan shift through every chain | passes on R1's final netlists (8 slice chains, 69 top chains) | `check-scan-shift` in R1 |
+| 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T12 sign-off (T7's floorplan, kept since) |
+| Slice outline 10,750 to 11,850 um2 | 11,315 um2 (201.5 x 56.2 um) | S8 sign-off |
+| Setup and hold closed at SS and FF, per level | slice: setup +23.8 ps at SS, hold +1.1 ps at FF (PASS); top: setup +12.1 ps at SS, hold +10.0 ps at FF (slack passes; the run fails on routing) | S8 and T12 sign-off |
+| Setup and hold closed flat over all eight instances | functional setup +12.1 ps at SS, hold +1.1 ps at FF (top +5.0); shift hold +1.1 ps at FF (top +3.9) | F7 |
+| Core clock insertion at most 595 ps | 511.6 to 572.7 ps at SS, 370.2 to 419.8 ps at FF | F7 |
+| Register clock insertion at most 714 ps | 624.0 ps at SS, 440.4 ps at FF | F7 |
+| Skew at most 100 ps over every core flop and SRAM clock pin, flat | 61.1 ps at SS, 49.6 ps at FF; the slice's own skew 40.3 ps | F7, S7 flow (S8 keeps S7's tree) |
+| One partition clock-latency budget, each instance within 15 ps | budget 169.0 ps at SS, 109.4 ps at FF; instances 7.1 to 10.6 ps under it at SS, 1.8 to 4.3 ps at FF, flat | S7 final, F7 |
+| Hold buffers under 10% of cell area | slice 3.16%, top 4.19%, chip 3.38% | F7 (`check-cells`) |
+| SLVT at most 35% of cells | 17.45% of the chip's cells | F7 (`check-cells`) |
+| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.34% VDD, 0.37% VSS; top 1.39% VDD, 1.43% VSS; summed 1.74% and 1.80% | S8 and T12 sign-off, F7 (`check-ir-sum`) |
+| Clock pin slew at most 60 ps at TT | slice 33.5 ps, top 39.3 ps | S8 and T12 sign-off |
+| Grant to first beat at most 8 cycles, uncontended | 7 cycles on every slice (RTL) | `check_latency` at commit 0623844 |
+| Workload release rate at least 240 Gb/s | 248.8 Gb/s | bench `workload`, S8 and T12 sign-off |
+| Peak release 100% of cycles | 100% | bench `peak`, S8 and T12 sign-off |
+| Scan shift through every chain | passes on S8's and T12's final netlists (8 slice chains, 69 top chains) | `check-scan-shift` at commit 0623844 |
 
 Timing in each mode, in ps, from each level's sign-off run (register and port paths, against the port budgets)
-and from the project's flat check (F6), which times the whole chip with all eight slice instances in one session
+and from the project's flat check (F7), which times the whole chip with all eight slice instances in one session
 from the top's mode files and the two sign-off runs' netlists and parasitics. TNS is 0 wherever WNS is positive.
 
 | Level | Mode | Setup WNS, SS | Setup TNS, SS | Hold WNS, SS | Setup WNS, FF | Hold WNS, FF | Run |
 |---|---|---|---|---|---|---|---|
-| rob_slice | func | +23.8 | 0 | +25.4 | +113.8 | +1.1 | S7, R1 and S8 sign-off |
-| rob_slice | shift | +2712.9 | 0 | +25.4 | +2802.9 | +1.1 | S7, R1 and S8 sign-off |
-| rob_top | func | +13.3 | 0 | +32.9 | +197.7 | +10.0 | T11 sign-off |
-| rob_top | shift | +1970.0 | 0 | +32.9 | +2282.8 | +10.0 | T11 sign-off |
-| flat | func | +13.8 (slices +28.1) | 0 | +25.4 | +200.1 | +1.1 (top +2.2) | F6 |
-| flat | shift | +1559.3 | 0 | +25.4 | +2005.8 | +1.1 (top +1.2) | F6 |
+| rob_slice | func | +23.8 | 0 | +25.4 | +113.8 | +1.1 | S8 sign-off |
+| rob_slice | shift | +2712.9 | 0 | +25.4 | +2802.9 | +1.1 | S8 sign-off |
+| rob_top | func | +12.1 | 0 | +29.3 | +190.2 | +10.0 | T12 sign-off |
+| rob_top | shift | +2006.3 | 0 | +29.3 | +2314.0 | +10.0 | T12 sign-off |
+| flat | func | +12.1 (slices +28.1) | 0 | +25.4 | +200.6 | +1.1 (top +5.0) | F7 |
+| flat | shift | +1539.8 | 0 | +25.4 | +1988.0 | +1.1 (top +3.9) | F7 |
 
 | Level | Die (um) | Utilization | Setup WNS / TNS, SS | Hold WNS, FF | Clock insertion, SS | Power, TT | Run |
 |---|---|---|---|---|---|---|---|
-| rob_slice | 201.5 x 56.2 | 59.2% | +23.8 / 0 ps | +1.1 ps | 169.0 ps mean (150.6 to 190.9), skew 40.3 ps | 53.9 mW | S7, R1 and S8 sign-off (insertion from the flow) |
-| rob_top | 933.1 x 186.8 | 59.6% with the slices | +13.3 / 0 ps | +10.0 ps | flat core 505.7 to 569.2 ps, skew 63.4 ps | 472.0 mW with the slices | T11 sign-off, F6 |
+| rob_slice | 201.5 x 56.2 | 59.2% | +23.8 / 0 ps | +1.1 ps | 169.0 ps mean (150.6 to 190.9), skew 40.3 ps | 53.9 mW | S8 sign-off (insertion from S7's flow) |
+| rob_top | 933.1 x 186.8 | 59.6% with the slices | +12.1 / 0 ps | +10.0 ps | flat core 511.6 to 572.7 ps, skew 61.1 ps | 471.9 mW with the slices | T12 sign-off, T12 final stage (utilization), F7 |
 
-Earlier runs' figures (T10, F5 and before) are in runs/index.rst and the run records.
+Earlier runs' figures (T11, F6 and before) are in runs/index.rst and the run records.
 
 RTL freeze stands: the RTL is that of commit 957a890, unchanged since.
 
-signoff/pending lists each open sign-off item with its figure; since the M4.W.3 fix it holds none, and release 1.0's
-row is in the release commit.
+signoff/pending lists each open sign-off item with its figure; it holds none: T12's routing marker is a failure of
+the top's layout with its fix in the flow, not an item that waits on anything else. Release 1.0's row is in the
+release commit.
 
 ## Layout of the repository
 
