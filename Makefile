@@ -59,7 +59,7 @@ STAGE_COMMON := flow/scripts/load.tcl flow/kit.mk $(SDC_FILES)
 CLOCK_COMMON := flow/scripts/clock.tcl
 
 .PHONY: FORCE help synth floorplan scan pdn global stitch repair placed early check-floorplan
-.PHONY: cts cts-repair grt route fill eco hold-round final gds abstract views picture all-stages ties markers gate-roots
+.PHONY: cts cts-repair grt route fill eco hold-round final gds abstract views picture all-stages ties
 .PHONY: ci ci-design ci-flow validate openroad-script
 FORCE:
 

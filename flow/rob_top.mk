@@ -197,13 +197,4 @@ export HOLD_ROUND_MARGIN_PS := 10
 # The final stage reads the hold round on the routed ECO. T8's sign-off
 # without the ECO missed setup by 6.0 ps at SS and hold by 1.6 ps at FF, with
 # 25 data pins over 320 ps on two single-load nets to the release FIFO.
-#
-# Sign-off's routing markers, when its routing check finds any, are routed
-# again on the hold round's database (stage 5_6_markers), which the final
-# stage then reads: each marker as "net layer x y", the net to route again
-# and the marker's layer and place in um, from the routing check's report.
-# Each net's new route leaves that layer within the keep-out of its marker.
-# Empty, the stage is left out.
-export ROUTE_MARKERS :=
-export ROUTE_MARKER_KEEPOUT_UM := 2.0
-export FINAL_INPUT := $(if $(strip $(ROUTE_MARKERS)),5_6_markers,5_5_hold)
+export FINAL_INPUT := 5_5_hold

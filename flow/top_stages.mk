@@ -196,16 +196,6 @@ $(OUT)/5_5_hold.odb: $(OUT)/5_5_hold.sum
 	$(call round_route,5_5_hold,5_4_gates,hold round)
 	$(call hold_sessions,5_5_hold,extracted,HOLD_SPEF=$(OUT)/5_5_hold.spef HOLD_REPORT_ONLY=1)
 
-# Sign-off's routing markers (ROUTE_MARKERS) routed again on the hold round,
-# then reported in each mode and corner like the rounds
-markers: $(OUT)/5_6_markers.odb
-$(OUT)/5_6_markers.sum: $(OUT)/5_5_hold.odb flow/scripts/top_markers.tcl $(TOP_HOLD) $(TOP_FENCES) $(BLOCK_LIBS_SLOW) \
-  $(BLOCK_LIBS_FAST) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE
-	$(call checksum,$(ROUTE_MARKERS) $(ROUTE_MARKER_KEEPOUT_UM) $(ROUTE_SETTINGS) $(TOP_HOLD_SESSIONS))
-$(OUT)/5_6_markers.odb: $(OUT)/5_6_markers.sum
-	MARKERS_INPUT=5_5_hold MARKERS_STAGE=5_6_markers $(OPENROAD_RUN) -log $(OUT)/5_6_markers.log flow/scripts/top_markers.tcl
-	$(call hold_sessions,5_6_markers,extracted,HOLD_SPEF=$(OUT)/5_6_markers.spef HOLD_REPORT_ONLY=1)
-
 # Final database, DEF, netlist and parasitics, with the routed timing
 final: $(OUT)/6_final.odb
 $(OUT)/6_final.sum: $(OUT)/$(FINAL_INPUT).odb flow/scripts/final.tcl flow/scripts/sram_pads.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(CLOCK_COMMON) $(STAGE_COMMON) FORCE

@@ -325,24 +325,27 @@ Its database is byte for byte the ECO's (T12's round wrote its database at 1,893
 The hold round still routes the nets of every cell that it adds or changes, trunk nets among them when a clock pin
 changes, so the weakness stays for it; it is listed in the README.
 
-A stage for sign-off's routing markers
---------------------------------------
+A stage for sign-off's routing markers (tried, withdrawn)
+---------------------------------------------------------
 
-So that a routing marker that sign-off finds after the rounds can be mended on the routed database in one stage,
-the flow has a stage 5_6_markers (``make LEVEL=rob_top markers``), which the final stage reads whenever
-``ROUTE_MARKERS`` in the top's settings names a marker ("net layer x y", from the routing check's report). It
-destroys each named net's wire, takes the marker layer's global routing capacity away within
-``ROUTE_MARKER_KEEPOUT_UM`` (2 um) of the marker, routes the nets again (global route, then the detailed route with
-every other wire kept), reports how many points of each net's new wire lie on that layer near its marker, and the
-hold sessions then report every mode and corner on its extraction. With the list empty, as it is, the stage is left
-out and no stage's checksum changes.
-
-Its trial on T12's hold round (``ROUTE_MARKERS = clock_tap_west_2_net M6 23.340 92.912``, 3 threads, in a folder of
-its own)::
+So that a routing marker that sign-off finds after the rounds could be mended on the routed database in one stage,
+commit 34585dc added a stage 5_6_markers between the hold round and the final stage: for each marker named in a
+setting ("net layer x y"), it destroyed the net's wire, took the marker layer's global routing capacity away within
+2 um of the marker (``set_global_routing_region_adjustment ... -adjustment 1.0``), and routed the net again
+(incremental global route, then the detailed route with every other wire kept). Its trial on T12's hold round
+(``clock_tap_west_2_net M6 23.340 92.912``, 3 threads, in a folder of its own)::
 
     flow: clock_tap_west_2_net routes again, off M6 within 2.0 um of (23.340, 92.912) um
     flow: clock_tap_west_2_net guides on M1 M2 M3 M4 M5
     flow: globally routed at 79 s
+    [INFO DRT-0199]   Number of violations = 20.
+    [INFO DRT-0199]   Number of violations = 0.
+    flow: 0 routing violations
+    flow: clock_tap_west_2_net has 3 points on M6 within 2.0 um of the marker
+    flow: 5_6_markers written at 6652 s
 
-The net's new guides hold no M6 at all. The detailed route that follows, which checks the whole top again in each
-of its iterations, read 20 violations after its first iteration and 10 partway through its second.
+The new guides held no M6, yet the detailed route drew the same hop at the same points, (23052 92892), (23052
+92816) and (23628 92816): the router leaves the guides' layers for this hop, so taking away global routing capacity
+does not keep it off the layer. The stage was withdrawn in the next commit, since it does not do what it is for. A
+stage that blocks the layer itself (an obstruction on M6 below the trunk wire, kept 0.078 um from it, during the
+route) is the next thing to try if a later top carries such a marker; it has not been written or run.

@@ -196,8 +196,7 @@ from `$FLOW_HOME/platforms/asap7` at run time.
 | `make LEVEL=rob_top eco` | the ECO stage on the routed top (see runs/top_t9.rst) |
 | `make LEVEL=rob_top gate-roots` | the gate branch round on the routed ECO: each gate branch buffer that stands more than `GATE_MOVE_MIN_UM` (2 um) from the clock gates that it drives moves to them, and their nets route again; with nothing to move, the round writes its input again |
 | `make LEVEL=rob_top hold-round` | the slew and hold round on the gate branch round, which the final stage reads (`FINAL_INPUT`; see runs/top_t10.rst) |
-| `make LEVEL=rob_top markers ROUTE_MARKERS="net layer x y ..."` | sign-off's routing markers routed again on the hold round: each named net's wire destroyed and routed again off the marker's layer within 2 um of it, then reported in every mode and corner; with `ROUTE_MARKERS` set in flow/rob_top.mk, the final stage reads this stage (see runs/top_t12.rst) |
-| `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill eco gate-roots hold-round [markers] final gds`), reading the slice's views |
+| `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill eco gate-roots hold-round final gds`), reading the slice's views |
 | `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) in build/handoff, with a manifest; see the integration notes |
 | `make signoff` | both levels built to GDS (the slice first), the whole recorded sign-off run of each level, then the project's own checks |
 | `make signoff-own` | the project's flat checks, two at a time: timing, clock, cell shares and IR sum (see the flat checks guide in doc/; `make check-drc-sram`, release 1.0's stand-in for the top's M4.W.3 rule, is no longer among them) |
