@@ -390,6 +390,15 @@ changed the design or the flow are linked below the table.
      - not run
      - 1 (sign-off routing, M6 spacing); 0 (sign-off drc, 358 windows)
      - 11,619
+   * - T13
+     - rob_top
+     - the top of the current flow on S8 (view checksums, gate round threshold): clock trunk to global route rebuilt, each stage byte for byte T12's; route, fill and ECO T12's by their checksums; gate branch round moved nothing (database = ECO's); hold round, final stage and sign-off not finished in this record
+     - not run
+     - not run
+     - not run
+     - 0 (T12's)
+     - 0 (router)
+     - not run
    * - F7
      - flat
      - project checks on T12's and S8's recorded sign-off data: check-flat, check-clock, check-cells, check-ir-sum all PASS; core insertion 511.6 to 572.7 ps at SS, skew 61.1 ps, IR sum 1.74% / 1.80%
@@ -403,4 +412,4 @@ changed the design or the flow are linked below the table.
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, its trial checks, its recorded sign-off with S8's, and F7), :doc:`m4_pads` (S8 trial and S8's sign-off).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, its trial checks, its recorded sign-off with S8's, and F7), :doc:`m4_pads` (S8 trial and S8's sign-off), :doc:`top_t13` (T13).

@@ -1,0 +1,58 @@
+=====================================================
+Top T13: the top that the current flow builds on S8
+=====================================================
+
+T13 is the top built by the flow after two changes that T12's recorded sign-off led to (runs/top_t12.rst):
+
+- the stages from the clock trunk to global route list the slice's timing views in their checksums (commit
+  31cb743), so that in a build that holds T12, whose stages up to its fill read S7's views, the top is rebuilt
+  from its clock trunk on S8's views, as a clean checkout builds it;
+- the gate branch round moves a buffer only when it stands more than 2 um from the centre of its loads, and a round
+  with nothing to change writes its input again without a route (commit d4c7f53).
+
+It is built in a build folder of its own, seeded with S8 and with T12's stages up to the power grid (synthesis,
+floorplan, scan, grid), whose inputs the changes leave alone and which its make took as up to date.
+
+Clock trunk to global route
+===========================
+
+Each stage from the clock trunk to global route ran again at commit 31cb743 (12 threads), and each wrote a database
+byte for byte equal to T12's (``cmp`` on 2_4_clock_trunk, 3_1_global, 3_2_stitch, 3_3_legal, 3_4_repair, 4_1_cts,
+4_2_cts_repair, 5_0_ties and 5_1_grt): S8's views, which differ from S7's by at most 0.012 ps, changed no decision
+of those stages. T12's stages up to its fill are therefore the stages that a clean checkout builds.
+
+Detailed route, fill and ECO
+============================
+
+The inputs of the detailed route, the fill and the ECO are then those of T12's same stages, file for file, and
+their checksums equal T12's. T12's route, fill and ECO results were copied into T13's folder and make took them as
+up to date (``flow: inputs of ... changed`` was printed for none of them). A first attempt at that ran the detailed
+route again for 5 minutes before it was stopped: the copies were made while T13's make was already running, and
+make had read the folder before they existed.
+
+Gate branch round
+=================
+
+::
+
+    flow: 0 of 10 gate branch buffers moved at 38 s
+    flow: 0 instances new, resized or moved
+    flow: nothing changed; the input's wiring stands
+    flow: 0 routing violations
+    flow: 0 signal nets without a wire
+    flow: 5_4_gates written at 154 s
+
+The round's database is byte for byte the ECO's, so ``clock_tap_west_2_net`` keeps the ECO's wire, without the M6 hop on which
+T12's sign-off failed.
+
+Hold round
+==========
+
+The hold round's repair on the gate branch round's extraction, and its sessions of one mode and corner::
+
+    flow: 5_5_hold_edit shift fast setup WNS 2325.8 ps, hold WNS 10.0 ps TNS 0.0 ps
+    flow: 6008 hold buffers of 438.0 um2, 3.77% of 11613.1 um2 of cells
+
+136 nets route again (T12's round: 286). Its detailed route read 773 violations after its first iteration (T12's:
+1,139) and was still running when this record was written; the hold round's result, the final stage and T13's
+recorded sign-off are not in this record.

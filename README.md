@@ -22,8 +22,9 @@ of the top's recorded run passes (28), and so does every project check run at co
 clock, cell and IR checks on both sign-off runs' data (F7), the latency, four-state and scan shift checks and the
 proof of mutant 17. The router's own check does not see that wire pair, so only sign-off found it. The flow now leaves the gate
 branch round's buffers where the clock tree stage put them unless they stand more than 2 um from their loads, and a
-round with nothing to change routes nothing. With that change and the view checksums (below), the top is being
-rebuilt from its clock trunk (T13); T13 has no figures here yet and has not been signed off.
+round with nothing to change routes nothing. With that change and the view checksums (below), the top is rebuilt
+from its clock trunk (T13): up to its ECO it is T12 byte for byte, and its gate branch round keeps the ECO's wiring,
+without the hop; T13 has not been signed off (runs/top_t13.rst).
 
 | Level | Recorded sign-off | Release bars (`signoff run --release`) |
 |---|---|---|
@@ -90,9 +91,13 @@ Closed since the first layout:
 Open:
 
 - The top is not signed off: T12 fails sign-off's routing check on one M6 spacing marker (above). Its cause is
-  traced to the gate branch round's route, and the flow changed there; T13, the top built with that change and
-  with the view checksums, is being built from its clock trunk and has not reached its ECO. Its recorded sign-off,
-  and then `make signoff` from a clean checkout, are next.
+  traced to the gate branch round's route, and the flow changed there. T13, the top that this commit's flow builds
+  (runs/top_t13.rst), rebuilt every stage from the clock trunk to global route, each byte for byte equal to T12's,
+  so that its route, fill and ECO are T12's by their checksums; its gate branch round moved nothing and kept the
+  ECO's wiring, without the hop. T13's hold round, final stage and recorded sign-off, and then `make signoff` from a
+  clean checkout, are next.
+- A stage that routes a marker's net again off the marker's layer was tried on T12 and withdrawn: the router drew
+  the same hop off the new guides (runs/top_t12.rst). No scripted mend for such a marker exists yet.
 - The router's detailed route and its own check (`drt::check_drc`) do not see a spacing miss between a wide wire of
   the trunk's non-default rule that a round draws and one that was already there. The gate branch round no longer
   routes when nothing needs to move, but the hold round and the ECO route again every net whose pins they change,
