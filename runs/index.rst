@@ -392,10 +392,10 @@ changed the design or the flow are linked below the table.
      - 11,619
    * - T13
      - rob_top
-     - the top of the current flow on S8 (view checksums, gate round threshold): clock trunk to global route rebuilt, each stage byte for byte T12's; route, fill and ECO T12's by their checksums; gate branch round moved nothing (database = ECO's); hold round, final stage and sign-off not finished in this record
-     - not run
-     - not run
-     - not run
+     - the top of the current flow on S8 (view checksums, gate round threshold): clock trunk to global route rebuilt, each stage byte for byte T12's; route, fill and ECO T12's by their checksums; gate branch round moved nothing (database = ECO's); hold round routed (136 nets, 0 violations, 6,008 hold buffers, 3.77%); final stage and sign-off not finished in this record
+     - +12.3 (hold round, slow session)
+     - 0
+     - +10.0 (FF, func and shift)
      - 0 (T12's)
      - 0 (router)
      - not run

@@ -53,6 +53,27 @@ The hold round's repair on the gate branch round's extraction, and its sessions 
     flow: 5_5_hold_edit shift fast setup WNS 2325.8 ps, hold WNS 10.0 ps TNS 0.0 ps
     flow: 6008 hold buffers of 438.0 um2, 3.77% of 11613.1 um2 of cells
 
-136 nets route again (T12's round: 286). Its detailed route read 773 violations after its first iteration (T12's:
-1,139) and was still running when this record was written; the hold round's result, the final stage and T13's
-recorded sign-off are not in this record.
+136 nets routed again (T12's round: 286), with 0 violations after eight iterations of the router (773 after its
+first; T12's 1,139), 2,171 s into the round. The routed round, one session a corner and mode::
+
+    flow: 5_5_hold slow no pin over the slew limit
+    flow: 5_5_hold fast no pin over the slew limit
+    flow: 5_5_hold typical no pin over the slew limit
+    flow: 5_5_hold fast fast setup WNS 194.6 ps, hold WNS 10.0 ps TNS 0.0 ps
+    flow: 5_5_hold slow slow setup WNS 12.3 ps, hold WNS 28.3 ps TNS 0.0 ps
+    flow: 5_5_hold shift fast setup WNS 2325.7 ps, hold WNS 10.0 ps TNS 0.0 ps
+    flow: 6008 hold buffers of 438.0 um2, 3.77% of 11613.1 um2 of cells
+
+=============================== ===================== =====================
+Routed hold round               T12                   T13
+=============================== ===================== =====================
+Setup WNS, SS (slow session)    +12.1                 +12.3
+Hold WNS, FF (fast session)     +10.0                 +10.0
+Shift hold WNS, FF              +10.0                 +10.0
+Pins over the slew limit        0                     0
+Hold buffers                    6,087 (3.82%)         6,008 (3.77%)
+=============================== ===================== =====================
+
+The final stage was running when this record was written; T13's final figures and its recorded sign-off are not
+in this record. Whether the hold round's route drew a wire that sign-off's routing check fails, as T12's gate
+branch round did, only that check can tell.
