@@ -392,13 +392,13 @@ changed the design or the flow are linked below the table.
      - 11,619
    * - T13
      - rob_top
-     - the top of the current flow on S8 (view checksums, gate round threshold): clock trunk to global route rebuilt, each stage byte for byte T12's; route, fill and ECO T12's by their checksums; gate branch round moved nothing (database = ECO's); hold round routed (136 nets, 0 violations, 6,008 hold buffers, 3.77%); final stage and sign-off not finished in this record
+     - the top of the current flow on S8 (view checksums, gate round threshold): clock trunk to global route rebuilt, each stage byte for byte T12's; route, fill and ECO T12's by their checksums; gate branch round moved nothing (database = ECO's); hold round routed (136 nets, 0 violations, 6,008 hold buffers, 3.77%); final stage: latest top register 577.1 ps at SS, 77,548 cells; sign-off not run
      - +12.3 (hold round, slow session)
      - 0
      - +10.0 (FF, func and shift)
      - 0 (T12's)
      - 0 (router)
-     - not run
+     - 11,912
    * - F7
      - flat
      - project checks on T12's and S8's recorded sign-off data: check-flat, check-clock, check-cells, check-ir-sum all PASS; core insertion 511.6 to 572.7 ps at SS, skew 61.1 ps, IR sum 1.74% / 1.80%

@@ -74,6 +74,21 @@ Pins over the slew limit        0                     0
 Hold buffers                    6,087 (3.82%)         6,008 (3.77%)
 =============================== ===================== =====================
 
-The final stage was running when this record was written; T13's final figures and its recorded sign-off are not
-in this record. Whether the hold round's route drew a wire that sign-off's routing check fails, as T12's gate
-branch round did, only that check can tell.
+Final stage
+===========
+
+Both corners in one session (its hold figures carry the false ``reg_clk`` latency of a two-corner session, as in
+T7 to T12; the one-corner sessions above and sign-off are the hold figures)::
+
+    flow: 6_final slow setup WNS 12.3 ps TNS 0.0 ps, hold WNS -22.7 ps
+    flow: clock arrival slow   flop   11168    557.3    530.3    577.1     46.8      8.9
+    flow: clock arrival slow   sram       8    378.3    375.7    383.7      8.0      3.1
+    flow: clock arrival fast   flop   11168    408.7    374.9    528.5    153.6     28.6
+    flow: 77548 cells of 11911.9 um2 and macros of 90518.2 um2 in a core of 171849.9 um2: 59.6% utilization
+
+The latest top register arrives at 577.1 ps at SS, 4.4 ps after T12's (572.7 ps), with a spread of 46.8 ps (T12:
+41.1): T12's gate branch round had moved the gate branches' buffers by up to 0.9 um towards their gates, which T13
+leaves where the clock tree stage put them. The flat core insertion limit is 595 ps; T13's flat check has not run.
+The GDS and picture were being written when this record was written. T13's recorded sign-off has not run; whether
+the hold round's route drew a wire that sign-off's routing check fails, as T12's gate branch round did, only that
+check can tell.

@@ -95,8 +95,8 @@ Open:
   (runs/top_t13.rst), rebuilt every stage from the clock trunk to global route, each byte for byte equal to T12's,
   so that its route, fill and ECO are T12's by their checksums; its gate branch round moved nothing and kept the
   ECO's wiring, without the hop, and its hold round reads setup +12.3 ps at SS and hold +10.0 ps at FF in its
-  sessions, with 6,008 hold buffers (3.77%). T13's final stage and recorded sign-off, and then `make signoff` from
-  a clean checkout, are next.
+  sessions, with 6,008 hold buffers (3.77%); its final stage reads the latest top register at 577.1 ps at SS (T12:
+  572.7). T13's recorded sign-off and flat checks, and then `make signoff` from a clean checkout, are next.
 - A stage that routes a marker's net again off the marker's layer was tried on T12 and withdrawn: the router drew
   the same hop off the new guides (runs/top_t12.rst). No scripted mend for such a marker exists yet.
 - The router's detailed route and its own check (`drt::check_drc`) do not see a spacing miss between a wide wire of
