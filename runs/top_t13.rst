@@ -11,7 +11,9 @@ T13 is the top built by the flow after two changes that T12's recorded sign-off 
   with nothing to change writes its input again without a route (commit d4c7f53).
 
 It is built in a build folder of its own, seeded with S8 and with T12's stages up to the power grid (synthesis,
-floorplan, scan, grid), whose inputs the changes leave alone and which its make took as up to date.
+floorplan, scan, grid), whose inputs the changes leave alone and which its make took as up to date. Its stages from
+the clock trunk to global route ran at commit 31cb743, its gate branch round, hold round and final stage at commit
+3731130 (whose flow this record's commit keeps).
 
 Clock trunk to global route
 ===========================
