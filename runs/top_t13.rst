@@ -91,6 +91,6 @@ T7 to T12; the one-corner sessions above and sign-off are the hold figures)::
 The latest top register arrives at 577.1 ps at SS, 4.4 ps after T12's (572.7 ps), with a spread of 46.8 ps (T12:
 41.1): T12's gate branch round had moved the gate branches' buffers by up to 0.9 um towards their gates, which T13
 leaves where the clock tree stage put them. The flat core insertion limit is 595 ps; T13's flat check has not run.
-The GDS and picture were being written when this record was written. T13's recorded sign-off has not run; whether
+The GDS and the picture (runs/rob_top_t13_routed.png) were written after it. T13's recorded sign-off has not run; whether
 the hold round's route drew a wire that sign-off's routing check fails, as T12's gate branch round did, only that
 check can tell.
