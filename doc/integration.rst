@@ -42,9 +42,9 @@ engine, the fabric path that serves the block, and the frame builder, because fr
 outstanding at it are dropped. The register reset resets the registers only, and traffic continues with their
 reset values.
 
-``reg_clk`` is stopped while both resets are asserted. If you assert both, keep ``reg_rst_n`` asserted for at
-least 11 ``core_clk`` cycles after you release ``core_rst_n``, so that it covers the first four ``reg_clk`` edges
-after the restart.
+``reg_clk`` is stopped while both resets are asserted. If you assert both and release ``core_rst_n`` first, keep
+``reg_rst_n`` asserted for at least 11 ``core_clk`` cycles after you release ``core_rst_n``, so that it covers the
+first four ``reg_clk`` edges after the restart.
 
 The core ports open 9 edges after ``core_rst_n`` is deasserted: the readies are 1 from the cycle after the 9th
 rising edge of ``core_clk`` at which the pin is sampled high, and the 10th is the first that can transfer. The

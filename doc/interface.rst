@@ -38,8 +38,8 @@ scan_out       out 69    same indexing as ``scan_in``
 ``reg_clk`` is ``core_clk`` divided by two inside the engine. Its rising edges are the ``core_clk`` rising edges
 that end a cycle in which ``reg_clk_phase`` is 1, so you can run an AXI4-Lite master on ``core_clk`` with
 ``reg_clk_phase`` as its clock enable. Launch the AXI4-Lite inputs from those edges only, because their budget
-counts from a ``reg_clk`` edge. While both resets are asserted, ``reg_clk`` is stopped and ``reg_clk_phase`` is
-0. It restarts within 3 core cycles after either reset is released. A reset of one domain alone never stops the
+counts from a ``reg_clk`` edge. From the first ``core_clk`` edge at which both resets are asserted, ``reg_clk`` is
+stopped and ``reg_clk_phase`` is 0. It restarts within 3 core cycles after either reset is released. A reset of one domain alone never stops the
 clock of the other.
 
 Frame requests
@@ -110,10 +110,10 @@ not cover. The block address is counted modulo 2^48, so a frame that runs past t
 continues at address 0.
 
 A slice splits one frame of each of its four local rings at a time. It issues at most one read every two cycles and
-picks among its local rings in round robin, counting from local ring 0 after a core reset. The reads of one frame
+picks among its local rings in round robin, local ring 0 first after a core reset. The reads of one frame
 are issued in address order, and the frames of one ring in request order. The read master takes the reads of the
 eight slices in round robin, first the lowest-numbered slice above the slice served last that has a read waiting,
-otherwise the lowest-numbered one, counting from slice 0 after a core reset. Each slice's reads leave in the order
+otherwise the lowest-numbered one, slice 0 first after a core reset. Each slice's reads leave in the order
 in which the slice made them.
 
 Each slice has 64 tags and takes the lowest-numbered tag that was free in the previous cycle. A tag, and with it
@@ -284,7 +284,8 @@ afterwards, and beats already fetched are released, so a disabled ring returns i
 stays there while the bit is 0, with its credit held, and other rings, including those of the same slice, are not
 held up. Requests for a disabled ring are accepted into its two queue entries as usual. A new RING_ENABLE value
 governs every frame that leaves a queue from the sixth ``core_clk`` edge after the write's edge on. A frame that
-leaves at an earlier edge may be split under either value, and its credit pulse shows which.
+leaves at an earlier edge may be split under either value, and its credit pulse shows which. The local rings of a
+slice take a new value at the same edge.
 
 A QUANTUM write takes effect at the ring's next quantum addition from the first ``core_clk`` edge after the write's
 edge on. It does not change the deficit that the ring holds.
@@ -303,7 +304,8 @@ reg_rst_n    4 ``reg_clk`` rising edges (8          the registers and the       
 
 If you assert both resets and release ``core_rst_n`` first, keep ``reg_rst_n`` asserted until 4 ``reg_clk`` edges
 have passed after ``reg_clk`` restarts, that is 4 cycles with ``reg_clk_phase`` = 1. Holding it for 11
-``core_clk`` cycles after the release of ``core_rst_n`` always covers them.
+``core_clk`` cycles after the release of ``core_rst_n`` always covers them. You may also release ``reg_rst_n``
+first, or both in the same cycle.
 
 .. list-table:: Outputs during reset
    :header-rows: 1
@@ -327,10 +329,10 @@ have passed after ``reg_clk`` restarts, that is 4 cycles with ``reg_clk_phase`` 
      - 0 from the assertion
    * - ``s_axil_bresp``, ``s_axil_rresp``, ``s_axil_rdata``
      - unaffected
-     - the last response's values, unknown after power-up until the first response
+     - not specified
    * - ``reg_clk_phase``
-     - running, 0 while both resets are asserted
-     - running, 0 while both resets are asserted
+     - running, 0 from the first ``core_clk`` edge with both asserted
+     - running, 0 from the first ``core_clk`` edge with both asserted
    * - ``scan_out``
      - not specified
      - not specified
@@ -406,8 +408,8 @@ Concurrent events
      - The grant wins. The read-ahead uses a cycle without a grant to the slice, and the arbiter leaves one such
        cycle for each read-ahead within 7 cycles of the slice's request.
    * - Read-aheads of several rings of one slice waiting
-     - Served one per cycle, in round robin from the local ring after the one served last, counting from local
-       ring 0 after a core reset.
+     - Served one per cycle, in round robin from the local ring after the one served last, local ring 0 first
+       after a core reset.
    * - TREADY low with beats in flight
      - The engine grants no more beats than the FIFO and the output register can hold (8). No beat is lost.
    * - A RING_ENABLE write while its ring has frames queued
@@ -595,5 +597,5 @@ valid and pulse outputs are 0 from that second edge and stay 0 until new work ar
 sampled from the first edge of ``rst`` through the edge after its last are dropped. In ``rob_top`` the slices of
 pair k take their last reset edge at edge 4 + k, with edges counted as in Core reset.
 
-Input and output max delays are 60% of the period (533 ps), and the minimum delays at each corner follow from the
+Input max delays are 60% of the period (533 ps) and output max delays 65% (578 ps), and the minimum delays at each corner follow from the
 measured clock arrival at the spine stations, as the specification derives them (Partition port budgets).

@@ -510,42 +510,31 @@ and the end regions. The margin for it comes from the slice's tree, whose buffer
 
 .. list-table:: Clock budget at the slow corner
    :header-rows: 1
-   :widths: 40 15 22 23
+   :widths: 40 15 45
 
    * - Item
      - Plan
-     - First layout (S4, T6)
-     - 5:1 strip (S5, T7)
+     - Current layout (S8, T12)
    * - Trunk, pin to pair tap buffers
      - about 330 ps
-     - 323 to 334 ps
-     - 345 to 369 ps
+     - not measured apart in the routed layout; part of the core insertion below
    * - Pair tap to the slices' clock pins
      - about 20 ps
-     - 22 to 35 ps (pins at 345 to 369 ps)
-     - 52 ps (pins at 398 to 421 ps)
+     - not measured apart in the routed layout; part of the core insertion below
    * - Partition clock-latency budget, slice pin to the mean of its sinks
      - about 150 ps
-     - 197.0 ps (116.4 ps at FF)
-     - 169.8 ps (111.5 ps at FF), routed before its ECO
+     - 169.0 ps (109.4 ps at FF), S7's final stage, which S8 keeps; instances 7.1 to 10.6 ps under it, flat (F7)
    * - Core insertion delay (limit 595 ps)
      - about 500 ps
-     - 515 to 590 ps, flat
-     - 548 to 643 ps, tree stage estimate
+     - 511.6 to 572.7 ps, flat (F7)
    * - ``reg_clk`` insertion delay (limit 714 ps)
      - about 580 ps
-     - 584 to 644 ps, flat
-     - not measured yet
+     - 624.0 ps, flat (F7)
    * - Skew over every core flop and SRAM clock pin (limit 100 ps)
      -
-     - 75.5 ps, flat
-     - 95.0 ps, tree stage estimate
+     - 61.1 ps, flat (F7)
 
-On the 5:1 strip the end taps arrive at 417 and 437 ps, 50 to 90 ps after the pair taps, because the H-tree
-reaches them over the full half-width of the strip, and their registers land 15 to 40 ps after the 579 ps target,
-which takes the latest sinks to 643 ps at the tree stage. The first layout's trunk was also routed on M4 at the
-minimum width, not on M6, since its rule names only M6 and M7, so its delay is that of a narrow wire. Both are open
-(see the README); the end taps need a shorter way from the pin, and the trunk's nets must be held to M6.
+F7 is the flat timing of T12 with all eight instances of S8, from their recorded sign-off runs' parasitics.
 
 Partition port budgets
 ======================
