@@ -586,10 +586,13 @@ allowances. The channels then carry only repeaters and clock buffers.
 Power
 =====
 
-Slices use M1 and M2 rails, straps on M5 and M6, and supply pins on M6. The top uses wide M8 and M9 straps (about
-1.6 um), and M7 straps only where they join M8 to the slices' M6 and to the top's own grid. For IR analysis the
-block is fed from the SoC's bumps, VDD and VSS each on a 50 um grid, each bump over its pad footprint of about
-16 um on the M9 straps. Each SRAM is taken as 4 mW at full rate. The plan estimated about 1 W/mm2 for the SRAMs
+Slices use M1 and M2 rails, straps on M5 and M6, and supply pins on M6, which the slice's abstract writes as
+abutting segments 4.352 um long, two pitches of the top's M7 strap pairs over the slice. The top uses M8 and M9
+straps of 1.96 um, 1.04 um apart (the kit's widest strap and the least spacing beside a long edge), so that each
+rail covers a third of both layers, and M7 straps only where they join M8 to the slices' M6 and to the top's own
+grid. For IR analysis the block is fed from the SoC's bumps, VDD and VSS each on a 50 um grid, each bump over its
+pad footprint of about 16 um on the M9 straps: feed points 4 um apart on the centre line of each M9 strap of the
+bump's rail under its pad, which the top's grid stage writes and sign-off reads. Each SRAM is taken as 4 mW at full rate. The plan estimated about 1 W/mm2 for the SRAMs
 alone (128 mW over its die of 0.123 mm2) and 1.3 to 2 W/mm2 for the whole block. The workload on the routed slice
 gives about 54 mW for each slice, so the eight slices alone exceed 2 W/mm2 over the die, an estimate because the
 SRAM model is abstract. The static IR limit of 3% per rail is shared as 2.5% for the top and 0.5% for the slice,

@@ -57,6 +57,9 @@ SCAN_FIRST_CHAIN := 0
 # Power grid. The M5 pitch is nominal: the grid script sets it to divide the
 # distance between the two SRAM logic columns into whole steps.
 SUPPLY_PIN_LAYER := M6
+# Length of the supply pin segments in the abstract: two pitches of the top's
+# M7 strap pairs over the slice (flow/scripts/top_pdn.tcl)
+export SUPPLY_PIN_SEGMENT_UM := 4.352
 STRAP_M5_PITCH := 3.2
 STRAP_M6_PITCH := 5.4
 

@@ -78,8 +78,13 @@ export CLOCK_LAYERS := M4-M7
 # Power grid
 export TOP_PDN_INPUT := 2_2_scan
 export TOP_M7_PITCH := 10.8
-export TOP_M89_PITCH := 8.0
-export TOP_M89_WIDTH := 1.6
+# M8 and M9 straps at the kit's widest (2.0 um, M8.W.5) less a margin, 1.04 um
+# apart, the least that the deck allows beside a long edge (M8.S.8, M9.S.8):
+# each rail covers a third of both layers. With 1.6 um straps 2.4 um apart
+# (a fifth), the drop from the bumps' feed points along M8 and M9 was the
+# largest part of the top's drop.
+export TOP_M89_PITCH := 6.0
+export TOP_M89_WIDTH := 1.96
 
 # Bumps for static IR analysis, each rail on its own grid
 export BUMP_PITCH := 50.0

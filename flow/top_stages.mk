@@ -35,6 +35,9 @@ $(OUT)/2_3_pdn.sum: $(OUT)/2_2_scan.odb flow/scripts/top_pdn.tcl scripts/ir_sour
 $(OUT)/2_3_pdn.odb: $(OUT)/2_3_pdn.sum
 	$(OPENROAD_RUN) -log $(OUT)/2_3_pdn.log flow/scripts/top_pdn.tcl
 	$(OPENROAD_RUN) -log $(OUT)/ir_sources.log scripts/ir_sources.tcl
+	@cmp -s $(OUT)/ir_sources.toml signoff/rob_top.power.toml || { rm -f $@; \
+	  echo "flow: the bumps' feed points differ from sign-off's (signoff/rob_top.power.toml);" \
+	    "copy $(OUT)/ir_sources.toml there if the grid change is meant"; exit 1; }
 
 # Clock trunk along the spine
 trunk: $(OUT)/2_4_clock_trunk.odb

@@ -1,5 +1,5 @@
 # Enschede-ROB top level
-include = "signoff/rob_top.limits.toml"
+include = ["signoff/rob_top.limits.toml", "signoff/rob_top.power.toml"]
 design = "designs/rob_top.json"
 
 [files]

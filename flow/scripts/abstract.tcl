@@ -34,8 +34,51 @@ set end [string first "  END\n" $text $start]
 if {$start < 0 || $end < 0} {
   utl::error FLW 120 "no obstruction in $raw"
 }
+set text [string replace $text $start [expr {$end - 1}] $obstruction]
+
+# Write each horizontal supply pin strap as abutting segments, centred on the
+# slice's middle, each two pitches of the top's M7 strap pairs long. The
+# segments cover the same metal, but sign-off draws a hardened block's
+# current at the centre of each supply pin shape: with one shape a strap,
+# the slice's whole current was drawn on its centre line, 100 um from its
+# edges, where the top's M7 straps take it along the whole strap.
+set segment [expr {round($::env(SUPPLY_PIN_SEGMENT_UM) * $units)}]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set lines {}
+set in_supply 0
+set split 0
+foreach line [split $text "\n"] {
+  if {[regexp {^  PIN (VDD|VSS)$} $line]} {
+    set in_supply 1
+  } elseif {[regexp {^  END (VDD|VSS)$} $line]} {
+    set in_supply 0
+  }
+  if {$in_supply && [regexp {^(\s+)RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> indent x1 y1 x2 y2]} {
+    set lo [expr {round($x1 * $units)}]
+    set hi [expr {round($x2 * $units)}]
+    if {$hi - $lo > 2 * $segment} {
+      set cuts [list $lo]
+      set first [expr {$middle - (($middle - $lo) / $segment) * $segment}]
+      for {set x $first} {$x < $hi} {incr x $segment} {
+        if {$x - $lo >= $segment / 2 && $hi - $x >= $segment / 2} {
+          lappend cuts $x
+        }
+      }
+      lappend cuts $hi
+      foreach a [lrange $cuts 0 end-1] b [lrange $cuts 1 end] {
+        lappend lines [format "%sRECT  %s %s %s %s ;" $indent [expr {$a / double($units)}] $y1 [expr {$b / double($units)}] $y2]
+      }
+      incr split
+      continue
+    }
+  }
+  lappend lines $line
+}
+if {!$split} {
+  utl::error FLW 125 "no supply pin strap to write as segments in $raw"
+}
 set output [open $::env(ABSTRACT_OUTPUT) w]
-puts -nonewline $output [string replace $text $start [expr {$end - 1}] $obstruction]
+puts -nonewline $output [join $lines "\n"]
 close $output
 file delete $raw
-progress "abstract of $::env(ABSTRACT_INPUT) written, obstructed up to [$top_layer getName]"
+progress "abstract of $::env(ABSTRACT_INPUT) written, obstructed up to [$top_layer getName], $split supply pin straps in segments"
