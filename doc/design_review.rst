@@ -115,17 +115,16 @@ runs of T12 and S8.
      - At 1.3 to 2 W/mm2, bumps fed at one point each on a 50 um grid gave about 2.2 to 3.4% IR drop at the top
        alone, over its share.
      - high
-     - Bumps fed over their 16 um pad footprint, wide M8 and M9 straps, 2.5% top and 0.5% slice, power taken from
-       the workload run first.
+     - Bumps fed over their 16 um pad footprint, M8 and M9 straps of 1.96 um at 6.0 um, the slice's supply pins
+       in segments, 2.5% top and 0.5% slice, power taken from the workload run first.
      - sign-off IR at both levels, the project's sum of the two
-     - Fails. The slice has 0.30% on VDD and 0.22% on VSS within its 0.5% (S4), the top 4.46% on VDD and
-       13.25% on VSS against its 2.5% (T6), and the sum is 4.76% and 13.47% against 3%. Both top figures
-       are traced to the grid (a ground rail left without vias beside the slices, M7 joins far from the
-       slices' pin centre lines). With the grid fixed, T8's sign-off reads 1.40% on VDD and 1.44% on VSS at
-       the top and S6's 0.37% at the slice, within their shares, and the project's sum reads 1.74% on VDD and
-       1.81% on VSS against 3%. T9b with S7 reads 1.39% and 1.43% at the top, 0.34% and 0.37% at the slice,
-       and a sum of 1.74% and 1.80%. T12's recorded sign-off with S8 reads the same (1.39% and 1.43% at the
-       top, 0.34% and 0.37% at the slice, summed 1.74% and 1.80% in F7). Passes.
+     - Open. The slice reads 0.34% on VDD and 0.37% on VSS within its 0.5% (S8, and S9 rebuilt). The top's
+       recorded figures up to T12 (1.39% and 1.43%, summed 1.74% and 1.80% in F7) were fed over every M9
+       strap, not at the bumps, so they do not show the limit met against the bumps' feed. Estimated with
+       OpenROAD's grid analysis on the grid stage (slices as the only loads), T12's grid and slice view read
+       4.13% and 5.24% at the bumps, because each slice's current was drawn on its centre line; with the
+       slice's supply pins in segments and M8 and M9 straps of 1.96 um at 6.0 um, 0.19% and 0.20% (record of
+       the top's IR against the bumps' feed). Sign-off with the bumps' feed has not run on a routed top.
    * - DR-10
      - The slice's minimum input delay assumed stations clocked at the slice's mean arrival. Stations on a short
        branch launch 30 to 53 ps early at FF and miss hold by up to 16 ps on about 400 inputs of each slice, in
@@ -215,6 +214,7 @@ Open rows
 The bench runs, the Murphi models and the latency check cover DR-1 to DR-6, DR-12, DR-13, DR-15 and DR-16, and
 all pass (the latency check and the scan shift simulation ran again at commit 0623844). The covers that need the
 layout ran last on S8 and T12 in their recorded sign-off runs and in the flat chip F7, and DR-3, DR-7 to DR-11 and
-DR-14 pass there: shift-mode hold +10.0 ps at FF in T12's sign-off and +1.1 ps flat (F7), IR summed 1.74% and
-1.80%, core insertion 511.6 to 572.7 ps at SS with a skew of 61.1 ps (F7). No row is open. T12's recorded
+DR-14 pass there: shift-mode hold +10.0 ps at FF in T12's sign-off and +1.1 ps flat (F7), core insertion 511.6
+to 572.7 ps at SS with a skew of 61.1 ps (F7). DR-9 is open: its figures were fed over every M9 strap, and sign-off
+with the bumps' feed has not run on a routed top. T12's recorded
 sign-off fails on one routing marker, which no row of this review covers (README and the record of T12).

@@ -408,8 +408,26 @@ changed the design or the flow are linked below the table.
      - not run
      - not run
      - 53,116 (chip)
+   * - S9 sign-off
+     - rob_slice
+     - S8's layout rebuilt from an empty build folder at commit e535884 (S8's flow); recorded sign-off: SIGNOFF PASS, 28 passed, every recorded figure equal to S8's; views written again with the segmented supply pins of commit 3fbddd3
+     - +23.8
+     - 0
+     - +1.1 (FF)
+     - not run
+     - 0 (sign-off drc)
+     - 5,187
+   * - I1
+     - rob_top
+     - trial grid analysis on grid stages (scripts/trials/ir_feed.tcl, slices as the only loads), VDD / VSS, fed at every M9 strap and at the bumps' points: T12's grid and view 1.51 / 1.57% and 4.13 / 5.24%; pins in segments 0.04 / 0.04% and 0.24 / 0.77%; with 1.96 um M8 and M9 straps at 6.0 um 0.03 / 0.03% and 0.19 / 0.20%; estimates, not sign-off
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not placed
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, its trial checks, its recorded sign-off with S8's, and F7), :doc:`m4_pads` (S8 trial and S8's sign-off), :doc:`top_t13` (T13).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, its trial checks, its recorded sign-off with S8's, and F7), :doc:`m4_pads` (S8 trial and S8's sign-off), :doc:`top_t13` (T13), :doc:`top_ir_feed` (I1, the bumps' feed).

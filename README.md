@@ -15,30 +15,32 @@ runs/rob_top_t6_routed.png.
 
 ## Status
 
-**The design is not signed off.** The slice (S8) is SIGNOFF PASS. The top built on it (T12) fails one sign-off
-check, routing, on one marker: a 0.160 um wide M6 piece of a clock trunk tap net that the flow's gate branch round
-drew 0.032 um from the clock input's trunk wire, where the LEF asks 0.072 um (runs/top_t12.rst). Every other check
-of the top's recorded run passes (28), and so does every project check run at commit 0623844: the flat timing,
-clock, cell and IR checks on both sign-off runs' data (F7), the latency, four-state and scan shift checks and the
-proof of mutant 17. The router's own check does not see that wire pair, so only sign-off found it. The flow now leaves the gate
-branch round's buffers where the clock tree stage put them unless they stand more than 2 um from their loads, and a
-round with nothing to change routes nothing. With that change and the view checksums (below), the top is rebuilt
-from its clock trunk (T13): up to its ECO it is T12 byte for byte, and its gate branch round keeps the ECO's wiring,
-without the hop; T13 has not been signed off (runs/top_t13.rst).
+**The design is not signed off.** The slice is SIGNOFF PASS (S8, and S9, its layout rebuilt from an empty build
+folder at commit e535884 with every recorded figure equal). The top has no passing sign-off: T12, the last top
+signed, fails one routing marker (runs/top_t12.rst), and its IR figures were fed over every M9 strap, not at the
+SoC's bumps that the specification names. With the bumps' feed, which sign-off reads since commit 3fbddd3, T12's
+grid and slice view are estimated at 4.13% (VDD) and 5.24% (VSS) at the top, over its 2.5% (runs/top_ir_feed.rst).
+Commit 3fbddd3 writes the slice's supply pins in segments and widens the top's M8 and M9 straps (estimate 0.19% and
+0.20%). T14, the top of that commit on S9, was being built when these figures were written; its sign-off has not
+run.
 
 | Level | Recorded sign-off | Release bars (`signoff run --release`) |
 |---|---|---|
+| rob_slice (S9: S8's layout rebuilt, segmented abstract) | **SIGNOFF PASS**, 28 passed, every recorded figure equal to S8's | not run |
 | rob_slice (S8) | **SIGNOFF PASS**, 28 passed (run twice, every recorded figure equal to S7's) | SIGNOFF PASS, 29 passed |
-| rob_top (T12, on S8) | **SIGNOFF FAIL**, 28 passed; failed: routing (1 M6 spacing marker, `clock_tap_west_2_net` beside `core_clk`) | not run |
+| rob_top (T14, on S9, bumps' feed) | not run: being built | not run |
+| rob_top (T12, on S8) | **SIGNOFF FAIL**, 28 passed; failed: routing (1 M6 spacing marker, `clock_tap_west_2_net` beside `core_clk`); its ir PASS was fed over every M9 strap | not run |
 | rob_top (T11, release 1.0, on S7) | SIGNOFF OPEN, 28 passed, open: drc (572 M4.W.3 markers, which S8 removes) | not run |
-| flat, all eight instances (F7: T12 and S8) | every project check PASS: check-flat, check-clock, check-cells, check-ir-sum | |
+| flat, all eight instances (F7: T12 and S8) | every project check PASS: check-flat, check-clock, check-cells, check-ir-sum (the last on T12's strap-fed IR figures) | |
 
 Where the figures come from: S8 was built at commit bf5ce43 and T12 up to its detailed route at commit 05d88d1 on
 S7's views (the two slices' views differ by at most 0.012 ps), its ECO and later stages at commit c14ef32 on S8's
 views. The recorded sign-off runs of both levels, F7, and the RTL checks ran at commit 0623844 in a build that held
 S8 and T12 with every stage up to date; they are `make signoff`'s parts run by hand, the two levels side by side,
-not a run from a clean checkout (runs/top_t12.rst). T11's and F6's figures are release 1.0's (R1,
-runs/release_r1.rst).
+not a run from a clean checkout (runs/top_t12.rst). S9 was built from an empty build folder at commit e535884 (its
+flow is S8's) and signed off there; its views were written again with the abstract of commit 3fbddd3. The IR
+estimates are trial runs of scripts/trials/ir_feed.tcl at commit 3fbddd3 (runs/top_ir_feed.rst). T11's and F6's
+figures are release 1.0's (R1, runs/release_r1.rst).
 
 Closed since the first layout:
 
@@ -90,6 +92,13 @@ Closed since the first layout:
 
 Open:
 
+- Static IR drop against the bumps' feed (the specification's Power section): no sign-off run has measured it. Up
+  to T12 the top's configuration named no sources, so sign-off fed each rail over every M9 strap; the 1.39% and
+  1.43% of T12, and the sums 1.74% and 1.80% of F7, are figures of that feed. OpenROAD's grid analysis on the grid
+  stage, with the slices as the only loads, estimates T12's grid and slice view at 4.13% and 5.24% against the
+  bumps, over the top's 2.5%: each slice's current was drawn on its centre line. Commit 3fbddd3 (slice supply pins
+  in 4.352 um segments, M8 and M9 straps of 1.96 um at 6.0 um) is estimated at 0.19% and 0.20%. The limits are not
+  shown met until T14's recorded sign-off and the IR sum pass (runs/top_ir_feed.rst).
 - The top is not signed off: T12 fails sign-off's routing check on one M6 spacing marker (above). Its cause is
   traced to the gate branch round's route, and the flow changed there. T13, the top that this commit's flow builds
   (runs/top_t13.rst), rebuilt every stage from the clock trunk to global route, each byte for byte equal to T12's,
@@ -119,13 +128,13 @@ T12's recorded sign-off and the flat check F7 against the release's:
 | Top setup WNS, SS / hold WNS, FF | +12.1 / +10.0 ps (u_drr/grant_q[0] to grant_q[7]; a scan hop in u_rel_pad_3) | +13.3 / +10.0 ps |
 | Top worst data slew, clock pin slew at TT | 246.6 ps, 39.3 ps | 290.7 ps, 40.8 ps |
 | Top drc, lvs, routing | drc PASS (0 M4.W.3), lvs PASS, routing FAIL (1 M6 spacing) | drc open (572 M4.W.3), lvs PASS, routing PASS |
-| Top IR drop, VDD / VSS | 1.39% / 1.43% | 1.39% / 1.43% |
+| Top IR drop, VDD / VSS, fed over every M9 strap | 1.39% / 1.43% | 1.39% / 1.43% |
 | Top power at TT (workload) | 471.9 mW, 431.1 mW of it the slices | 472.0 mW |
 | Flat func setup SS / hold FF | +12.1 (slices +28.1) / +1.1 ps (top +5.0) | +13.8 / +1.1 (top +2.2) |
 | Flat shift hold FF | +1.1 ps (top +3.9) | +1.1 (top +1.2) |
 | Flat core insertion SS, skew | 511.6 to 572.7 ps, 61.1 ps | 505.7 to 569.2 ps, 63.4 ps |
 | Hold buffers (chip, top, slice) | 3.38%, 4.19%, 3.16% | 3.46%, 4.53%, 3.16% |
-| IR sum VDD / VSS | 1.74% / 1.80% | 1.74% / 1.80% |
+| IR sum VDD / VSS, top fed over every M9 strap | 1.74% / 1.80% | 1.74% / 1.80% |
 
 | Target (the specification's) | Measured | Run (see runs/) |
 |---|---|---|
@@ -139,7 +148,7 @@ T12's recorded sign-off and the flat check F7 against the release's:
 | One partition clock-latency budget, each instance within 15 ps | budget 169.0 ps at SS, 109.4 ps at FF; instances 7.1 to 10.6 ps under it at SS, 1.8 to 4.3 ps at FF, flat | S7 final, F7 |
 | Hold buffers under 10% of cell area | slice 3.16%, top 4.19%, chip 3.38% | F7 (`check-cells`) |
 | SLVT at most 35% of cells | 17.45% of the chip's cells | F7 (`check-cells`) |
-| Static IR drop at most 3% per rail (2.5% top, 0.5% slice) | slice 0.34% VDD, 0.37% VSS; top 1.39% VDD, 1.43% VSS; summed 1.74% and 1.80% | S8 and T12 sign-off, F7 (`check-ir-sum`) |
+| Static IR drop at most 3% per rail (2.5% top, 0.5% slice), fed at the bumps | **not shown met**: slice 0.34% VDD, 0.37% VSS; top with the bumps' feed not signed off (estimates: T12's grid 4.13% and 5.24%, commit 3fbddd3's 0.19% and 0.20%); T12's 1.39% and 1.43% (sum 1.74% and 1.80%) were fed over every M9 strap | S9 sign-off; trial estimates (runs/top_ir_feed.rst); T12 sign-off, F7 |
 | Clock pin slew at most 60 ps at TT | slice 33.5 ps, top 39.3 ps | S8 and T12 sign-off |
 | Grant to first beat at most 8 cycles, uncontended | 7 cycles on every slice (RTL) | `check_latency` at commit 0623844 |
 | Workload release rate at least 240 Gb/s | 248.8 Gb/s | bench `workload`, S8 and T12 sign-off |
