@@ -175,6 +175,15 @@ if {$step eq "repair"} {
   report_slew_count ${stage}_repaired
   progress "design repaired"
 
+  # Repair setup on the routed wires as well. The ECO repairs setup on the
+  # extracted route before its own route, and that route can cost it again:
+  # T14's ECO read +10.8 ps at SS after its repair and -22.4 ps once routed
+  # (2,246 nets routed again, from rel_tready into the release FIFO).
+  set cells [llength [[ord::get_db_block] getInsts]]
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+  progress "setup repaired with [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] new cells"
+  report_slack ${stage}_setup
+
   set cells [llength [[ord::get_db_block] getInsts]]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
