@@ -410,7 +410,7 @@ changed the design or the flow are linked below the table.
      - 53,116 (chip)
    * - S9 sign-off
      - rob_slice
-     - S8's layout rebuilt from an empty build folder at commit e535884 (S8's flow); recorded sign-off: SIGNOFF PASS, 28 passed, every recorded figure equal to S8's; views written again with the segmented supply pins of commit 3fbddd3
+     - S8's layout rebuilt from an empty build folder at commit e535884 (S8's flow); recorded sign-off: SIGNOFF PASS, 28 passed, every recorded figure equal to S8's; release bars SIGNOFF PASS, 29 passed; views written again with the segmented supply pins of commit 3fbddd3
      - +23.8
      - 0
      - +1.1 (FF)

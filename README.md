@@ -21,14 +21,15 @@ signed, fails one routing marker (runs/top_t12.rst), and its IR figures were fed
 SoC's bumps that the specification names. With the bumps' feed, which sign-off reads since commit 3fbddd3, T12's
 grid and slice view are estimated at 4.13% (VDD) and 5.24% (VSS) at the top, over its 2.5% (runs/top_ir_feed.rst).
 Commit 3fbddd3 writes the slice's supply pins in segments and widens the top's M8 and M9 straps (estimate 0.19% and
-0.20%). T14, the top of that commit on S9, was being built when these figures were written; its sign-off has not
-run.
+0.20%). T14, the top of that flow on S9, is built from an empty build folder with 0 routing violations; its ECO's
+route took setup at SS to -22.4 ps, and the hold round now repairs setup as well (+12.2 ps at SS, hold +10.0 ps at
+FF in its repair session; runs/top_t14.rst). T14's recorded sign-off has not run.
 
 | Level | Recorded sign-off | Release bars (`signoff run --release`) |
 |---|---|---|
-| rob_slice (S9: S8's layout rebuilt, segmented abstract) | **SIGNOFF PASS**, 28 passed, every recorded figure equal to S8's | not run |
+| rob_slice (S9: S8's layout rebuilt, segmented abstract) | **SIGNOFF PASS**, 28 passed, every recorded figure equal to S8's | SIGNOFF PASS, 29 passed |
 | rob_slice (S8) | **SIGNOFF PASS**, 28 passed (run twice, every recorded figure equal to S7's) | SIGNOFF PASS, 29 passed |
-| rob_top (T14, on S9, bumps' feed) | not run: being built | not run |
+| rob_top (T14, on S9, bumps' feed) | not run | not run |
 | rob_top (T12, on S8) | **SIGNOFF FAIL**, 28 passed; failed: routing (1 M6 spacing marker, `clock_tap_west_2_net` beside `core_clk`); its ir PASS was fed over every M9 strap | not run |
 | rob_top (T11, release 1.0, on S7) | SIGNOFF OPEN, 28 passed, open: drc (572 M4.W.3 markers, which S8 removes) | not run |
 | flat, all eight instances (F7: T12 and S8) | every project check PASS: check-flat, check-clock, check-cells, check-ir-sum (the last on T12's strap-fed IR figures) | |
@@ -99,13 +100,11 @@ Open:
   bumps, over the top's 2.5%: each slice's current was drawn on its centre line. Commit 3fbddd3 (slice supply pins
   in 4.352 um segments, M8 and M9 straps of 1.96 um at 6.0 um) is estimated at 0.19% and 0.20%. The limits are not
   shown met until T14's recorded sign-off and the IR sum pass (runs/top_ir_feed.rst).
+- T14's recorded sign-off, the flat checks on it (F8) and `make signoff` from a clean checkout have not run.
 - The top is not signed off: T12 fails sign-off's routing check on one M6 spacing marker (above). Its cause is
-  traced to the gate branch round's route, and the flow changed there. T13, the top that this commit's flow builds
-  (runs/top_t13.rst), rebuilt every stage from the clock trunk to global route, each byte for byte equal to T12's,
-  so that its route, fill and ECO are T12's by their checksums; its gate branch round moved nothing and kept the
-  ECO's wiring, without the hop, and its hold round reads setup +12.3 ps at SS and hold +10.0 ps at FF in its
-  sessions, with 6,008 hold buffers (3.77%); its final stage reads the latest top register at 577.1 ps at SS (T12:
-  572.7). T13's recorded sign-off and flat checks, and then `make signoff` from a clean checkout, are next.
+  traced to the gate branch round's route, and the flow changed there: T13 (T12's flow changes only, not signed
+  off, runs/top_t13.rst) and T14 kept the ECO's wiring in their gate branch rounds, which moved nothing. Whether
+  T14 is free of such markers is for its sign-off to show.
 - A stage that routes a marker's net again off the marker's layer was tried on T12 and withdrawn: the router drew
   the same hop off the new guides (runs/top_t12.rst). No scripted mend for such a marker exists yet.
 - The router's detailed route and its own check (`drt::check_drc`) do not see a spacing miss between a wide wire of
