@@ -56,4 +56,23 @@ The worst path runs from ``rel_tready`` through its port buffer and a hold buffe
 ``out_data_q[241]``: the same input that T12's global route missed on. The gate branch round moved nothing.
 
 The hold round, the last repair on the routed database, repaired slew and hold but not setup. It now repairs
-setup too, between its slew and hold repairs, and T14's hold round was run again with that change (below).
+setup too, between its slew and hold repairs (commit 52c69f7). T14's hold round with that change, on the gate
+branch round's extracted route::
+
+    flow: 5_5_hold_before slow 2 pins over the slew limit, worst 367.4 ps at u_rel_fifo/out_data_q[96]$_DFFE_PP_/SI
+    flow: 5_5_hold_repaired slow no pin over the slew limit
+    flow: setup repaired with 0 new cells at 372 s
+    flow: 5_5_hold_setup slow setup WNS 12.2 ps TNS 0.0 ps, hold WNS 28.5 ps
+    flow: 5_5_hold_setup fast setup WNS 197.3 ps TNS 0.0 ps, hold WNS 8.7 ps
+    flow: hold repaired with 21 new cells at 382 s
+    flow: 5_5_hold_repaired fast setup WNS 197.3 ps TNS 0.0 ps, hold WNS 10.0 ps
+    flow: 6016 hold buffers of 438.6 um2, 3.78% of 11615.6 um2 of cells
+
+The setup repair resized cells and added none. With the shift session's cells, 86 instances were new, resized or
+moved. The round's route stopped on a pin without access
+(``u_rel_fifo/g_entry[6].value[156]$_DFF_P_/SE``, DRT-1231, 3 minutes into the detailed route), and its next
+three attempts stopped at once: the round looked the named instance up with its brackets unescaped only, and
+the database holds them escaped (FLW-0186, "no instance ... to route again"), so the stage failed. The round now
+tries both forms, as the ECO stage does. Because the round's script changed, the gate branch round and the hold
+round ran again, and they were still running when this record was written. T14's final stage, GDS and sign-off
+have not run.

@@ -289,8 +289,15 @@ if {[file exists $reroute_file]} {
   set reroute [split [string trim [read $stream]] \n]
   close $stream
 }
+# The router names an instance as the database does, brackets escaped, and a
+# name may also come unescaped: try both, as the ECO stage does
 foreach name $reroute {
-  set inst [$block findInst [string map {\\ {}} $name]]
+  set inst "NULL"
+  foreach form [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $form]
+    }
+  }
   if {$inst eq "NULL"} {
     utl::error FLW 186 "no instance $name to route again"
   }
