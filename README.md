@@ -23,7 +23,8 @@ grid and slice view are estimated at 4.13% (VDD) and 5.24% (VSS) at the top, ove
 Commit 3fbddd3 writes the slice's supply pins in segments and widens the top's M8 and M9 straps (estimate 0.19% and
 0.20%). T14, the top of that flow on S9, is built from an empty build folder with 0 routing violations; its ECO's
 route took setup at SS to -22.4 ps, and the hold round now repairs setup as well (+12.2 ps at SS, hold +10.0 ps at
-FF in its repair session; runs/top_t14.rst). T14's recorded sign-off has not run.
+FF in its repair session; runs/top_t14.rst). The hold round's route then failed on looking up an instance to
+route again (fixed in commit da824fb), so T14 has no final stage, GDS or sign-off yet.
 
 | Level | Recorded sign-off | Release bars (`signoff run --release`) |
 |---|---|---|
@@ -100,7 +101,8 @@ Open:
   bumps, over the top's 2.5%: each slice's current was drawn on its centre line. Commit 3fbddd3 (slice supply pins
   in 4.352 um segments, M8 and M9 straps of 1.96 um at 6.0 um) is estimated at 0.19% and 0.20%. The limits are not
   shown met until T14's recorded sign-off and the IR sum pass (runs/top_ir_feed.rst).
-- T14's recorded sign-off, the flat checks on it (F8) and `make signoff` from a clean checkout have not run.
+- T14's hold round (run again with the fix of commit da824fb), final stage and GDS, its recorded sign-off, the flat
+  checks on it (F8), and `make signoff` from a clean checkout have not run.
 - The top is not signed off: T12 fails sign-off's routing check on one M6 spacing marker (above). Its cause is
   traced to the gate branch round's route, and the flow changed there: T13 (T12's flow changes only, not signed
   off, runs/top_t13.rst) and T14 kept the ECO's wiring in their gate branch rounds, which moved nothing. Whether
@@ -209,7 +211,7 @@ from `$FLOW_HOME/platforms/asap7` at run time.
 | `make LEVEL=rob_slice eco` | the ECO stage on the routed slice, which the final stage reads (`FINAL_INPUT`; see runs/slice_s7.rst) |
 | `make LEVEL=rob_top eco` | the ECO stage on the routed top (see runs/top_t9.rst) |
 | `make LEVEL=rob_top gate-roots` | the gate branch round on the routed ECO: each gate branch buffer that stands more than `GATE_MOVE_MIN_UM` (2 um) from the clock gates that it drives moves to them, and their nets route again; with nothing to move, the round writes its input again |
-| `make LEVEL=rob_top hold-round` | the slew and hold round on the gate branch round, which the final stage reads (`FINAL_INPUT`; see runs/top_t10.rst) |
+| `make LEVEL=rob_top hold-round` | the slew, setup and hold round on the gate branch round, which the final stage reads (`FINAL_INPUT`; see runs/top_t10.rst) |
 | `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill eco gate-roots hold-round final gds`), reading the slice's views |
 | `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) in build/handoff, with a manifest; see the integration notes |
 | `make signoff` | both levels built to GDS (the slice first), the whole recorded sign-off run of each level, then the project's own checks |
