@@ -16,7 +16,9 @@ routed ECO on T8 with S7's slices, and F4 the flat chip built from T9b and S7. T
 trunk with S7's views and a hold round on its routed ECO, and F5 the flat chip built from T10 and S7. S8 is S7 with
 the via pads onto the SRAMs' supply bars grown to an odd multiple of M4's minimum width, T12 the top built on S8's
 views with the flow of release 1.0 and its three later changes, and F7 the flat chip built from the recorded sign-off
-runs of T12 and S8.
+runs of T12 and S8. S9 is S8's layout rebuilt from an empty build folder, T14 the top built on S9's views with the
+slice's supply pins in segments and the wider M8 and M9 straps, and F8 the flat chip built from their recorded
+sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -118,13 +120,12 @@ runs of T12 and S8.
      - Bumps fed over their 16 um pad footprint, M8 and M9 straps of 1.96 um at 6.0 um, the slice's supply pins
        in segments, 2.5% top and 0.5% slice, power taken from the workload run first.
      - sign-off IR at both levels, the project's sum of the two
-     - Open. The slice reads 0.34% on VDD and 0.37% on VSS within its 0.5% (S8, and S9 rebuilt). The top's
-       recorded figures up to T12 (1.39% and 1.43%, summed 1.74% and 1.80% in F7) were fed over every M9
-       strap, not at the bumps, so they do not show the limit met against the bumps' feed. Estimated with
-       OpenROAD's grid analysis on the grid stage (slices as the only loads), T12's grid and slice view read
-       4.13% and 5.24% at the bumps, because each slice's current was drawn on its centre line; with the
-       slice's supply pins in segments and M8 and M9 straps of 1.96 um at 6.0 um, 0.19% and 0.20% (record of
-       the top's IR against the bumps' feed). Sign-off with the bumps' feed has not run on a routed top.
+     - Passes. Fed at the bumps' points, the top's recorded sign-off (T14) reads 0.50% on VDD and 0.61% on
+       VSS within its 2.5%, the slice's (S9) 0.34% and 0.37% within its 0.5%, and the project's sum 0.84% and
+       0.98% within 3% (F8). Up to T12 the top was fed over every M9 strap (1.39% and 1.43%); OpenROAD's grid
+       analysis estimated T12's grid and slice view at 4.13% and 5.24% against the bumps, because each slice's
+       current was drawn on its centre line, which the slice's supply pins in segments and the wider M8 and M9
+       straps mend (record of the top's IR against the bumps' feed).
    * - DR-10
      - The slice's minimum input delay assumed stations clocked at the slice's mean arrival. Stations on a short
        branch launch 30 to 53 ps early at FF and miss hold by up to 16 ps on about 400 inputs of each slice, in
@@ -212,9 +213,8 @@ Open rows
 =========
 
 The bench runs, the Murphi models and the latency check cover DR-1 to DR-6, DR-12, DR-13, DR-15 and DR-16, and
-all pass (the latency check and the scan shift simulation ran again at commit 0623844). The covers that need the
-layout ran last on S8 and T12 in their recorded sign-off runs and in the flat chip F7, and DR-3, DR-7 to DR-11 and
-DR-14 pass there: shift-mode hold +10.0 ps at FF in T12's sign-off and +1.1 ps flat (F7), core insertion 511.6
-to 572.7 ps at SS with a skew of 61.1 ps (F7). DR-9 is open: its figures were fed over every M9 strap, and sign-off
-with the bumps' feed has not run on a routed top. T12's recorded
-sign-off fails on one routing marker, which no row of this review covers (README and the record of T12).
+all pass (the latency check and the scan shift simulation ran again at commit 62f5634). The covers that need the
+layout ran last on S9 and T14 in their recorded sign-off runs and in the flat chip F8, all within one
+``make signoff`` at commit 62f5634, and DR-3 and DR-7 to DR-11 and DR-14 pass there: shift-mode hold +9.3 ps at FF
+in T14's sign-off and +1.1 ps flat (F8), core insertion 505.2 to 574.2 ps at SS with a skew of 69.0 ps (F8), IR
+fed at the bumps 0.50% and 0.61% at the top and 0.84% and 0.98% summed (F8). No row is open.

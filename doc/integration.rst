@@ -142,8 +142,9 @@ Power
 The block expects its supply from the SoC bumps, VDD and VSS each on a 50 um grid, with each bump over a pad
 footprint of about 16 um on the block's M9 straps: VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at
 (50 + 50i, 50 + 50j) um from the block's origin. The static IR drop limit of 3% per rail, 2.5% at the top level and
-0.5% in each slice, applies against that feed; it has not yet been shown met against it (see the README). If the
-SoC feeds the block in another way, the IR analysis of the block must be repeated with that feed. The planning
+0.5% in each slice, applies against that feed, and is met against it: the top's recorded sign-off (T14) reads
+0.50% on VDD and 0.61% on VSS fed at the bumps, and with the slice's 0.34% and 0.37% the rails sum to 0.84% and
+0.98% (the project's IR sum check, F8). If the SoC feeds the block in another way, the IR analysis of the block must be repeated with that feed. The planning
 figure for power density is 1.3 to 2 W/mm2, about 230 to 350 mW over the die of 0.174 mm2, of which the SRAMs take
 4 mW each (128 mW) at full rate. A figure from the workload activity will replace it.
 

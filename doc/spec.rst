@@ -102,8 +102,8 @@ to 45,370 cells of its own (6,318 um2), against the estimates of 24,000 and 16,0
 counts them without buffers and ties (36,142 and 41,698) against 1.5 times the planned counts in the
 specification's limits, 48,000 for the slice and 32,000 for the top. The top therefore keeps about 13% below its
 bound of 48,000. After layout, with buffers, the clock trees, hold buffers and taps, the slice holds 44,035 cells of
-5,245 um2 (run S7, kept by S8) and the top 77,623 cells of 11,917 um2 of its own (run T12's final stage), fill left
-out.
+5,245 um2 (run S7, kept by S8 and S9) and the top 77,546 cells of 11,915 um2 of its own (run T14's final stage),
+fill left out.
 
 Parameters
 ----------
@@ -514,7 +514,7 @@ and the end regions. The margin for it comes from the slice's tree, whose buffer
 
    * - Item
      - Plan
-     - Current layout (S8, T12)
+     - Current layout (S9, T14)
    * - Trunk, pin to pair tap buffers
      - about 330 ps
      - not measured apart in the routed layout; part of the core insertion below
@@ -523,18 +523,18 @@ and the end regions. The margin for it comes from the slice's tree, whose buffer
      - not measured apart in the routed layout; part of the core insertion below
    * - Partition clock-latency budget, slice pin to the mean of its sinks
      - about 150 ps
-     - 169.0 ps (109.4 ps at FF), S7's final stage, which S8 keeps; instances 7.1 to 10.6 ps under it, flat (F7)
+     - 169.0 ps (109.4 ps at FF), S7's final stage, which S8 and S9 keep; instances 7.2 to 10.7 ps under it, flat (F8)
    * - Core insertion delay (limit 595 ps)
      - about 500 ps
-     - 511.6 to 572.7 ps, flat (F7)
+     - 505.2 to 574.2 ps, flat (F8)
    * - ``reg_clk`` insertion delay (limit 714 ps)
      - about 580 ps
-     - 624.0 ps, flat (F7)
+     - 615.3 to 627.2 ps, flat (F8)
    * - Skew over every core flop and SRAM clock pin (limit 100 ps)
      -
-     - 61.1 ps, flat (F7)
+     - 69.0 ps, flat (F8)
 
-F7 is the flat timing of T12 with all eight instances of S8, from their recorded sign-off runs' parasitics.
+F8 is the flat timing of T14 with all eight instances of S9, from their recorded sign-off runs' parasitics.
 
 Partition port budgets
 ======================

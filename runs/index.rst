@@ -426,8 +426,44 @@ changed the design or the flow are linked below the table.
      - not run
      - not run
      - not placed
+   * - T14 final
+     - rob_top
+     - the top of commit 3fbddd3's flow on S9 (slice supply pins in segments, M8 and M9 straps of 1.96 um at 6.0 um), from an empty build folder; ECO, gate branch round, hold round with setup repair (second route attempt after the lookup fix of commit da824fb, 0 violations), final stage, GDS; 6,016 hold buffers (3.78%), 59.6% utilization
+     - +12.2 (hold round, slow session)
+     - 0
+     - +9.3 (FF, func and shift)
+     - 0
+     - 0 (router)
+     - 11,616
+   * - S9 sign-off (2)
+     - rob_slice
+     - recorded sign-off of S9 within make signoff in a clean checkout of commit 62f5634: SIGNOFF PASS, 28 passed, every recorded figure unchanged
+     - +23.8
+     - 0
+     - +1.1 (FF)
+     - not run
+     - 0 (sign-off drc)
+     - 5,187
+   * - T14 sign-off
+     - rob_top
+     - recorded sign-off of T14 within the same make signoff: SIGNOFF PASS, 29 passed; routing PASS (0 violations), drc PASS, IR fed at the bumps 0.50% / 0.61%, 471.9 mW
+     - +12.2
+     - 0
+     - +9.3 (FF)
+     - not run
+     - 0 (sign-off routing and drc, 358 windows)
+     - 11,616
+   * - F8
+     - flat
+     - project checks within the same make signoff on T14's and S9's recorded data: check-flat, check-clock, check-cells, check-ir-sum, latency, four-state, scan shift, mutant 17 all PASS; core insertion 505.2 to 574.2 ps at SS, skew 69.0 ps, IR sum 0.84% / 0.98% fed at the bumps
+     - +12.2
+     - 0
+     - +1.1 (FF; top +2.5)
+     - not run
+     - not run
+     - 53,113 (chip)
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, its trial checks, its recorded sign-off with S8's, and F7), :doc:`m4_pads` (S8 trial and S8's sign-off), :doc:`top_t13` (T13), :doc:`top_ir_feed` (I1, the bumps' feed).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, its trial checks, its recorded sign-off with S8's, and F7), :doc:`m4_pads` (S8 trial and S8's sign-off), :doc:`top_t13` (T13), :doc:`top_ir_feed` (I1, the bumps' feed, and T14's recorded IR), :doc:`top_t14` (S9, T14, their sign-off in a clean checkout, F8).

@@ -17,17 +17,17 @@ rob_slice,wire_length_um,292876
 rob_top,bench_cycles,27665
 rob_top,bench_release_beat_pct,100
 rob_top,bench_release_gbps,248.76
-rob_top,cell_area_um2,11618.6
+rob_top,cell_area_um2,11615.8
 rob_top,core_area_um2,171850
 rob_top,die_area_um2,174344
 rob_top,die_aspect_ratio,4.99422
 rob_top,excepted_endpoints,170
 rob_top,exceptions,9
-rob_top,hold_slack_ns,0.01003
+rob_top,hold_slack_ns,0.009313
 rob_top,max_delays_ns,5.8889
 rob_top,period_ns,0.8889
-rob_top,power_mw,471.883
-rob_top,setup_slack_ns,0.012123
+rob_top,power_mw,471.882
+rob_top,setup_slack_ns,0.012207
 rob_top,synth_cells,45370
 rob_top,timed_endpoints,51137
-rob_top,wire_length_um,1.92625e+06
+rob_top,wire_length_um,1.92472e+06

@@ -62,9 +62,37 @@ Changes, commit 3fbddd3:
 - The top's M8 and M9 straps are 1.96 um wide and 1.04 um apart, a third of each layer a rail, the most that the
   deck allows (2.0 um widest, 1.0 um beside a long edge): row (b) to row (c), VSS at the bumps 0.77% to 0.20%.
 
-Status
-======
+Recorded sign-off
+=================
 
-The recorded sign-off of a top with the bumps' feed has not run: the top of commit 3fbddd3 (T14) was still being
-built when this record was written. Until it runs and passes, the limits of 2.5% at the top and 3% summed are not
-shown met against the bumps' feed.
+T14 (runs/top_t14.rst), the top of that flow on S9, was signed off within ``make signoff`` in a clean checkout of
+commit 62f5634, with the bumps' feed from signoff/rob_top.power.toml. Its ``ir`` check, and the project's IR sum
+on it and on S9's recorded sign-off (``check-ir-sum``, part of F8)::
+
+    PASS  ir           2 of 2 items passed, 3954 s
+            note: static, with ideal supplies: VDD at the 816 points of power.sources; VSS at the 576 points of power.sources
+    drop/VDD  0.49629 % (at most 2.5), 3.47 mV at clock_tap_pair2_1 (561.276, 93.69)
+    drop/VSS  0.60729 % (at most 2.5), 4.25 mV at hold12279 (3.375, 135)
+
+    check_ir_sum: rail  rob_slice_%  rob_top_%    sum_%   sum_mV  limit_%
+    check_ir_sum: VDD       0.3421     0.4963   0.8384     5.86     3.00
+    check_ir_sum: VSS       0.3701     0.6073   0.9774     6.84     3.00
+    check_ir_sum: PASS
+
+An earlier run of the ``ir`` check alone on the same database (``--only ir``, its own folder, not recorded) read
+0.47% and 0.50%. That run had no power check beside it; the cause of the difference was not traced. The recorded
+figures are those of the whole run, the higher ones.
+
+Before and after, worst drop in percent of 0.7 V, VDD / VSS:
+
+=============================================== ================== ================== ===========================
+Run and feed                                    Top                Sum with the slice Source
+=============================================== ================== ================== ===========================
+T12, fed over every M9 strap                    1.39 / 1.43        1.74 / 1.80        T12 recorded sign-off, F7
+T12's grid and view, fed at the bumps           4.13 / 5.24        not run            trial (a), estimate
+T14, fed at the bumps                           0.50 / 0.61        0.84 / 0.98        T14 recorded sign-off, F8
+=============================================== ================== ================== ===========================
+
+The worst VSS point lies at the die's west edge (x = 3.4 um), which the bump grid's first VSS column at x = 50 um
+feeds from 47 um away; the worst VDD point is a clock tap buffer in the spine band. Both rails meet the top's
+2.5% and the summed 3% against the bumps' feed.

@@ -69,10 +69,69 @@ branch round's extracted route::
     flow: 6016 hold buffers of 438.6 um2, 3.78% of 11615.6 um2 of cells
 
 The setup repair resized cells and added none. With the shift session's cells, 86 instances were new, resized or
-moved. The round's route stopped on a pin without access
-(``u_rel_fifo/g_entry[6].value[156]$_DFF_P_/SE``, DRT-1231, 3 minutes into the detailed route), and its next
-three attempts stopped at once: the round looked the named instance up with its brackets unescaped only, and
-the database holds them escaped (FLW-0186, "no instance ... to route again"), so the stage failed. The round now
-tries both forms, as the ECO stage does. Because the round's script changed, the gate branch round and the hold
-round ran again, and they were still running when this record was written. T14's final stage, GDS and sign-off
-have not run.
+moved. The round's first route stopped on a pin without access
+(``u_rel_fifo/g_entry[6].value[156]$_DFF_P_/SE``, DRT-1231, 3 minutes into the detailed route). Its next attempts
+stopped at once until commit da824fb: the round looked the named instance up with its brackets unescaped only, and
+the database holds them escaped (FLW-0186, "no instance ... to route again"). With the lookup in both forms, as the
+ECO stage does, the round ran again from the gate branch round (whose checksum holds the round's script) and its
+second route attempt finished::
+
+    flow: the nets of u_rel_fifo/g_entry\[6\].value\[156\]$_DFF_P_ route again, since one of its pins lost its access
+    flow: 174 nets to route again, 174 of them made anew
+    flow: routed at 1781 s
+    flow: 0 routing violations
+    flow: 5_5_hold fast fast setup WNS 199.0 ps, hold WNS 9.3 ps TNS 0.0 ps
+    flow: 5_5_hold slow slow setup WNS 12.2 ps, hold WNS 28.5 ps TNS 0.0 ps
+    flow: 5_5_hold shift fast setup WNS 2275.7 ps, hold WNS 9.3 ps TNS 0.0 ps
+    flow: 6016 hold buffers of 438.6 um2, 3.78% of 11615.8 um2 of cells
+    flow: 77546 cells of 11914.5 um2 and macros of 90518.2 um2 in a core of 171849.9 um2: 59.6% utilization
+
+The final stage's two-corner hold figures (-21.7 ps and -188.1 ps) are those of the generated ``reg_clk`` with
+both corners in one session, which sign-off and the one-corner sessions above do not share. The routed top is
+runs/rob_top_t14_routed.png.
+
+Sign-off: make signoff in a clean checkout
+==========================================
+
+``make signoff`` ran in a clean checkout of commit 62f5634 whose build folder held S9 and T14. Every stage of both
+levels was up to date by its checksums; the make wrote the GDS streams and the slice's views again (the three
+Liberty views byte for byte equal, so the top's stages stayed current) and ran the rest::
+
+    SIGNOFF PASS rob_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rob_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    check-flat: PASS
+    check-clock: PASS
+    check-cells: PASS
+    check_ir_sum: PASS
+    PASS latency: grant to first beat at most 7 cycles on 11 rings (limit 8)
+    PASS fourstate: no unknown control output in 430 cycles after reset
+    SCAN SHIFT PASS   (8 slice chains; 69 chains of the flat top)
+    check-mutant-17: PASS
+
+The slice's recorded figures are unchanged. The top's, against T12's: setup +12.2 ps at SS (T12 +12.1; worst
+``u_drr/grant_q[7]``), hold +9.3 ps at FF (T12 +10.0), 11,615.8 um2 of cells, 471.88 mW at TT (431.1 mW of it the
+slices), 1,924,724 um of wire, routing PASS with 0 violations (T12's M6 spacing marker is gone), drc PASS (0
+judged markers in 358 of 1,786 windows), worst data slew 242.8 ps at FF, clock pin slew 38.3 ps at TT, port skew
+23.8 ps on core_clk at SS (at most 44.4), IR 0.50% on VDD and 0.61% on VSS fed at the bumps
+(runs/top_ir_feed.rst).
+
+F8, the project's flat checks on both recorded runs (all eight instances in one session a corner and mode), ps:
+
+=================================== ========================== ==========================
+Figure                              F8 (T14, S9)               F7 (T12, S8)
+=================================== ========================== ==========================
+func setup SS, all / top            +12.2 / +12.2              +12.1 / +12.1
+func hold FF, all / top             +1.1 / +2.5                +1.1 / +5.0
+shift hold FF, all / top            +1.1 / +1.9                +1.1 / +3.9
+core insertion SS                   505.2 to 574.2             511.6 to 572.7
+core insertion FF                   365.9 to 419.5             370.2 to 419.8
+core skew SS / FF                   69.0 / 53.7                61.1 / 49.6
+register insertion SS / FF          mean 622.5 / mean 440.8    624.0 / 440.4
+slice latency against 169.0 at SS   7.2 to 10.7 under          7.1 to 10.6 under
+hold buffers chip / top / slice     3.37% / 4.16% / 3.16%      3.38% / 4.19% / 3.16%
+SLVT share of the chip's cells      17.46%                     17.45%
+IR sum VDD / VSS                    0.84% / 0.98% (bumps)      1.74% / 1.80% (every strap)
+=================================== ========================== ==========================
+
+Register insertion spans 615.3 to 627.2 ps at SS and 436.2 to 445.4 ps at FF in F8. The top's flat hold at FF is 2.5 ps against 9.3 ps in its own sign-off, where the slices are timed by their
+Liberty views; it passes with little room.
