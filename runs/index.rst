@@ -446,7 +446,7 @@ changed the design or the flow are linked below the table.
      - 5,187
    * - T14 sign-off
      - rob_top
-     - recorded sign-off of T14 within the same make signoff: SIGNOFF PASS, 29 passed; routing PASS (0 violations), drc PASS, IR fed at the bumps 0.50% / 0.61%, 471.9 mW
+     - recorded sign-off of T14 within the same make signoff: SIGNOFF PASS, 29 passed; routing PASS (0 violations), drc PASS, IR fed at the bumps 0.50% / 0.61%, 471.9 mW; release bars in the same checkout SIGNOFF PASS, 30 passed
      - +12.2
      - 0
      - +9.3 (FF)

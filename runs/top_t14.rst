@@ -135,3 +135,27 @@ IR sum VDD / VSS                    0.84% / 0.98% (bumps)      1.74% / 1.80% (ev
 
 Register insertion spans 615.3 to 627.2 ps at SS and 436.2 to 445.4 ps at FF in F8. The top's flat hold at FF is 2.5 ps against 9.3 ps in its own sign-off, where the slices are timed by their
 Liberty views; it passes with little room.
+
+Hand-off
+========
+
+``make handoff`` in the same checkout then wrote the 22 hand-off files from S9's and T14's final databases::
+
+    handoff: build/handoff/rob_top/rob_top.lef written with 965 pins at 21 s
+    handoff: build/handoff/rob_top/rob_top_slow.lib written with 965 pins and 1247 arcs for 965 ports at 55 s
+    handoff: build/handoff/rob_slice/rob_slice_slow.lib written with 710 pins and 1055 arcs for 710 ports at 30 s
+    handoff: build/handoff/manifest.txt lists 22 files
+
+The manifest names the checkout as 62f5634 with local changes: sign-off's ``--record`` had written runs/signoff.csv
+in it. The slice's three timing views are byte for byte the ones that the top was built and signed off on.
+
+Release bars
+============
+
+``signoff run signoff/rob_top.toml --release -j 12`` in the same checkout, in its own folder, on T14 (80 minutes)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its record check compares T14's figures with the runs/signoff.csv that the recorded run wrote. S9's release bars
+passed at commit e535884 (29 passed) and were not run again.

@@ -30,7 +30,7 @@ written by the top's grid stage): 0.50% on VDD and 0.61% on VSS at the top, 0.84
 | Level | Recorded sign-off | Release bars (`signoff run --release`) |
 |---|---|---|
 | rob_slice (S9: S8's layout rebuilt, segmented abstract) | **SIGNOFF PASS**, 28 passed, every recorded figure equal to S8's (run at commits e535884 and 62f5634) | SIGNOFF PASS, 29 passed |
-| rob_top (T14, on S9, fed at the bumps) | **SIGNOFF PASS**, 29 passed (commit 62f5634) | running at this commit |
+| rob_top (T14, on S9, fed at the bumps) | **SIGNOFF PASS**, 29 passed (commit 62f5634) | SIGNOFF PASS, 30 passed, record included (commit 62f5634, own folder) |
 | flat, all eight instances (F8: T14 and S9) | every project check PASS: check-flat, check-clock, check-cells, check-ir-sum | |
 | rob_top (T12, on S8) | SIGNOFF FAIL, 28 passed; failed: routing (1 M6 spacing marker); its IR was fed over every M9 strap | not run |
 
@@ -82,8 +82,9 @@ Closed since the first layout:
   straps, which T12's grid and view estimate at 4.13% and 5.24% against the bumps. The slice's abstract writes its
   supply pins in 4.352 um segments and the top's M8 and M9 straps are 1.96 um at 6.0 um (commit 3fbddd3); T14
   signs off at 0.50% and 0.61% against the bumps (runs/top_ir_feed.rst).
-- The hand-off views: `make handoff` in R1's clean checkout wrote all 22 files from the final databases (list in
-  runs/release_r1.rst); it has not run on T14.
+- The hand-off views: `make handoff` in the clean checkout of commit 62f5634 that signed off S9 and T14 wrote all
+  22 files from their final databases (top GDS 353.3 MB); its manifest names the checkout as 62f5634+, since the
+  checkout held sign-off's recorded runs/signoff.csv as a local change (runs/top_t14.rst).
 
 Open:
 
@@ -99,7 +100,6 @@ Open:
 - The shift mode's hold sessions repair hold against the shift constraints alone, so their buffers can take
   functional setup below zero, which only the next stage's sessions report. The routed stages report every mode
   and corner after their last edit, so no routed result carries such a miss unseen.
-- `make handoff` has not run on S9 and T14.
 
 T14's recorded sign-off and the flat check F8 against T12's and F7:
 
