@@ -36,7 +36,8 @@ written by the top's grid stage): 0.50% on VDD and 0.61% on VSS at the top, 0.84
 
 Where the figures come from: S9 was built from an empty build folder at commit e535884 (S8's flow), its views
 written again with the abstract of commit 3fbddd3. T14 was built from an empty build folder with the flow of commit
-3fbddd3, its hold round with that of commit da824fb (which changes only the round's script). The recorded sign-off
+3fbddd3, its gate branch and hold rounds with the hold round script of commit da824fb (commits 52c69f7 and da824fb
+change no other flow file). The recorded sign-off
 of both levels, F8 and the RTL checks ran in one `make signoff` at commit 62f5634 (runs/top_t14.rst). T12's and F7's
 figures are in runs/top_t12.rst, release 1.0's (T11, F6) in runs/release_r1.rst.
 
