@@ -129,6 +129,7 @@ ci-design:
 	$(SIGNOFF) run signoff/rob_top.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES)
 
 ci-flow:
+	$(MAKE) check-via-enclosure-test
 	$(LEVEL_MAKE) LEVEL=rob_slice validate placed
 	$(LEVEL_MAKE) LEVEL=rob_slice check-floorplan early abstract
 	$(LEVEL_MAKE) LEVEL=rob_top validate synth early

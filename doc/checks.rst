@@ -5,8 +5,9 @@ Enschede-ROB flat checks
 Enschede-ROB is signed off level by level: the ``signoff`` command times the slice partition alone and times the
 top with each of its eight slice instances replaced by the slice's Liberty view. Several targets of the
 specification exist only for the assembled chip, so four scripts of the project measure them on the final data of
-both levels. A fifth stood in for one drc rule at the top in release 1.0 and is no longer run by ``signoff-own``
-(see below). Each script prints the files that it reads, its
+both levels. A fifth measures the kit's via enclosure rules on every cut of each level's whole GDS, which sign-off's
+drc reads in some windows only. A sixth stood in for one drc rule at the top in release 1.0 and is no longer run by
+``signoff-own`` (see below). Each script prints the files that it reads, its
 figures and a PASS or FAIL, and it fails on a miss as well as on anything it cannot read, such as a missing file,
 a missing report section or an unparsed line.
 
@@ -17,19 +18,26 @@ Run the checks after sign-off has written both levels' layouts, parasitics and r
 
     make -j2 signoff-own
 
-``signoff-own`` runs the first four targets below and lets each reach its verdict even when another fails. The flat
+``signoff-own`` runs the first five targets below and lets each reach its verdict even when another fails. The flat
 sessions hold about 5 GB each, and at most two run at once whatever ``-j`` you give, because the shift sessions
 wait for the functional ones. Results go to ``build/checks/``.
 
-============== ============================== =======================================================================
-Target         Script                         Limit (the specification's)
-============== ============================== =======================================================================
-check-flat     ``scripts/flat_timing.tcl``    setup and hold slack at least 0 at SS and FF, functional and shift mode
-check-clock    ``scripts/check_clock.tcl``    core insertion 595 ps, register clock 714 ps, skew 100 ps, budget 15 ps
-check-cells    ``scripts/check_cells.tcl``    hold buffers under 10% of cell area, SLVT at most 35% of cells
-check-ir-sum   ``scripts/check_ir_sum.tcl``   static IR drop of both levels summed, at most 3% per rail
-check-drc-sram ``scripts/check_drc_sram.py``  every M4.W.3 marker of the top's drc lies over an SRAM of a slice (release 1.0)
-============== ============================== =======================================================================
+=================== ================================== ==================================================================
+Target              Script                             Limit
+=================== ================================== ==================================================================
+check-flat          ``scripts/flat_timing.tcl``        setup and hold slack at least 0 at SS and FF, functional and shift
+                                                       mode (the specification's)
+check-clock         ``scripts/check_clock.tcl``        core insertion 595 ps, register clock 714 ps, skew 100 ps, budget
+                                                       15 ps (the specification's)
+check-cells         ``scripts/check_cells.tcl``        hold buffers under 10% of cell area, SLVT at most 35% of cells (the
+                                                       specification's)
+check-ir-sum        ``scripts/check_ir_sum.tcl``       static IR drop of both levels summed, at most 3% per rail (the
+                                                       specification's)
+check-via-enclosure ``scripts/check_via_enclosure.py`` every V2 to V7 cut enclosed on two opposite sides as the kit's
+                                                       rules ask (V2.M2.EN.1 to V7.M7.EN.1), in both levels' whole GDS
+check-drc-sram      ``scripts/check_drc_sram.py``      every M4.W.3 marker of the top's drc lies over an SRAM of a slice
+                                                       (release 1.0)
+=================== ================================== ==================================================================
 
 The inputs default to sign-off's output, and you can point each at other data on the make command line.
 
@@ -42,6 +50,8 @@ Variable             Default                                              Conten
 ``SLICE_PARASITICS`` ``build/signoff/rob_slice/parasitics``               ``SS.spef`` and ``FF.spef`` of the slice
 ``CLOCK_BUDGET``     ``build/flow/rob_slice/6_final.clock_latency.txt``   the slice's measured clock arrival
 ``IR_REPORTS``       ``build/signoff/NAME/report.json``                   the sign-off reports of both levels
+``SLICE_GDS``        ``build/flow/rob_slice/6_final.gds``                 the slice's final GDS
+``TOP_GDS``          ``build/flow/rob_top/6_final.gds``                   the top's final GDS, slices merged
 ``CHECKS_OUT``       ``build/checks``                                     results
 ==================== ==================================================== =============================================
 
@@ -136,6 +146,32 @@ level's sign-off report (``report.json``), takes the ``drop/RAIL`` items of its 
 percentages of each rail over the levels. A report that lists ``ir`` as not run, has no such item, gives a rail
 that another level lacks, or has an item whose text does not start with the percentage fails the check. The sum
 must be at most 3% on every rail (``IR_SUM_LIMIT_PCT``), and the table goes to ``build/checks/ir/ir_sum.txt``.
+
+Via enclosure
+=============
+
+The kit's deck states V2.M2.EN.1, V3.M3.EN.1, V3.M4.EN.2, V4.M4.EN.1, V5.M5.EN.1, V6.M6.EN.1 and V7.M7.EN.1 as a
+minimum enclosure of a via's cut by one of its metals on at least two opposite sides: 5 nm on M2 and M3 below the
+cut, 11 nm on M4 to M7. It codes them with KLayout's enclosing check under the projection metric, and that code
+passes a cut that the metal encloses on all four sides by less than the figure on one side of each pair. Sign-off's
+drc also runs the deck on some windows of a large die only (36 or a fifth of the 10 um windows, whichever is
+more), and at the slice it draws the SRAMs' pins into those windows as metal, while the GDS leaves the SRAMs
+empty: there a cut on an SRAM's supply bar counts the bar's metal, which the GDS does not hold.
+
+``check_via_enclosure.py`` reads each level's GDS flat, merges each metal layer, and measures every cut of each
+via layer named: a cut passes when the metal holds the cut grown by the rule's figure both west and east, or both
+south and north. The GDS is measured as it stands, so the kit's empty SRAM cells add no metal. The slice has no V6
+or V7 and is measured on V2 to V5, the top, slices included, on V2 to V7. The check does not measure V1.M1.EN.1 (the
+cells' own pins, whose rule has a 2 nm and a 5 nm part), the one-side rules V1.M2.EN.2 and V2.M3.EN.2, or the V8
+and V9 rules, which sign-off counts among those that stock blocks break. Each level's report, in
+``build/checks/via/``, gives the count of cuts and misses for each rule, the first 20 misses with their place and
+the metal's enclosure on each side, and a verdict. A cut that is not a rectangle, a measured via layer without any
+cut, or an unreadable GDS fails the check.
+
+``make check-via-enclosure-test`` (part of ``make ci``) writes a test layout of V4 and V5 cuts
+(``tests/via_enclosure/make_cases.py``): lines and pads around a cut of 24 nm, and the grid's 216 nm cuts across a
+strap, some enclosed as the rules ask and some short of them, two of the short ones pads that the deck's code
+passes. The check must exit with a failure and flag exactly the short cases.
 
 Mutant survivor 17
 ==================

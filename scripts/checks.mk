@@ -22,7 +22,7 @@ FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIBS)
 FLAT_LIBS_FF = $(FAST_LIBS) $(MACRO_LIBS)
 
-.PHONY: check-flat check-clock check-cells check-ir-sum check-drc-sram signoff-own
+.PHONY: check-flat check-clock check-cells check-ir-sum check-drc-sram check-via-enclosure check-via-enclosure-test signoff-own
 
 # Flat session of one mode and corner. The script exits with 3 when it
 # finished with a miss, which the check targets below then report, and with
@@ -84,9 +84,30 @@ check-drc-sram:
 	@python3 scripts/check_drc_sram.py M4.W.3 $(TOP_SIGNOFF)/drc/violations.txt $(TOP_SIGNOFF)/layout/final.def \
 	  $(SLICE_SIGNOFF)/layout/final.def $(SRAM_LEF)
 
+# Via enclosure on two opposite sides (V2.M2.EN.1 to V7.M7.EN.1), measured
+# on every cut of each level's whole GDS, which sign-off's drc reads in some
+# windows only; the slice has no V6 or V7. check-via-enclosure-test runs the
+# check on its test layout, where it must flag exactly the cases drawn short.
+SLICE_GDS ?= build/flow/rob_slice/6_final.gds
+TOP_GDS ?= build/flow/rob_top/6_final.gds
+VIA_RULES_SLICE := V2.M2.EN.1,V3.M3.EN.1,V3.M4.EN.2,V4.M4.EN.1,V5.M5.EN.1
+VIA_RULES_TOP := $(VIA_RULES_SLICE),V6.M6.EN.1,V7.M7.EN.1
+check-via-enclosure:
+	@mkdir -p $(CHECKS_OUT)/via
+	@status=0; \
+	  $(PYTHON) scripts/check_via_enclosure.py --rules $(VIA_RULES_SLICE) $(SLICE_GDS) rob_slice \
+	    $(CHECKS_OUT)/via/rob_slice.txt || status=1; \
+	  $(PYTHON) scripts/check_via_enclosure.py --rules $(VIA_RULES_TOP) $(TOP_GDS) rob_top \
+	    $(CHECKS_OUT)/via/rob_top.txt || status=1; \
+	  if [ $$status -eq 0 ]; then echo "check-via-enclosure: PASS"; else echo "check-via-enclosure: FAIL"; fi; \
+	  exit $$status
+
+check-via-enclosure-test:
+	$(PYTHON) tests/via_enclosure/run.py $(CHECKS_OUT)/via_test
+
 # Every check, each to its verdict even when another fails
 signoff-own:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k -j2 check-flat check-clock check-cells check-ir-sum
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k -j2 check-flat check-clock check-cells check-ir-sum check-via-enclosure
 
 # Slice mutant survivor 17, proved equivalent by PDR. MUTANT_PORT=B inverts
 # pin B of the same multiplexer instead, a mutant that the check must reject.

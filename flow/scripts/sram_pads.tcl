@@ -6,11 +6,24 @@
 # gets an M4 rectangle of the same width on the same net, grown north and
 # south to the next odd multiple. Levels without SRAMs of their own change
 # nothing.
+#
+# The GDS leaves the SRAMs empty, so there a pad alone must also enclose its
+# via's V4 cuts as the kit's rule V4.M4.EN.1 asks: by 11 nm on two opposite
+# sides. The cuts span the pad's width and lie 7 nm inside the bar's own
+# north and south edges; grown half a step both ways, the pad encloses each
+# cut by 19 nm north and south. A pad grown a whole step inward, at the
+# SRAM's edge, leaves its outer cut 7 nm from the pad's edge on the SRAM's
+# side, so such a pad is widened west and east until each cut has 11 nm
+# there.
 proc grow_sram_pads {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set m4 [$tech findLayer M4]
+  set v4 [$m4 getUpperLayer]
   set step [$m4 getWidth]
+  set units [$block getDbUnitsPerMicron]
+  set enclosure [expr {round(0.011 * $units)}]
+  set widened 0
   set srams {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -56,6 +69,36 @@ proc grow_sram_pads {} {
             set south [expr {$y1 - $step}]
             set north $y2
           }
+          # The V4 cuts' enclosure north and south in the pad, and the
+          # pad widened where it falls short
+          set west $x1
+          set east $x2
+          set short 0
+          set cuts 0
+          foreach cut [$via getBoxes] {
+            if {[$cut getTechLayer] ne $v4} continue
+            incr cuts
+            set cut_x1 [expr {$x + [$cut xMin]}]
+            set cut_x2 [expr {$x + [$cut xMax]}]
+            set cut_y1 [expr {$y + [$cut yMin]}]
+            set cut_y2 [expr {$y + [$cut yMax]}]
+            if {$cut_y1 - $south < $enclosure || $north - $cut_y2 < $enclosure} {
+              set short 1
+            }
+            set west [expr {min($west, $cut_x1 - $enclosure)}]
+            set east [expr {max($east, $cut_x2 + $enclosure)}]
+          }
+          if {!$cuts} {
+            utl::error FLW 92 "the grid via [$via getName] onto an SRAM's M4 bar has no V4 cut"
+          }
+          if {$short} {
+            set x1 $west
+            set x2 $east
+            incr widened
+          }
+          if {$x1 < [$over xMin] || $x2 > [$over xMax]} {
+            utl::error FLW 93 "the pad of the grid via [$via getName] at $x $y leaves its SRAM"
+          }
           lappend pads [list $x1 $south $x2 $north]
           dict incr heights $height
         }
@@ -66,10 +109,10 @@ proc grow_sram_pads {} {
       }
     }
   }
-  set units [$block getDbUnitsPerMicron]
   set message "flow: [llength $srams] SRAMs, $grown M4 pads grown to an odd multiple of [format %.3f [expr {$step / double($units)}]] um"
   dict for {height count} $heights {
     append message [format ", %d of them %.3f um tall" $count [expr {$height / double($units)}]]
   }
+  append message ", $widened of them widened to enclose their V4 cuts by [format %.3f [expr {$enclosure / double($units)}]] um west and east"
   puts $message
 }
