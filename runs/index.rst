@@ -462,8 +462,35 @@ changed the design or the flow are linked below the table.
      - not run
      - not run
      - 53,113 (chip)
+   * - S10 sign-off
+     - rob_slice
+     - S9's flow with the final stage's pads on each SRAM's first bar widened for V4.M4.EN.1 (12 pads), from an empty build folder at commit d482ac6; recorded sign-off SIGNOFF PASS, 28 passed, every recorded figure equal to S9's; drc with --seed 14 (own folder) FAIL, 6 M4.AUX.3 markers at the pads on an SRAM's last bar
+     - +23.8
+     - 0
+     - +1.1 (FF)
+     - not run
+     - 0 (sign-off drc); 0 via enclosure misses (own check)
+     - 5,187
+   * - T15 sign-off
+     - rob_top
+     - the top of commit d482ac6's flow on S10, from an empty build folder, every stage's figures equal to T14's (ECO and hold round each routed on their second attempt); recorded sign-off SIGNOFF PASS, 29 passed, every recorded figure equal to T14's
+     - +12.2
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 (sign-off routing and drc); 0 via enclosure misses (own check)
+     - 11,616
+   * - F9
+     - flat
+     - project checks on T15's and S10's recorded data: check-flat, check-clock, check-cells, check-ir-sum, check-via-enclosure, latency, four-state, scan shift, mutant 17 all PASS; every figure equal to F8's
+     - +12.2
+     - 0
+     - +1.1 (FF; top +2.5)
+     - not run
+     - not run
+     - 53,113 (chip)
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, its trial checks, its recorded sign-off with S8's, and F7), :doc:`m4_pads` (S8 trial and S8's sign-off), :doc:`top_t13` (T13), :doc:`top_ir_feed` (I1, the bumps' feed, and T14's recorded IR), :doc:`top_t14` (S9, T14, their sign-off in a clean checkout, F8).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, its trial checks, its recorded sign-off with S8's, and F7), :doc:`m4_pads` (S8 trial and S8's sign-off), :doc:`top_t13` (T13), :doc:`top_ir_feed` (I1, the bumps' feed, and T14's recorded IR), :doc:`top_t14` (S9, T14, their sign-off in a clean checkout, F8), :doc:`via_enclosure` (S10, T15, their sign-off, F9).
