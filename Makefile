@@ -142,18 +142,30 @@ LEVEL_SETTINGS := $(sort $(shell sed -n 's/^\(export \)\{0,1\}\([A-Z][A-Z0-9_]*\
   flow/rob_slice.mk flow/rob_top.mk))
 LEVEL_MAKE = env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE)
 
-# Sign-off: each level built to GDS, the slice first and its ECO included,
-# the whole recorded run of each level, then the project's own checks on the
-# flat design
-.PHONY: signoff
+# Sign-off: the slice built to GDS first, its ECO included; then the top
+# built to GDS on its 12 threads while the slice's recorded sign-off run takes
+# 3 beside it; then the top's recorded sign-off run, and the project's own
+# checks on the flat design. The top's run waits for the slice's, so that
+# the two records in runs/signoff.csv are written one after the other; a
+# failed slice run therefore leaves the top unsigned in that make.
+SIGNOFF_SLICE_THREADS := 3
+SIGNOFF_TOP_THREADS := 14
+.PHONY: signoff signoff-slice signoff-top top-stages
 signoff:
 	$(LEVEL_MAKE) LEVEL=rob_slice all-stages
-	$(LEVEL_MAKE) LEVEL=rob_top all-stages
 	status=0; \
-	  $(SIGNOFF) run signoff/rob_slice.toml -j $(THREADS) --record || status=1; \
-	  $(SIGNOFF) run signoff/rob_top.toml -j $(THREADS) --record || status=1; \
-	  $(MAKE) -k signoff-own check-latency check-fourstate check-scan-shift check-mutant-17 || status=1; \
+	  $(MAKE) -k -j2 signoff-top || status=1; \
+	  $(MAKE) -k -j3 signoff-own check-latency check-fourstate check-scan-shift check-mutant-17 || status=1; \
 	  exit $$status
+
+top-stages:
+	$(LEVEL_MAKE) LEVEL=rob_top all-stages
+
+signoff-slice:
+	$(SIGNOFF) run signoff/rob_slice.toml -j $(SIGNOFF_SLICE_THREADS) --record
+
+signoff-top: top-stages | signoff-slice
+	$(SIGNOFF) run signoff/rob_top.toml -j $(SIGNOFF_TOP_THREADS) --record
 
 # Protocol models, outside CI
 .PHONY: model check-latency check-fourstate
