@@ -489,8 +489,35 @@ changed the design or the flow are linked below the table.
      - not run
      - not run
      - 53,113 (chip)
+   * - S11 sign-off
+     - rob_slice
+     - S10's ECO database through the final stage of commit 8776907, whose pads on each SRAM's first and last bar stay inside the span of its M4 pins (24 pads widened), within one make signoff; recorded sign-off SIGNOFF PASS, 28 passed, every recorded figure equal to S10's; drc with --seed 14, 1 and 2 (own folders) PASS, where S10 failed on 6, 6 and 4 M4.AUX.3 markers
+     - +23.8
+     - 0
+     - +1.1 (FF)
+     - not run
+     - 0 (sign-off drc, four draws); 0 via enclosure misses (own check)
+     - 5,187
+   * - T16 sign-off
+     - rob_top
+     - the top from its clock trunk stage on S11's views within the same make signoff: every stage that reads the views ran again, while detailed route, fill and the gate branch round did not, since their inputs came out byte for byte equal to T15's; every stage's figures equal to T15's (the ECO routed on its first attempt, the hold round on its second); recorded sign-off SIGNOFF PASS, 29 passed, every recorded figure equal to T15's
+     - +12.2
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 (sign-off routing and drc); 0 via enclosure misses (own check)
+     - 11,616
+   * - F10
+     - flat
+     - project checks within the same make signoff on T16's and S11's recorded data: check-flat, check-clock, check-cells, check-ir-sum, check-via-enclosure, latency, four-state, scan shift, mutant 17 all PASS; every figure equal to F9's but shift at FF: top hold +1.8 ps (F9 +1.9), setup +2005.5 ps (F9 +2005.6)
+     - +12.2
+     - 0
+     - +1.1 (FF; top +2.5)
+     - not run
+     - not run
+     - 53,113 (chip)
 
 Records: :doc:`slice_placement` (P1, P2), :doc:`slice_signoff` (S3), :doc:`slice_grid` (S4, E1, E2),
 :doc:`top_placement` (T1 to T4), :doc:`top_clock_tree` (T5), :doc:`top_route` (T6), :doc:`own_checks` (F1, F2),
 :doc:`drr_share` (bench), :doc:`strip_5to1` (S5 floorplan, grid and tree), :doc:`top_t7` (T7), :doc:`slice_s6` (S6, E3), :doc:`top_t8` (T8),
-:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, its trial checks, its recorded sign-off with S8's, and F7), :doc:`m4_pads` (S8 trial and S8's sign-off), :doc:`top_t13` (T13), :doc:`top_ir_feed` (I1, the bumps' feed, and T14's recorded IR), :doc:`top_t14` (S9, T14, their sign-off in a clean checkout, F8), :doc:`via_enclosure` (S10, T15, their sign-off, F9).
+:doc:`slice_s7` (S7), :doc:`top_t9` (T9, T9b and its sign-off), :doc:`own_checks` (F3 to F5), :doc:`top_t10` (T10, its hold round and sign-off, trial T10g), :doc:`release_r1` (R1 and release 1.0, T11 and its sign-off, F6p, F6), :doc:`top_t12` (T12, its trial checks, its recorded sign-off with S8's, and F7), :doc:`m4_pads` (S8 trial and S8's sign-off), :doc:`top_t13` (T13), :doc:`top_ir_feed` (I1, the bumps' feed, and T14's recorded IR), :doc:`top_t14` (S9, T14, their sign-off in a clean checkout, F8), :doc:`via_enclosure` (S10, T15, their sign-off, F9), :doc:`m4_aux3` (S11, T16, drc draws before and after, their sign-off, F10).

@@ -120,7 +120,7 @@ SRAM at x = 59.9 um. The drc draws each SRAM's LEF pins into its windows as meta
 bar (0.096 um) form a cross at every pad, and it counts markers inside the bounding box of an SRAM's pins on their
 layer as the abstract's own: of that window's 240 M4.AUX.3 markers, only the corners 12 nm above the last bar's
 top edge lie outside it. The default windows hold none of these places; by the same geometry each of the 12 pads
-on a last bar has two such corners. This is open.
+on a last bar has two such corners. This was open at S10; S11 closes it (runs/m4_aux3.rst).
 
 A final stage that grows the pads on both the first and the last bar a whole step inward, inside the span of the
 SRAM's pins, and widens them for their V4 cuts (24 pads), was run on S10's ECO database in a scratch build: drc
@@ -128,5 +128,5 @@ with ``--seed 14`` passed (3 of 3 items, 14,006 markers in the rules that stock 
 the via enclosure check passed. Its netlist was S10's byte for byte, 84 lines of its parasitics differed (for
 example 0.0103911 against 0.0103909 pF on one net), and its Liberty views differed by about 1 fs (19.29085 against
 19.28969 ps on one arc). The top's clock trunk, placement, ECO, hold round and final stage read those views, so
-the top would rebuild from its clock trunk stage, about three hours before its sign-off; the change is not in the
-flow.
+the top would rebuild from its clock trunk stage, about three hours before its sign-off. The change was not in
+S10's flow; it is in S11's (commit 8776907, runs/m4_aux3.rst).

@@ -15,15 +15,18 @@ layout's (T6, 849.1 x 197.1 um) runs/rob_top_t6_routed.png.
 
 ## Status
 
-**Both levels are SIGNOFF PASS, and every project check passes on the flat chip.** The slice S10 and the top T15
-were built from an empty build folder with the flow of commit d482ac6, whose final stage widens the slice's via
-pads on the SRAMs' first supply bar so that their V4 cuts meet the kit's rule V4.M4.EN.1 in the GDS, where the
-SRAMs are empty (runs/via_enclosure.rst). The steps of `make signoff` then ran one by one in the same checkout:
-SIGNOFF PASS for the slice (S10, 28 passed) and for the top (T15, 29 passed), each recorded in runs/signoff.csv
-with every figure equal to S9's and T14's; the flat checks F9 (timing in both modes at SS and FF over all eight
-instances, clock, cell shares, IR sum) and the new via enclosure check over both levels' whole GDS; and the RTL
-checks (latency, four-state, scan shift through every chain, mutant 17). They were not run as one `make signoff`
-command.
+**Both levels are SIGNOFF PASS, and every project check passes on the flat chip.** The slice S11 and the top T16
+come from one `make signoff` in a checkout of commit 8776907, whose final stage keeps the slice's via pads onto
+the SRAMs' M4 supply bars inside the span of the SRAMs' pins, so that sign-off's drc finds no M4.AUX.3 marker in
+any of the draws that showed them (runs/m4_aux3.rst). That make ran the slice's final stage on S10's ECO database
+and the top from its clock trunk stage on S11's views, the stages before them being S10's and T15's (built from
+an empty build folder with the flow of commit d482ac6); then SIGNOFF PASS for the slice (S11, 28 passed) and for
+the top (T16, 29 passed), each recorded in runs/signoff.csv with every figure equal to S10's and T15's; then the
+flat checks F10 (timing in both modes at SS and FF over all eight instances, clock, cell shares, IR sum, via
+enclosure over both levels' whole GDS) and the RTL checks (latency, four-state, scan shift through every chain,
+mutant 17), all PASS. F10's figures equal F9's but in the shift mode at FF, where the top's own hold paths read
++1.8 ps (F9 +1.9) and setup +2005.5 ps (F9 +2005.6); their cause was not traced. Sign-off's slice drc with
+`--seed 14`, `--seed 1` and `--seed 2` failed on S10 (6, 6 and 4 M4.AUX.3 markers) and passes on S11.
 
 The top's IR drop is measured against the SoC bumps' feed that the specification names (signoff/rob_top.power.toml,
 written by the top's grid stage): 0.50% on VDD and 0.61% on VSS at the top, 0.84% and 0.98% summed with the slice
@@ -31,17 +34,18 @@ written by the top's grid stage): 0.50% on VDD and 0.61% on VSS at the top, 0.84
 
 | Level | Recorded sign-off | Release bars (`signoff run --release`) |
 |---|---|---|
-| rob_slice (S10: S9's flow with the widened pads) | **SIGNOFF PASS**, 28 passed, every recorded figure equal to S9's (commit d482ac6) | not run on S10 (S9: SIGNOFF PASS, 29 passed) |
-| rob_top (T15, on S10, fed at the bumps) | **SIGNOFF PASS**, 29 passed, every recorded figure equal to T14's (commit d482ac6) | not run on T15 (T14: SIGNOFF PASS, 30 passed, record included) |
-| flat, all eight instances (F9: T15 and S10) | every project check PASS: check-flat, check-clock, check-cells, check-ir-sum, check-via-enclosure | |
-| rob_slice, drc with `--seed 14` (other windows) | S10: SIGNOFF FAIL on drc, rule/M4.AUX.3, 6 markers (see Open) | |
+| rob_slice (S11: S10 with the pads kept inside the SRAMs' pin span) | **SIGNOFF PASS**, 28 passed, every recorded figure equal to S10's (commit 8776907) | not run on S11 (S9: SIGNOFF PASS, 29 passed) |
+| rob_top (T16, on S11, fed at the bumps) | **SIGNOFF PASS**, 29 passed, every recorded figure equal to T15's (commit 8776907) | not run on T16 (T14: SIGNOFF PASS, 30 passed, record included) |
+| flat, all eight instances (F10: T16 and S11) | every project check PASS: check-flat, check-clock, check-cells, check-ir-sum, check-via-enclosure | |
+| rob_slice, drc with `--seed 14`, `--seed 1`, `--seed 2` (other windows) | S11: PASS in each (S10: FAIL, rule/M4.AUX.3, 6, 6 and 4 markers) | |
 | rob_top (T12, on S8) | SIGNOFF FAIL, 28 passed; failed: routing (1 M6 spacing marker); its IR was fed over every M9 strap | not run |
 
-Where the figures come from: S10 and T15 were built from an empty build folder with the flow of commit d482ac6;
-their recorded sign-off, F9 and the RTL checks ran at commit d482ac6 (runs/via_enclosure.rst). The tables below
-name S9, T14 and F8 (runs/top_t14.rst), whose figures S10, T15 and F9 repeated to the last digit shown: S9 was built from an empty build folder at commit e535884, T14 with the flow of commit 3fbddd3 and the hold
-round script of commit da824fb, and their sign-off and F8 ran in one `make signoff` at commit 62f5634. T12's and
-F7's figures are in runs/top_t12.rst, release 1.0's (T11, F6) in runs/release_r1.rst.
+Where the figures come from: S11, T16, their recorded sign-off, F10 and the RTL checks come from the one `make
+signoff` at commit 8776907 (runs/m4_aux3.rst). The tables below name S9, T14 and F8 (runs/top_t14.rst), whose
+figures S10, T15 and F9 (commit d482ac6, runs/via_enclosure.rst) and then S11, T16 and F10 repeated to the last
+digit shown, except F10's two shift-mode figures at FF named above and in the tables (run F10): S9 was built from an empty build folder at commit e535884, T14 with the flow of commit 3fbddd3 and the
+hold round script of commit da824fb, and their sign-off and F8 ran in one `make signoff` at commit 62f5634. T12's
+and F7's figures are in runs/top_t12.rst, release 1.0's (T11, F6) in runs/release_r1.rst.
 
 Closed since the first layout:
 
@@ -96,19 +100,18 @@ Closed since the first layout:
   `make check-via-enclosure` measures V2 to V7 enclosure on every cut of both levels' whole GDS: 0 misses on S10
   and T15 (runs/via_enclosure.rst).
 
+- M4.AUX.3 at the SRAMs' last supply bar: the final stage grew a pad a step inward only where it would leave the
+  SRAM's outline, and the pads on the last bar, 96 nm below the SRAM's top edge, stood 12 nm beyond the span of the
+  SRAM's M4 pins, which sign-off's slice drc draws as metal; some of its draws found their corners (`--seed 14`:
+  6 markers). The growth is decided from the pins' span (commit 8776907): S11 passes drc with seeds 14, 1 and 2 and
+  in its recorded sign-off, and the via enclosure check finds 0 misses (runs/m4_aux3.rst).
+
 Open:
 
-- M4.AUX.3 ("M4 may not bend") at the SRAMs' last supply bar: sign-off's slice drc with `--seed 14` fails with 6
-  markers, at the top corners of the pads on the last bar of the SRAM at x = 59.9 um (x 62.1 to 66.6 um, y 34.61
-  um). Its windows draw
-  each SRAM's LEF pins as metal, where every pad and its bar form a cross, and it counts the bends as the
-  abstract's own inside the span of the SRAM's pins; the pads on the last bar, grown 12 nm north, stand outside
-  that span. By the same geometry every pad on a last bar (12 in a slice) has two such corners; the default
-  windows hold none of them. A final stage that grows the pads on the first and last bar inward, inside that span,
-  passed drc with `--seed 14` and the via enclosure check on S10's ECO database in a scratch build; it is not in
-  the flow, because it changes the slice's timing views by about 1 fs and the top then rebuilds from its clock
-  trunk stage (about three hours before sign-off), which did not fit this run.
-
+- Not run on S11 and T16: the release bars (`signoff run --release`) and `make handoff`. The one `make signoff`
+  that made them reran only the stages whose inputs had changed (the slice's final stage on, the top's clock trunk
+  stage on); the whole flow from an empty build folder last ran as separate steps, for S10 and T15 (commit
+  d482ac6).
 - Hold is thin at FF: +1.1 ps in the slice (alone and in every flat instance of F8) and +2.5 ps on the top's own
   paths flat (F8), against +9.3 ps in the top's own sign-off, which times the slices by their Liberty views.
   Passing, with little room.
@@ -142,7 +145,7 @@ T14's recorded sign-off and the flat check F8 against T12's and F7:
 | 5:1 strip, aspect 4.95 to 5.05, area at most 185,000 um2 | 4.994:1, 174,344 um2 | T14 sign-off (T7's floorplan, kept since) |
 | Slice outline 10,750 to 11,850 um2 | 11,315 um2 (201.5 x 56.2 um) | S9 sign-off |
 | Setup and hold closed at SS and FF, per level | slice: setup +23.8 ps at SS, hold +1.1 ps at FF; top: setup +12.2 ps at SS, hold +9.3 ps at FF | S9 and T14 sign-off |
-| Setup and hold closed flat over all eight instances | functional setup +12.2 ps at SS, hold +1.1 ps at FF (top +2.5); shift hold +1.1 ps at FF (top +1.9) | F8 |
+| Setup and hold closed flat over all eight instances | functional setup +12.2 ps at SS, hold +1.1 ps at FF (top +2.5); shift hold +1.1 ps at FF (top +1.8) | F10 |
 | Core clock insertion at most 595 ps | 505.2 to 574.2 ps at SS, 365.9 to 419.5 ps at FF | F8 |
 | Register clock insertion at most 714 ps | 615.3 to 627.2 ps at SS, 436.2 to 445.4 ps at FF | F8 |
 | Skew at most 100 ps over every core flop and SRAM clock pin, flat | 69.0 ps at SS, 53.7 ps at FF; the slice's own skew 40.3 ps | F8, S7 flow (S9 keeps S7's tree) |
@@ -167,7 +170,7 @@ from the top's mode files and the two sign-off runs' netlists and parasitics. TN
 | rob_top | func | +12.2 | 0 | +28.5 | +199.0 | +9.3 | T14 sign-off |
 | rob_top | shift | +1953.4 | 0 | +28.5 | +2268.6 | +9.3 | T14 sign-off |
 | flat | func | +12.2 (slices +28.1) | 0 | +25.4 | +208.3 | +1.1 (top +2.5) | F8 |
-| flat | shift | +1560.5 | 0 | +25.4 | +2005.6 | +1.1 (top +1.9) | F8 |
+| flat | shift | +1560.5 | 0 | +25.4 | +2005.5 | +1.1 (top +1.8) | F10 |
 
 | Level | Die (um) | Utilization | Setup WNS / TNS, SS | Hold WNS, FF | Clock insertion, SS | Power, TT | Run |
 |---|---|---|---|---|---|---|---|
@@ -192,6 +195,7 @@ signoff/pending lists each open sign-off item with its figure; it holds none.
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; the `*.limits.toml` files are the specification's |
 | `scripts/`, `tests/` | the project's own checks (latency, four-state, floorplan, flat timing, clock, cells, IR sum, via enclosure) |
 | `runs/` | table of runs, run records, pictures and report excerpts |
+| `scripts/trials/` | trial scripts outside the build and CI, each named in its record: `m4_pads_window.py`, the M4.W.3 pads tried on T11's drc windows before the final stage grew them (commit bf5ce43, runs/m4_pads.rst); `grt_corners.tcl`, T12's global route read with one corner and two (commit 889ab69, runs/top_t12.rst); `ir_feed.tcl`, the grid's drop fed at the straps and at the bumps (commit 3fbddd3, runs/top_ir_feed.rst) |
 
 ## Tools
 
@@ -212,7 +216,7 @@ from `$FLOW_HOME/platforms/asap7` at run time.
 | `make LEVEL=rob_top hold-round` | the slew, setup and hold round on the gate branch round, which the final stage reads (`FINAL_INPUT`; see runs/top_t10.rst) |
 | `make LEVEL=rob_top all-stages` | the top from synthesis to GDS and picture, stage by stage (`synth floorplan scan pdn trunk global stitch legal repair cts cts-repair ties grt route fill eco gate-roots hold-round final gds`), reading the slice's views |
 | `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) in build/handoff, with a manifest; see the integration notes |
-| `make signoff` | both levels built to GDS (the slice first), the whole recorded sign-off run of each level, then the project's own checks |
+| `make signoff` | the slice built to GDS; the top built to GDS (12 threads) while the slice's whole recorded sign-off run goes on beside it (3 threads); the top's whole recorded sign-off run (14 threads); then the project's own checks |
 | `make signoff-own` | the project's flat checks, two at a time: timing, clock, cell shares, IR sum and via enclosure (see the flat checks guide in doc/; `make check-drc-sram`, release 1.0's stand-in for the top's M4.W.3 rule, is no longer among them) |
 | `make check-via-enclosure` | V2 to V7 enclosure on two opposite sides (V2.M2.EN.1 to V7.M7.EN.1) on every cut of both levels' whole GDS; `make check-via-enclosure-test` runs it on its test layout, where it must flag exactly the cuts drawn short |
 | `make check-mutant-17` | the equivalence proof of the slice's mutant survivor 17 (SymbiYosys, PDR); `MUTANT_PORT=B` runs it on a mutant it must reject |
