@@ -100,7 +100,7 @@ ECO, so the gate branch round did not run. Each stage that ran printed T15's fig
     flow: 6_final slow setup WNS 12.2 ps TNS 0.0 ps, hold WNS -21.7 ps
 
 (the final stage's hold figures carry the false ``reg_clk`` latency of a two-corner session, runs/top_t12.rst; the
-hold round's one-corner sessions read +10.0 ps at FF). The ECO's route finished on its first attempt; the hold
+hold round's one-corner sessions on its routed result read +9.3 ps at FF, as sign-off does). The ECO's route finished on its first attempt; the hold
 round's stopped once on a pin without access (``u_rel_fifo/g_entry[6].value[156]$_DFF_P_/SE``, DRT-1231), as in
 T14 and T15, and routed its 174 nets again on the second, with 0 violations. The final stage grows no pads at the
 top (``0 blocks with M4 pins``: the slices' pins are not on M4), and the top's GDS takes S11's. The top's routed
